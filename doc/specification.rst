@@ -1,0 +1,547 @@
+lidar_seg specification
+=======================
+
+lidar_seg segments the range images of four 256-channel rotating lidar heads
+into objects. Every return is classified as ground or not, the non-ground
+returns are joined into connected components by a streaming union-find, and
+each component leaves as a 128-bit descriptor once it has had no return for a
+programmed number of columns. A 32-bit label word goes out for every accepted
+return, so a receiver can tag each point with its object.
+
+The block runs at 118 MHz (8.47 ns) on IHP SG13G2, takes one return per cycle,
+holds eight kit SRAMs and is hardened flat as one level. This document is the
+reference for the RTL, the reference model (``model/``) and the testbench.
+The port-level contract, with the outcome of every collision, is in the
+interface description (doc/interface.rst).
+
+Streams and data formats
+------------------------
+
+All three streams use valid/ready. A beat moves on a rising ``clk`` edge
+where valid and ready are both high. Valid never depends on ready in the same
+cycle, and data is held while valid is high and ready is low.
+
+Return beat
+~~~~~~~~~~~
+
+The return stream is dense. Every head sends every row of every column,
+rows in increasing order (row 0 is the lowest beam) and columns in increasing
+order modulo 2048. Heads may interleave at any beat. A cell with no echo
+arrives with its return flag clear.
+
+======== ============== ======================================
+bits     field          notes
+======== ============== ======================================
+15:0     range          4 mm per LSB, unsigned
+23:16    intensity      carried, not used
+31:24    row            0 to 255
+42:32    column         0 to 2047
+44:43    head           0 to 3
+45       return flag    1 when an echo is present
+63:46    reserved       ignored
+======== ============== ======================================
+
+Label word
+~~~~~~~~~~
+
+One label word leaves for every accepted beat, in the order the beats were
+accepted.
+
+======== ========== =========================================================
+bits     field      notes
+======== ========== =========================================================
+8:0      label      the component's root label; 0 unless class is object
+19:9     column     of the return
+27:20    row        of the return
+29:28    head       of the return
+31:30    class      0 no return, 1 ground, 2 object, 3 object without a label
+======== ========== =========================================================
+
+Class 3 is sent when a non-ground return needs a new label and all 512 are
+in use. Such a return joins nothing and counts in no descriptor.
+
+Object records
+~~~~~~~~~~~~~~
+
+The object stream carries two kinds of 128-bit record, told apart by bits
+127:126. Unused bits are zero.
+
+Descriptor (kind 1):
+
+========== ============== ====================================================
+bits       field          notes
+========== ============== ====================================================
+8:0        label          root label of the component
+10:9       head
+18:11      count          returns folded in, saturating at 255
+29:19      first column   oldest column of the component
+40:30      last column    newest column of the component
+48:41      row min
+56:49      row max
+72:57      range min      4 mm per LSB
+88:73      range max
+96:89      height min     signed, 64 mm per LSB, saturating
+104:97     height max     signed, 64 mm per LSB, saturating
+105        flush          1 when sent by a flush, 0 when sent by timeout
+127:126    kind           1
+========== ============== ====================================================
+
+A component that covers every column of a revolution has first column equal
+to last column plus one, modulo 2048.
+
+Merge record (kind 2):
+
+========== ============== ====================================================
+bits       field          notes
+========== ============== ====================================================
+8:0        child          label that stopped being a root
+17:9       root           label it was joined to
+19:18      head
+30:20      column         column of the return that caused the merge
+127:126    kind           2
+========== ============== ====================================================
+
+A receiver maps every label word of the child, on that head, from the
+child's allocation up to and including the merge column, to the root.
+
+Function
+--------
+
+Ingest and elevation
+~~~~~~~~~~~~~~~~~~~~
+
+The elevation table holds one 32-bit entry per row, shared by the four heads:
+cosine in bits 15:0 (unsigned, 16 fraction bits) and sine in bits 31:16
+(signed, 15 fraction bits). For a return of range ``r`` on row ``k``::
+
+    d = (r * cos[k]) >> 16          ground distance, 16 bits unsigned, 4 mm
+    z = (r * sin[k]) >>> 15         height from the sensor, 17 bits signed, 4 mm
+
+``>>>`` is an arithmetic shift, so ``z`` rounds towards minus infinity. The
+height kept in the accumulators is ``z >>> 4`` clamped to -128..127 (64 mm
+per LSB).
+
+Ground removal
+~~~~~~~~~~~~~~
+
+Each head has a ground slope ``t`` (unsigned, 14 fraction bits) and a mount
+height ``H`` (unsigned, 4 mm). For a return::
+
+    td = (t * d) >> 14
+    u  = z - td
+    v  = z + td
+
+Each head keeps the ``u`` and ``v`` of its last ground point. A column of a
+head starts from the point ``d = 0, z = -H``, so both start at ``-H``. A
+return with its flag set is ground when ``u <= u_g`` and ``v >= v_g``, which
+is the slope test ``|z - z_g| <= t * (d - d_g)`` written without a divide. A
+ground return then becomes the head's last ground point. Returns without an
+echo are class 0 and leave the ground state alone.
+
+A column start is a beat whose column differs from the column of the same
+head's previous beat, or the head's first beat after a core reset. ``t`` and
+``H`` are copied per head at each column start from the core settings, so a
+change never splits a column.
+
+Neighbour test
+~~~~~~~~~~~~~~
+
+Every object return (flag set, not ground) is tested against up to
+NEIGHBOR_DIRS neighbours of the same head:
+
+===== ======================= =========================================
+dir   neighbour               present for
+===== ======================= =========================================
+0     left, (c-1, r)          every NEIGHBOR_DIRS
+1     upper, (c, r-1)         every NEIGHBOR_DIRS
+2     diagonal, (c-1, r-1)    NEIGHBOR_DIRS of 3 or 4
+3     diagonal, (c-1, r+1)    NEIGHBOR_DIRS of 4
+===== ======================= =========================================
+
+With ``a`` and ``b`` the larger and the smaller of the two ranges, the pair is
+connected when ``b * K1 > a * K2``. K1 and K2 are 16-bit unsigned numbers
+with 15 fraction bits, programmed per direction (K1 = sin(alpha) +
+tan(theta) cos(alpha), K2 = tan(theta)). A connected neighbour also has to be
+an object return that received a label.
+
+The previous-column neighbours (directions 0, 2 and 3) come from the
+previous-column table and count only when all of these hold:
+
+* The head's current column is the successor, modulo 2048, of the head's
+  previous column. A head that restarts or skips columns ignores every
+  previous-column neighbour for that whole column.
+* The entry's column tag equals the low 6 bits of ``c - 1``, so an entry
+  that was not rewritten in the previous column (a skipped row) is ignored.
+* No flush has happened since the head's previous column (a flush clears the
+  table and the per-head state).
+
+The upper neighbour counts only when the head's previous beat was
+``(c, r-1)``.
+
+Union-find
+~~~~~~~~~~
+
+Labels are 9 bits from one pool of 512 shared by all heads. Two flop bitmaps
+hold the free labels and the roots. The parent table is kept twice, in
+``u_parent0`` and ``u_parent1``, so two finds run in each cycle. A non-root
+label's parent is always a lower label, because on every merge the lower root
+stays root.
+
+For each object return:
+
+#. Each connected neighbour's label is resolved to its root (a find).
+#. With no connected neighbour the return takes the lowest free label as a
+   new root. With no free label it is sent as class 3 and the sticky
+   ``exhausted`` status bit is set.
+#. With one or more, the lowest root among them, ``R``, is the return's label.
+   Each other distinct root ``X`` is merged into ``R``: the parent of ``X`` is
+   written in both copies, its root bit is cleared, a merge record
+   ``(X, R, head, column)`` is queued, ``X``'s accumulators are folded into
+   ``R``'s, and ``X``'s are rewritten as a merged child (count 0, last column
+   set to the merge column). Merges are done one per cycle, highest child
+   first.
+#. A candidate whose root is a free label is dropped. This only happens with
+   malformed input.
+
+A find ends after the first read when the label, or the parent read for it,
+is a root by the root bitmap, after forwarding merges that the table does not
+show yet. A find that needs more reads stalls the back end one cycle per read
+and then writes the root into the label's parent entry in both copies (path
+compression). There is no depth limit, because parents strictly decrease. A
+non-root label whose parent is not lower than itself can only come from a
+corrupted table: the find then stops, takes that label as the root and sets
+the sticky ``find_error`` status bit.
+
+Accumulators
+~~~~~~~~~~~~
+
+Each label owns three 32-bit words, one per accumulator macro:
+
+====== ====================================================================
+macro  fields
+====== ====================================================================
+acc0   range min 15:0, range max 31:16
+acc1   height min 7:0, height max 15:8 (signed), row min 23:16, row max 31:24
+acc2   first column 10:0, last column 21:11, head 23:22, count 31:24
+====== ====================================================================
+
+A new label's words hold the return alone with count 1. Folding a return or
+a merged child into a root takes minima and maxima and adds the counts,
+saturating at 255. Columns fold by their distance back from the return's
+column ``c``, modulo 2048: the first column is the one furthest back and the
+last column the nearest. Before folding, a word whose first column equals
+``c`` while its last column does not is given first column ``c + 1``
+(modulo 2048), so a component that has wrapped a whole revolution keeps a
+full-circle extent instead of collapsing to a few columns.
+
+Emitter and timeout
+~~~~~~~~~~~~~~~~~~~
+
+For each head the block keeps ``cur[h]``, the column of the latest beat of
+that head that has passed the accumulator stage. A label is timed out when
+``(cur[h] - last) mod 2048 > T``, with ``h`` and ``last`` from its acc2 word
+and ``T`` programmable from 2 to 1023. Because a return can only join labels
+seen in its own or the previous column, a timed-out label never gets another
+return.
+
+The emitter walks the allocated labels in increasing order, wrapping, and
+skips free ones by the bitmap. Each visit reads the label's three words
+through the accumulator pipeline in a cycle when no return needs the read
+ports; after 16 cycles without such a cycle it takes one by stalling the back
+end for a cycle. The emitter acts on a visited label only when the object
+queue and the object output register are empty:
+
+* A timed-out root sends its descriptor (flush bit 0). The label is freed
+  when the descriptor has been accepted on the object port.
+* A timed-out merged child is freed silently. Its merge record has already
+  been accepted, since the queue is empty.
+* Anything else is left alone.
+
+Freeing sets the label's free and root bits. The parent entry is not
+rewritten, because a find never reads the parent of a label whose root bit is
+set.
+
+Flush
+~~~~~
+
+A flush is requested from the ring. Ingest stops (``ret_ready`` low), the
+pipeline drains, the emitter sends a descriptor with the flush bit for every
+root and frees every label, then the previous-column table is cleared (512
+cycles) together with every head's window, upper-neighbour state and column
+history. The ground state is kept. Ingest then resumes. Because the table is
+cleared, no return after a flush can join a label from before it, however
+many flushes follow each other.
+
+Pipeline
+--------
+
+One beat enters per cycle. The stages below are those of a beat that meets
+no stall.
+
+====== ========================== ==============================================
+stage  unit                       work
+====== ========================== ==============================================
+0      ret_ingest                 input skid register at the pins
+1      ret_ingest, neighbor_test  elevation read by row; previous-column read of
+                                  ``(head, (row + 1) mod 256)``
+2      ret_ingest, neighbor_test  read data captured at the macro pins; window
+                                  update
+3-4    ret_ingest, neighbor_test  ``d`` and ``z``; ``b*K1`` and ``a*K2`` for each
+                                  direction
+5-6    ground_filter              ``t*d``, then ``u`` and ``v``
+7      ground_filter,             ground decision (one-cycle loop per head);
+       neighbor_test              connect flags masked by ground and validity
+8      union_find                 parent reads: left label in copy 0, upper label
+                                  in copy 1
+9      union_find                 parent data captured at the macro pins
+10     union_find                 root resolve with the bitmaps and the merge
+                                  forwarding list; upper bypass; merge, new label
+                                  or join; previous-column write data; label word
+11     acc_lane, label_out        accumulator read; label word registered at the
+                                  port
+12     acc_lane                   accumulator data captured at the macro pins
+13     acc_lane                   fold with forwarding of the last three writes
+14     acc_lane                   write back
+====== ========================== ==============================================
+
+A label word is presented at most 14 cycles after its beat was accepted when
+no merge or multi-step find is pending and ``lbl_ready`` is high.
+
+Previous-column read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The previous-column table is addressed by ``{head[0], row}`` in
+``u_prev0`` (head 0 and 1) or ``u_prev1`` (head 2 and 3). Each beat
+``(c, r)`` reads the entry of row ``r + 1`` of its head, and the beat
+``(c, 255)`` reads row 0, which is the left entry of the next column's row 0.
+Every head has a window of the last three entries read, each tagged with its
+row, so the beat ``(c, r)`` finds its left entry (row ``r``) and the
+diagonal ``(c-1, r-1)`` in the window and ``(c-1, r+1)`` in its own read. A
+window entry whose row does not match is ignored. A read that meets a write
+of the same entry in the same cycle is ignored too.
+
+Each beat writes its own entry ``(head, row)`` at stage 11, ground and empty
+beats included:
+
+====== ===================================
+bits   field
+====== ===================================
+15:0   range
+24:16  label
+25     labelled (object with a label)
+31:26  column tag, low 6 bits of the column
+====== ===================================
+
+Merge forwarding
+~~~~~~~~~~~~~~~~
+
+A parent read at stage 8 can miss merges decided while the beat is at
+stages 8 to 10, because their parent writes land later. The union-find keeps
+a list of the last eight merges, each with a sequence number from a 4-bit
+merge counter, and keeps the list's roots current: a new merge of ``X`` into
+``R`` rewrites every listed root ``X`` to ``R``. A beat records the counter
+when its parent read is sampled and uses only the entries made after that. At
+stage 10 a label ``Y`` with parent data ``P`` resolves as follows: a listed
+``Y`` gives its root, a root ``Y`` gives ``Y``, a listed ``P`` gives its root,
+a root ``P`` gives ``P``, and anything else needs another read.
+
+The upper neighbour's label is the label that the head's previous beat
+received at stage 10. When that beat was within two stages, the label is
+taken from stage 10's own result (the upper bypass) in place of the copy 1
+read, and resolved through the list from the counter value of that beat.
+
+Stalls
+~~~~~~
+
+The back end (stages 8 to 14) stalls for a merge (one cycle each), for every
+extra read of a multi-step find and for its compression write, for an
+emitter slot taken by force, when the object queue is full and a merge record
+is due, and when the label queue is nearly full. A stall is registered before
+it reaches the front end, a skid entry at each unit boundary takes the beat
+that was already on its way, and ``ret_ready`` falls one cycle later. No stall
+signal crosses a unit combinationally. Two merges in a row therefore stop the
+back end for two cycles without losing or repeating a beat.
+
+Memories
+--------
+
+========== ================================ ============================== =========================
+instance   macro                            use                            ports
+========== ================================ ============================== =========================
+u_elev     RM_IHPSG13_1P_256x32_c2_bm_bist  elevation sine and cosine      single, written from the ring
+u_prev0/1  RM_IHPSG13_2P_512x32_c2_bm_bist  previous-column entries        A reads, B writes
+u_parent0  RM_IHPSG13_1P_512x16_c2_bm_bist  parent table, copy 0           single
+u_parent1  RM_IHPSG13_1P_512x16_c2_bm_bist  parent table, copy 1           single
+u_acc0/1/2 RM_IHPSG13_2P_512x32_c2_bm_bist  accumulator words              A reads, B writes
+========== ================================ ============================== =========================
+
+Every macro sits behind a wrapper that ties the BIST inputs off and
+``A_DLY`` and ``B_DLY`` to 1. At the slow corner the 512x32 macro's clock to
+output is 6.6 ns, about 7.2 ns with derates, so every read output goes
+straight into a register at the macro's pins. The parent entry holds the
+parent label in bits 8:0, with bits 15:9 zero.
+
+After a core reset the block clears both parent copies (every label its own
+parent) and both previous-column macros in parallel, 512 cycles, with
+``ret_ready`` low and the ``clearing`` status bit set. The elevation table is
+not cleared.
+
+Clocks, resets and modes
+------------------------
+
+========== ======= ========= =====================
+clock      port    period    source
+========== ======= ========= =====================
+clk        clk     8.47 ns   chip tree
+ring_clk   ring_clk 40 ns    asynchronous to clk
+========== ======= ========= =====================
+
+=========== ======== ========= ==============================
+mode        clk      ring_clk  case analysis
+=========== ======== ========= ==============================
+func        8.47 ns  40 ns     scan_en 0, test_mode 0
+scan_shift  40 ns    40 ns     scan_en 1, test_mode 1
+=========== ======== ========= ==============================
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each passes a
+three-stage synchronizer in its own domain for both edges, so every register
+of a domain enters and leaves reset on the same edge. In ``test_mode`` the
+synchronizers are bypassed.
+
+============ ============================ =====================================================
+reset        minimum low time             first legal access after release
+============ ============================ =====================================================
+rst_n        4 ``clk`` cycles             the first cycle with ``ret_ready`` high; the clear
+                                          of the tables takes 512 cycles after the internal
+                                          release, and ingest also needs the enable bit
+ring_rst_n   4 ``ring_clk`` cycles        ``ring_shift``, ``ring_capture`` or ``ring_update``
+                                          at the fourth rising ``ring_clk`` edge after release
+============ ============================ =====================================================
+
+A core reset alone clears the pipeline, the bitmaps, the queues, the core
+settings (back to the defaults below) and any update that the core has
+acknowledged but not applied. An update whose request is still open when the
+core leaves reset is applied after it. The ring is not disturbed.
+
+A ring reset alone clears the shift register, the handshake state and the
+``dropped`` bit. The ring update registers are not cleared. A handshake cut by
+the ring reset is either applied exactly once or lost, never applied in part.
+The core is not disturbed. With both resets low together each side behaves as
+above.
+
+No port accepts a transfer while the logic behind it is in reset:
+``ret_ready``, ``lbl_valid`` and ``obj_valid`` are low during a core reset,
+and ``ring_sout`` is low during a ring reset.
+
+Configuration ring
+------------------
+
+The ring is a 48-bit shift register in the ``ring_clk`` domain, shifted MSB
+first. On a rising ``ring_clk`` edge, with one control high:
+
+============== ================================================================
+control        action
+============== ================================================================
+ring_shift     shift ``ring_sin`` in at bit 0; ``ring_sout`` is bit 47
+ring_capture   load the status word
+ring_update    copy the shift register into the update registers and open a
+               handshake to the core, unless one is open: then set ``dropped``
+============== ================================================================
+
+With several controls high, ``ring_update`` wins over ``ring_capture``,
+which wins over ``ring_shift``.
+
+Update frame
+~~~~~~~~~~~~
+
+======== ========== =========================================================
+bits     field
+======== ========== =========================================================
+47:44    target     what the frame writes (table below)
+43:40    index      head or direction
+39:32    row        elevation row
+31:0     data
+======== ========== =========================================================
+
+====== ============== ========================================================= ===========
+target name           data                                                      default
+====== ============== ========================================================= ===========
+0      none           no transfer is made
+1      control        bit 0 enable, bit 1 flush request, bit 2 clear sticky bits enable 0
+2      timeout        bits 9:0 ``T``; values below 2 are taken as 2               T = 8
+3      ground         head = index[1:0]; bits 15:0 ``t``, bits 31:16 ``H``       0, 0
+4      beam angle     direction = index[1:0]; bits 15:0 K1, bits 31:16 K2        0, 0
+5      elevation      row; bits 15:0 cosine, bits 31:16 sine; refused while      (not reset)
+                      enabled
+6-15   (reserved)     ignored after the handshake
+====== ============== ========================================================= ===========
+
+Status word
+~~~~~~~~~~~
+
+====== ============ =========================================================
+bits   field        meaning
+====== ============ =========================================================
+0      busy         a ring-to-core handshake is open
+1      dropped      sticky: an update arrived while busy
+2      enabled      the core enable bit
+3      flushing     a flush is in progress
+4      find_error   sticky: a find met a parent that was not lower
+5      exhausted    sticky: a return found no free label
+6      refused      sticky: an elevation write arrived while enabled
+7      clearing     the tables are being cleared after a core reset or flush
+17:8   live         labels in use, 0 to 512
+47:18  zero
+====== ============ =========================================================
+
+``busy`` and ``dropped`` are the ring's own. The other bits come from the core
+through a free-running snapshot handshake, so they are a few ``ring_clk``
+cycles old. A control frame with bit 2 set clears ``find_error``,
+``exhausted``, ``refused`` and ``dropped``.
+
+Crossing and update rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update crosses by a four-phase request and acknowledge over three-stage
+synchronizers. The core copies the update registers into its own holding
+register in the cycle after it sees the request, then raises the
+acknowledge. The ring does not change the update registers until the
+handshake has closed. While the core still holds an update it has not
+applied, it does not acknowledge the next.
+
+The core applies a held update only between returns: it stops ingest, waits
+until the pipeline is empty and then applies it, so a return sees the old or
+the new settings and never a mix. Ground settings then reach each head at its
+next column start. An elevation write is applied to ``u_elev`` only while
+the enable bit is 0; otherwise it is dropped and ``refused`` is set. A flush
+request starts a flush as described above.
+
+Timing
+------
+
+Setup is closed at slow_1p08V_125C with 5% OCV early and late on cells and
+nets, a further 4% late on cell delays for aging, and 0.25 ns setup
+uncertainty. Hold is closed at every corner, fresh, with 0.05 ns. Transition
+is limited to 1.0 ns on data nets and 0.4 ns on clock nets.
+
+======== ==================== ==================================================
+ports    budget               notes
+======== ==================== ==================================================
+ret_*    3.4 ns of 8.47       input delay, ``ret_ready`` as output delay
+lbl_*    3.8 ns of 8.47       output delay, ``lbl_ready`` as input delay
+obj_*    4.2 ns of 8.47       output delay, ``obj_ready`` as input delay; 60 fF
+ring_*   16 ns of 40          every mode
+scan_*   40% of the period    every mode
+======== ==================== ==================================================
+
+Budgets count from the mean clock arrival at the registers. Every port is
+registered at the pin. Inputs are driven by sg13g2_buf_4 (clocks by
+sg13g2_buf_8) and outputs drive 30 fF.
+
+The SRAM read is the tightest path: 6.6 ns clock to output plus derates
+leaves about 0.5 ns for the wire and the setup of the capture register. The
+SRAM clock pins may be clocked up to 0.5 ns ahead of their capture registers,
+since the address and data side has several nanoseconds to spare.

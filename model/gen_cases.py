@@ -1,0 +1,977 @@
+#!/usr/bin/env python3
+"""Build the testbench runs of lidar_seg and their expected results."""
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from lidar_seg_model import (  # noqa: E402
+    CERTAIN_IDLE, CLASS_GROUND, CLASS_OBJECT, CLASS_UNLABELLED, COLUMNS, LABELS, ROWS,
+    TARGET_BEAM, TARGET_CONTROL, TARGET_ELEVATION, TARGET_GROUND, TARGET_TIMEOUT,
+    LidarSegModel, ModelError, column_distance, pack_beat, pack_frame, unpack_label_word)
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+COMMAND = "python3 model/gen_cases.py"
+
+OP_BEAT = 0
+OP_FRAME = 1
+OP_IDLE = 2
+OP_STATUS = 4
+OP_MASK = 5
+OP_HOLD = 6
+OP_END = 7
+OP_RESTART = 8
+
+HOLD_LABEL = 1
+HOLD_OBJECT = 2
+HOLD_BOTH = 3
+
+CONTROL_ENABLE = 1
+CONTROL_FLUSH = 2
+CONTROL_CLEAR = 4
+
+LONG_IDLE = CERTAIN_IDLE
+LSB = 0.004
+MAX_RANGE = 120.0
+
+
+# Sensor settings
+
+def elevation_degrees(row):
+    return -25.0 + 40.0 * row / (ROWS - 1)
+
+
+def elevation_entry(degrees):
+    radians = math.radians(degrees)
+    cosine = min(0xFFFF, round(math.cos(radians) * 65536))
+    sine = round(math.sin(radians) * 32768)
+    return ((sine & 0xFFFF) << 16) | cosine
+
+
+ELEVATION = [elevation_entry(elevation_degrees(row)) for row in range(ROWS)]
+MOUNT_METRES = [2.00, 2.00, 1.96, 2.04]
+MOUNT = [round(metres / LSB) for metres in MOUNT_METRES]
+
+
+def slope_code(degrees):
+    return round(math.tan(math.radians(degrees)) * 16384)
+
+
+# Flat ground is free of false object returns from 8 degrees up
+SLOPE = slope_code(8.0)
+
+
+def beam_constants(alpha, theta_degrees):
+    tangent = math.tan(math.radians(theta_degrees))
+    k1 = math.sin(alpha) + tangent * math.cos(alpha)
+    return round(k1 * 32768), round(tangent * 32768)
+
+
+ALPHA_COLUMN = 2 * math.pi / COLUMNS
+ALPHA_ROW = math.radians(40.0 / (ROWS - 1))
+ALPHA_DIAGONAL = math.hypot(ALPHA_COLUMN, ALPHA_ROW)
+BEAMS = [
+    beam_constants(ALPHA_COLUMN, 5.0),
+    beam_constants(ALPHA_ROW, 10.0),
+    beam_constants(ALPHA_DIAGONAL, 10.0),
+    beam_constants(ALPHA_DIAGONAL, 10.0),
+]
+
+
+def connects(direction, range_a, range_b, beams=BEAMS):
+    k1, k2 = beams[direction]
+    return min(range_a, range_b) * k1 > max(range_a, range_b) * k2
+
+
+# Case builder
+
+class Case:
+    def __init__(self, name, title, dirs, seed=1, variants=(), **options):
+        self.name = name
+        self.title = title
+        self.dirs = dirs
+        self.model = LidarSegModel(dirs, **options)
+        self.rng = random.Random(seed)
+        self.variants = set(variants)
+        self.ops = []
+        self.junk = False
+        self.start = (0, 0, 0)
+
+    def beat(self, head, column, row, flag, range_, intent=None):
+        intensity = self.rng.randrange(256) if self.junk else (row * 7 + column) & 0xFF
+        reserved = self.rng.randrange(1 << 18) if self.junk else 0
+        if self.junk and not flag:
+            range_ = self.rng.randrange(1 << 16)
+        data = pack_beat(head, column % COLUMNS, row, flag, range_, intensity, reserved)
+        self.ops.append((OP_BEAT, 0, data))
+        result = self.model.beat(data)
+        klass = result.word >> 30
+        if intent == "object" and klass not in (CLASS_OBJECT, CLASS_UNLABELLED):
+            raise ModelError(f"{self.name}: object cell head {head} ({column}, {row}) "
+                             "classified as ground")
+        if intent == "ground" and klass != CLASS_GROUND:
+            raise ModelError(f"{self.name}: ground cell head {head} ({column}, {row}) "
+                             f"classified {klass}")
+        return result
+
+    def frame(self, target, index=0, row=0, data=0):
+        word = pack_frame(target, index, row, data)
+        self.ops.append((OP_FRAME, 0, word))
+        self.model.ring_frame(word)
+
+    def control(self, bits):
+        self.frame(TARGET_CONTROL, data=bits)
+
+    def idle(self, cycles):
+        self.ops.append((OP_IDLE, 0, cycles))
+        self.model.idle(cycles)
+
+    def expect_status(self):
+        value, mask = self.model.status()
+        self.ops.append((OP_STATUS, 0, value))
+        self.ops.append((OP_MASK, 0, mask))
+
+    def hold(self, stream, cycles):
+        self.ops.append((OP_HOLD, stream, cycles))
+        self.model.note_backpressure()
+
+    def restart(self):
+        self.ops.append((OP_RESTART, 0, 0))
+        self.model.core_reset()
+        self.start = (len(self.model.results), len(self.model.emissions),
+                      len(self.model.merge_records))
+
+    def finish(self):
+        self.control(CONTROL_ENABLE | CONTROL_FLUSH)
+        self.expect_status()
+        self.ops.append((OP_END, 0, 0))
+
+    @property
+    def beats(self):
+        return len(self.model.results) - self.start[0]
+
+
+def configure(case, timeout=8, slope=SLOPE, beams=BEAMS, status=True):
+    case.frame(TARGET_TIMEOUT, data=timeout)
+    for head in range(4):
+        case.frame(TARGET_GROUND, index=head, data=(MOUNT[head] << 16) | slope)
+    for direction in range(4):
+        k1, k2 = beams[direction]
+        case.frame(TARGET_BEAM, index=direction, data=(k2 << 16) | k1)
+    for row in range(ROWS):
+        case.frame(TARGET_ELEVATION, row=row, data=ELEVATION[row])
+    if status:
+        case.expect_status()
+    case.control(CONTROL_ENABLE)
+
+
+# Scenes
+
+def flat_ground(head, row):
+    degrees = elevation_degrees(row)
+    if degrees >= 0:
+        return None
+    distance = MOUNT_METRES[head] / math.sin(math.radians(-degrees))
+    return round(distance / LSB) if distance < MAX_RANGE else None
+
+
+class Painted:
+    """Range image of flat ground and sky with objects painted over it."""
+
+    def __init__(self):
+        self.cells = {}
+
+    def rect(self, head, columns, rows, range_):
+        for column in columns:
+            for row in rows:
+                value = range_(column, row) if callable(range_) else range_
+                self.cells[(head, column % COLUMNS, row)] = value
+
+    def cell(self, head, column, row):
+        return self.cells.get((head, column % COLUMNS, row))
+
+    def __call__(self, head, column):
+        out = []
+        for row in range(ROWS):
+            value = self.cell(head, column, row)
+            if value is not None:
+                out.append((row, 1, value, "object"))
+                continue
+            ground = flat_ground(head, row)
+            if ground is None:
+                out.append((row, 0, 0, None))
+            else:
+                out.append((row, 1, ground, "ground"))
+        return out
+
+
+def span(first, last):
+    """Inclusive column span, modulo a revolution."""
+    return [(first + step) % COLUMNS for step in range(column_distance(last, first) + 1)]
+
+
+class Box:
+    def __init__(self, x, y, yaw, length, width, bottom, top):
+        self.x, self.y = x, y
+        self.cos, self.sin = math.cos(yaw), math.sin(yaw)
+        self.half = (length / 2, width / 2)
+        self.bottom, self.top = bottom, top
+
+    def hit(self, direction):
+        dx, dy, dz = direction
+        origin = (-self.x * self.cos - self.y * self.sin,
+                  self.x * self.sin - self.y * self.cos, 0.0)
+        local = (dx * self.cos + dy * self.sin, -dx * self.sin + dy * self.cos, dz)
+        limits = ((-self.half[0], self.half[0]), (-self.half[1], self.half[1]),
+                  (self.bottom, self.top))
+        near, far = 0.0, math.inf
+        for axis in range(3):
+            if abs(local[axis]) < 1e-12:
+                if not limits[axis][0] <= origin[axis] <= limits[axis][1]:
+                    return None
+                continue
+            enter = (limits[axis][0] - origin[axis]) / local[axis]
+            leave = (limits[axis][1] - origin[axis]) / local[axis]
+            if enter > leave:
+                enter, leave = leave, enter
+            near, far = max(near, enter), min(far, leave)
+            if near > far:
+                return None
+        return near if near > 0 else None
+
+
+class Cylinder:
+    def __init__(self, x, y, radius, bottom, top):
+        self.x, self.y, self.radius = x, y, radius
+        self.bottom, self.top = bottom, top
+
+    def hit(self, direction):
+        dx, dy, dz = direction
+        a = dx * dx + dy * dy
+        b = -2 * (dx * self.x + dy * self.y)
+        c = self.x ** 2 + self.y ** 2 - self.radius ** 2
+        discriminant = b * b - 4 * a * c
+        if a < 1e-12 or discriminant < 0:
+            return None
+        distance = (-b - math.sqrt(discriminant)) / (2 * a)
+        if distance <= 0 or not self.bottom <= distance * dz <= self.top:
+            return None
+        return distance
+
+
+class World:
+    """Ray-cast scene of one head: ground, optional ramp, solids, noise."""
+
+    def __init__(self, head, solids=(), ramp=None, noise=0.0, dropout=0.0, rng=None):
+        self.head = head
+        self.mount = MOUNT_METRES[head]
+        self.solids = list(solids)
+        self.ramp = ramp
+        self.noise = noise
+        self.dropout = dropout
+        self.rng = rng or random.Random(head)
+
+    def ground(self, degrees):
+        sine = math.sin(math.radians(degrees))
+        cosine = math.cos(math.radians(degrees))
+        if self.ramp is None:
+            return self.mount / -sine if sine < 0 else None
+        start, end, angle = self.ramp
+        rise = math.tan(math.radians(angle))
+        if sine < 0 and self.mount / -sine * cosine < start:
+            return self.mount / -sine
+        denominator = cosine * rise - sine
+        if denominator > 0:
+            distance = (self.mount + start * rise) / denominator
+            if start <= distance * cosine <= end:
+                return distance
+        plateau = self.mount - (end - start) * rise
+        if sine < 0 and plateau > 0:
+            return plateau / -sine
+        return None
+
+    def __call__(self, head, column):
+        azimuth = 2 * math.pi * column / COLUMNS
+        out = []
+        for row in range(ROWS):
+            degrees = elevation_degrees(row)
+            cosine = math.cos(math.radians(degrees))
+            direction = (cosine * math.cos(azimuth), cosine * math.sin(azimuth),
+                         math.sin(math.radians(degrees)))
+            hits = [solid.hit(direction) for solid in self.solids]
+            hits.append(self.ground(degrees))
+            hits = [hit for hit in hits if hit is not None and hit < MAX_RANGE]
+            if hits and self.rng.random() >= self.dropout:
+                out.append((row, 1, round(min(hits) / LSB), None))
+            elif not hits and self.rng.random() < self.noise:
+                out.append((row, 1, round(self.rng.uniform(1.0, 80.0) / LSB), None))
+            else:
+                out.append((row, 0, 0, None))
+        return out
+
+
+def polar(column, distance):
+    azimuth = 2 * math.pi * column / COLUMNS
+    return distance * math.cos(azimuth), distance * math.sin(azimuth), azimuth
+
+
+def car(column, distance, yaw, mount):
+    x, y, _ = polar(column, distance)
+    ground = -mount
+    return [Box(x, y, yaw, 4.5, 1.8, ground + 0.25, ground + 0.95),
+            Box(x, y, yaw, 2.4, 1.6, ground + 0.95, ground + 1.5)]
+
+
+def pole(column, distance, radius, height, mount):
+    x, y, _ = polar(column, distance)
+    return [Cylinder(x, y, radius, -mount, -mount + height)]
+
+
+def wall(column, distance, mount, length=30.0, height=3.0):
+    x, y, azimuth = polar(column, distance)
+    return [Box(x, y, azimuth + math.pi / 2, length, 0.3, -mount, -mount + height)]
+
+
+def gate(column, distance, width, mount, arms=((0.4, 0.55), (1.9, 2.1))):
+    """Horizontal arms across the view, joined by a post at the far azimuth."""
+    x, y, azimuth = polar(column, distance)
+    along = (-math.sin(azimuth), math.cos(azimuth))
+    solids = []
+    for bottom, top in arms:
+        solids.append(Box(x, y, azimuth + math.pi / 2, width, 0.12, -mount + bottom, -mount + top))
+    post_x = x + along[0] * width / 2
+    post_y = y + along[1] * width / 2
+    solids.append(Box(post_x, post_y, azimuth, 0.15, 0.15, -mount, -mount + arms[-1][1]))
+    return solids
+
+
+def random_world(head, first, columns, rng, noise=0.002, dropout=0.01):
+    mount = MOUNT_METRES[head]
+
+    def where(low=0.1, high=0.9):
+        return first + rng.uniform(low, high) * columns
+
+    solids = []
+    solids += wall(where(0.4, 0.6), rng.uniform(30.0, 45.0), mount)
+    for _ in range(2):
+        solids += car(where(), rng.uniform(8.0, 25.0), rng.uniform(0, math.pi), mount)
+    for _ in range(2):
+        solids += pole(where(), rng.uniform(5.0, 20.0), rng.uniform(0.06, 0.15),
+                       rng.uniform(3.0, 7.0), mount)
+    solids += pole(where(), rng.uniform(5.0, 15.0), 0.25, 1.75, mount)
+    arms = ((0.4, 0.55), (1.9, 2.1))
+    if rng.random() < 0.5:
+        arms = ((0.4, 0.55), (1.2, 1.35), (1.9, 2.1))
+    solids += gate(where(0.2, 0.6), rng.uniform(9.0, 15.0), rng.uniform(1.0, 1.6), mount, arms)
+    return World(head, solids, noise=noise, dropout=dropout, rng=rng)
+
+
+# Streams
+
+def play(case, scene, plan, order="round", hooks=None):
+    """Send the columns of each head, interleaved beat by beat.
+
+    plan maps a head to its columns in order. hooks maps (head, column, row)
+    to callables run before that beat.
+    """
+    hooks = hooks or {}
+    queues = {}
+    for head, columns in plan.items():
+        cells = []
+        for column in columns:
+            cells.extend((column % COLUMNS, row, flag, range_, intent)
+                         for row, flag, range_, intent in scene(head, column % COLUMNS))
+        queues[head] = cells
+    positions = {head: 0 for head in queues}
+    heads = sorted(queues)
+    turn = 0
+    while True:
+        waiting = [head for head in heads if positions[head] < len(queues[head])]
+        if not waiting:
+            break
+        if order == "round":
+            head = next(heads[(turn + step) % len(heads)] for step in range(len(heads))
+                        if heads[(turn + step) % len(heads)] in waiting)
+            turn = (heads.index(head) + 1) % len(heads)
+        else:
+            weights = [len(queues[head]) - positions[head] for head in waiting]
+            head = case.rng.choices(waiting, weights)[0]
+        column, row, flag, range_, intent = queues[head][positions[head]]
+        positions[head] += 1
+        for hook in hooks.get((head, column, row), []):
+            hook()
+        case.beat(head, column, row, flag, range_, intent)
+
+
+def components_of(case, head=None):
+    """Model components by emission, with the beats that belong to them."""
+    model = case.model
+    ids = model.component_ids()
+    members = {number: [] for number in ids.values()}
+    for index, result in enumerate(model.results):
+        if result.use is not None:
+            members[ids[model.final_use(result.use)]].append(index)
+    out = []
+    for emission in model.emissions:
+        if head is None or emission.word.head == head:
+            out.append((emission, members[ids[emission.use]]))
+    return out
+
+
+def live_roots(case, head):
+    model = case.model
+    return [label for label in model.head_labels[head] if model.root[label]]
+
+
+def require(condition, message):
+    if not condition:
+        raise ModelError(message)
+
+
+# Runs
+
+def run_workload(case):
+    case.junk = True
+    configure(case, timeout=8)
+    starts = [2020, 500, 1000, 1500]
+    worlds = {head: random_world(head, starts[head], 60, case.rng) for head in range(4)}
+
+    def scene(head, column):
+        return worlds[head](head, column)
+
+    plan = {head: span(starts[head], starts[head] + 59) for head in range(4)}
+    play(case, scene, plan, order="random")
+    case.finish()
+    require(case.model.stats.merges > 0, "workload has no merge")
+    # The testbench may replay this stimulus under back-pressure, when labels
+    # are freed late, so the whole run must fit in the pool
+    require(case.model.stats.allocations < LABELS,
+            f"workload allocates {case.model.stats.allocations} labels")
+
+
+def run_latency(case):
+    configure(case, timeout=8)
+    paint = Painted()
+    blobs = [
+        (1, 4, 170, 181, 2000), (2, 3, 200, 209, 3500), (6, 9, 160, 165, 1500),
+        (6, 12, 190, 199, 2600), (11, 14, 215, 230, 4200), (15, 16, 165, 175, 1800),
+        (15, 20, 240, 250, 3000), (18, 21, 180, 190, 2200), (3, 8, 225, 235, 5000),
+    ]
+    for first, last, low, high, base in blobs:
+        paint.rect(0, range(first, last + 1), range(low, high + 1),
+                   lambda column, row, base=base, low=low, first=first:
+                   base + 2 * (row - low) + 3 * (column - first))
+    play(case, paint, {0: range(0, 24)})
+    case.finish()
+    stats = case.model.stats
+    require(stats.merges == 0 and stats.deepest_find <= 1, "latency run has merges or deep finds")
+    require(len(case.model.emissions) == len(blobs), "latency blobs did not stay separate")
+
+
+def run_shapes(case):
+    configure(case, timeout=8)
+    paint = Painted()
+
+    # poles on one head
+    poles = [
+        (range(2, 3), range(160, 251), lambda column, row: 2000 + (row % 3)),
+        (range(5, 7), range(150, 241), lambda column, row: 3000 + column),
+        (range(9, 12), range(165, 256), lambda column, row: 1500),
+        (range(13, 15), range(155, 236), lambda column, row: 2500 + 3 * (row - 155)),
+    ]
+    for columns, rows, range_ in poles:
+        paint.rect(0, columns, rows, range_)
+    play(case, paint, {0: range(0, 16)})
+
+    # one object per head, two to four heads interleaved
+    first_column = 16
+    for heads in (2, 3, 4):
+        columns = range(first_column, first_column + 8)
+        for head in range(heads):
+            paint.rect(head, range(first_column + 2, first_column + 7), range(170, 210),
+                       lambda column, row, head=head:
+                       2400 + 150 * head + 2 * (row - 170) + 4 * (column % 8))
+        plan = {head: columns for head in range(heads)}
+        play(case, paint, plan, order="round")
+        first_column += 8
+    case.finish()
+    found = components_of(case)
+    pole_parts = [members for emission, members in found
+                  if emission.word.head == 0 and emission.word.last < 16]
+    require(sorted(map(len, pole_parts)) == sorted(len(columns) * len(rows)
+                                                   for columns, rows, _ in poles),
+            "shapes: a pole split")
+    objects = [emission for emission, members in found if len(members) == 200]
+    require(len(objects) == 9 and all(emission.word.count == 200 for emission in objects),
+            "shapes: interleaved objects did not give nine components of 200")
+
+
+def run_seam(case):
+    configure(case, timeout=2)
+    paint = Painted()
+
+    def car_range(column, row):
+        return 2200 + 2 * abs(column_distance(column, 2044) - 5) + (row - 160)
+
+    # T = 2 across the seam
+    paint.rect(0, span(2044, 6), range(160, 201), car_range)
+    paint.rect(0, [2040], range(220, 251), 1800)
+    paint.rect(0, [12], range(170, 181), 2600)
+    paint.rect(0, [11], range(220, 231), 2700)
+    play(case, paint, {0: span(2036, 14)})
+    case.idle(LONG_IDLE)
+    case.expect_status()
+    case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+    case.expect_status()
+
+    # T = 1023, with a jump of exactly T columns
+    case.frame(TARGET_TIMEOUT, data=1023)
+    paint.rect(1, span(2044, 6), range(160, 201), car_range)
+    paint.rect(1, [13], range(170, 181), 2600)
+    paint.rect(1, [14], range(220, 231), 2700)
+    play(case, paint, {1: span(2036, 14) + [14 + 1023]})
+    case.idle(LONG_IDLE)
+    case.expect_status()
+    case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+    case.expect_status()
+
+    # T written as 0 is taken as 2
+    case.frame(TARGET_TIMEOUT, data=0)
+    paint.rect(2, range(100, 107), range(160, 166), 2300)
+    paint.rect(2, [104], range(180, 186), 2600)
+    paint.rect(2, [103], range(220, 226), 2700)
+    play(case, paint, {2: range(100, 107)})
+    case.idle(LONG_IDLE)
+    case.expect_status()
+    case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+    case.expect_status()
+
+    # A full revolution on row 0 alone. The other rows are left out so that the
+    # run fits, and the idle lets the write of (c, 0) land before (c, 255) reads it.
+    case.frame(TARGET_TIMEOUT, data=2)
+
+    def ring_scene(head, column):
+        return [(0, 1, 250 + (column * 7) % 5, "object"), (255, 0, 0, None)]
+
+    columns = span(0, COLUMNS - 1) + span(0, 5)
+    hooks = {(3, column, 255): [lambda: case.idle(32)] for column in columns}
+    play(case, ring_scene, {3: columns}, hooks=hooks)
+    case.finish()
+
+    extents = {(emission.word.head, emission.word.first, emission.word.last, emission.flush,
+                emission.either)
+               for emission in case.model.emissions if emission.word.count > 0}
+    for expected in [(0, 2044, 6, 0, False), (1, 2044, 6, 0, False), (0, 12, 12, 1, False),
+                     (0, 11, 11, 0, False), (1, 14, 14, 1, False), (1, 13, 13, 0, False),
+                     (2, 104, 104, 1, False), (2, 103, 103, 0, False), (3, 6, 5, 1, False)]:
+        require(expected in extents, f"seam: no component {expected}")
+
+
+def run_merges(case):
+    configure(case, timeout=8)
+    paint = Painted()
+
+    # twenty-bar staircase: the top bar is oldest, so one column of links
+    # builds the parent chain 19 -> 18 -> ... -> 0
+    for bar in range(20):
+        paint.rect(0, range(bar, 23), [208 - 2 * bar], 2500)
+    paint.rect(0, [20], range(170, 209), 2500)
+    play(case, paint, {0: range(0, 24)})
+    require(case.model.stats.deepest_find >= 19, "merges: staircase gave no 19-step find")
+    require(len(live_roots(case, 0)) == 1, "merges: staircase split")
+    staircase_reads = case.model.stats.extra_reads
+
+    # comb with a merge on every beat of its spine
+    low, high = 2500, 2575
+    spine = 2537
+    require(not connects(1, low, high), "merges: comb teeth would join upwards")
+    require(connects(0, low, spine) and connects(0, high, spine), "merges: spine misses teeth")
+    paint.rect(0, range(30, 39), range(160, 200), lambda column, row: low if row % 2 == 0 else high)
+    paint.rect(0, [35], range(160, 200), spine)
+    merges_before = case.model.stats.merges
+    play(case, paint, {0: range(24, 40)})
+    comb = [merge.beat for merge in case.model.merge_records[merges_before:]]
+    require(len(comb) == 39 and comb[-1] - comb[0] == 38, "merges: comb merges not back to back")
+
+    # four heads, each merging on alternate rows, interleaved beat by beat
+    for head in range(4):
+        for bar in range(160, 199, 2):
+            paint.rect(head, range(40, 47), [bar], 2600 + 100 * head)
+        paint.rect(head, [44], range(160, 199), 2600 + 100 * head)
+    play(case, paint, {head: range(40, 48) for head in range(4)})
+
+    # U shapes
+    paint.rect(0, range(50, 63), range(220, 225), 3000)
+    paint.rect(0, range(52, 63), range(170, 174), 3000)
+    paint.rect(0, range(48, 64), range(160, 164), 3000)
+    paint.rect(0, [60], range(170, 225), 3000)
+    paint.rect(0, [61], range(160, 171), 3000)
+    paint.rect(0, range(66, 71), range(160, 164), 3200)
+    paint.rect(0, range(66, 71), range(180, 184), 3200)
+    paint.rect(0, range(66, 71), range(200, 204), 3200)
+    paint.rect(0, [70], range(160, 204), 3200)
+    paint.rect(1, range(50, 67), range(160, 164), 2800)
+    paint.rect(1, range(50, 67), range(240, 244), 2800)
+    paint.rect(1, range(54, 67), range(180, 184), 2800)
+    paint.rect(1, range(54, 67), range(220, 224), 2800)
+    paint.rect(1, [60], range(180, 224), 2800)
+    paint.rect(1, [66], range(160, 244), 2800)
+    play(case, paint, {0: range(48, 72), 1: range(48, 72)}, order="random")
+    case.finish()
+    require(case.model.stats.extra_reads > staircase_reads,
+            "merges: no multi-step find outside the staircase")
+
+
+def ramp_world(head, rng):
+    solids = car(8, 14.0, 0.3, MOUNT_METRES[head]) + pole(20, 9.0, 0.1, 5.0, MOUNT_METRES[head])
+    return World(head, solids, ramp=(9.0, 30.0, 6.0), dropout=0.005, rng=rng)
+
+
+def run_ring(case):
+    configure(case, timeout=8)
+    worlds = {head: ramp_world(head, random.Random(50 + head)) for head in (0, 1)}
+
+    def scene(head, column):
+        return worlds[head](head, column)
+
+    def ground_change(head, degrees):
+        return lambda: case.frame(TARGET_GROUND, index=head,
+                                  data=(MOUNT[head] << 16) | slope_code(degrees))
+
+    def refused_write():
+        case.frame(TARGET_ELEVATION, row=60, data=ELEVATION[60] & 0xFFFF)
+        case.expect_status()
+        case.control(CONTROL_ENABLE | CONTROL_CLEAR)
+        case.expect_status()
+
+    def disabled_write():
+        case.control(0)
+        case.expect_status()
+        case.frame(TARGET_ELEVATION, row=60, data=elevation_entry(elevation_degrees(60) + 6.0))
+        case.control(CONTROL_ENABLE)
+
+    stricter = [beam_constants(alpha, 14.0)
+                for alpha in (ALPHA_COLUMN, ALPHA_ROW, ALPHA_DIAGONAL, ALPHA_DIAGONAL)]
+
+    def beam_change():
+        for direction, (k1, k2) in enumerate(stricter):
+            case.frame(TARGET_BEAM, index=direction, data=(k2 << 16) | k1)
+    hooks = {
+        (0, 8, 40): [ground_change(0, 4.0), ground_change(1, 4.0)],
+        (0, 16, 0): [lambda: case.hold(HOLD_LABEL, 3000)],
+        (0, 16, 60): [lambda: case.frame(TARGET_TIMEOUT, data=4)],
+        (0, 20, 100): [refused_write],
+        (0, 22, 0): [disabled_write],
+        (1, 26, 30): [ground_change(1, 8.0)],
+    }
+    if "keep_beam" not in case.variants:
+        hooks[(0, 14, 128)] = [beam_change]
+    play(case, scene, {0: range(0, 32), 1: range(0, 32)}, order="random", hooks=hooks)
+    case.finish()
+
+
+def run_flush(case):
+    configure(case, timeout=10)
+    paint = Painted()
+    paint.rect(0, range(2, 12), range(190, 210), 2600)
+    paint.rect(1, range(2, 12), range(190, 210), 2800)
+    paint.rect(0, range(12, 22), range(190, 210), 2650)
+    paint.rect(1, range(12, 26), range(190, 210), 2850)
+    for head in (2, 3):
+        paint.rect(head, range(96, 101), range(170, 200), 2400 + 100 * head)
+        paint.rect(head, range(130, 170), range(170, 200), 2400 + 100 * head)
+
+    def flush_here():
+        case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+        case.expect_status()
+
+    # flush in mid-column, both heads inside an object
+    play(case, paint, {0: range(0, 12), 1: range(0, 12)}, hooks={(0, 8, 200): [flush_here]})
+
+    # two flushes in a row while head 1 is idle
+    play(case, paint, {0: range(12, 14)})
+    case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+    case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+    case.expect_status()
+    play(case, paint, {0: range(14, 18), 1: range(12, 16)})
+
+    # head 0 pauses and resumes at its next column, head 1 skips column 21
+    play(case, paint, {1: range(16, 20)})
+    case.idle(300)
+    play(case, paint, {0: range(18, 22), 1: [20, 22, 23, 24, 25]})
+
+    # restarts: 100 to 133 shares a 5-bit tag, 100 to 165 a 6-bit tag
+    play(case, paint, {2: list(range(95, 101)) + list(range(133, 137)),
+                       3: list(range(95, 101)) + list(range(165, 169))})
+    case.idle(LONG_IDLE)
+    case.expect_status()
+    case.finish()
+
+
+def run_exhaust(case):
+    configure(case, timeout=1023)
+    paint = Painted()
+    for column in range(0, 22, 2):
+        paint.rect(0, [column], range(160, 256, 2), 3000 + 10 * column)
+    paint.rect(0, [21], [160, 161, 224, 225], 3200)
+    paint.rect(0, [22], range(200, 256, 2), 3220)
+    play(case, paint, {0: range(0, 24)})
+    require(case.model.exhausted and case.model.live == LABELS, "exhaust: pool not exhausted")
+    require(case.model.stats.classes[CLASS_UNLABELLED] > 0, "exhaust: no class 3 return")
+    case.expect_status()
+    case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+    case.expect_status()
+    case.control(CONTROL_ENABLE | CONTROL_CLEAR)
+    case.expect_status()
+    paint.rect(0, range(26, 30), range(170, 190), 2500)
+    paint.rect(0, range(27, 29), range(220, 240), 2700)
+    play(case, paint, {0: range(24, 32)})
+    case.expect_status()
+    case.finish()
+
+
+def run_malformed(case):
+    case.junk = True
+    configure(case, timeout=8)
+    paint = Painted()
+    paint.rect(0, range(2, 11), range(181, 201), 2600)
+    paint.rect(1, range(2, 16), range(181, 201), 2800)
+    paint.rect(1, range(2, 6), [0], 260)
+
+    def scene(head, column):
+        cells = paint(head, column)
+        if head == 0 and column == 5:
+            cells = [cell for cell in cells if cell[0] != 200]
+        if head == 0 and column == 7:
+            cells.insert(191, (190, 1, 16000, None))
+        if head == 0 and column == 8:
+            cells.insert(196, (195, 0, 0, None))
+        if head == 0 and column == 9:
+            cells = cells[1:]
+        if head == 1 and column == 3:
+            cells = cells[:-1]
+        return cells
+
+    play(case, scene, {0: range(0, 14), 1: [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 15, 16]})
+    case.finish()
+
+
+def run_backpressure(case):
+    configure(case, timeout=8)
+    starts = [300, 800, 1300, 1800]
+    worlds = {head: random_world(head, starts[head], 20, case.rng, noise=0.001)
+              for head in range(4)}
+    paint = Painted()
+    for bar in range(160, 199, 2):
+        paint.rect(2, span(starts[2] + 4, starts[2] + 12), [bar], 2600)
+    paint.rect(2, [starts[2] + 10], range(160, 199), 2600)
+
+    def scene(head, column):
+        cells = worlds[head](head, column)
+        return [(row, 1, paint.cell(head, column, row), "object")
+                if paint.cell(head, column, row) is not None else (row, flag, range_, intent)
+                for row, flag, range_, intent in cells]
+
+    hooks = {}
+    for column, stream, cycles in [(2, HOLD_LABEL, 3000), (6, HOLD_OBJECT, 6000),
+                                   (10, HOLD_BOTH, 4000), (15, HOLD_OBJECT, 20000)]:
+        hooks[(0, starts[0] + column, 128)] = [lambda stream=stream, cycles=cycles:
+                                               case.hold(stream, cycles)]
+    for column in range(0, 20, 2):
+        hooks.setdefault((1, starts[1] + column, 64), []).append(
+            lambda: case.hold(HOLD_BOTH, 40))
+    play(case, scene, {head: span(starts[head], starts[head] + 19) for head in range(4)},
+         order="random", hooks=hooks)
+    case.finish()
+
+
+def run_reset(case):
+    configure(case, timeout=8)
+    worlds = {head: random_world(head, 0, 20, case.rng) for head in (0, 1)}
+
+    def scene(head, column):
+        return worlds[head](head, column)
+
+    play(case, scene, {0: range(0, 10), 1: range(0, 10)}, order="random")
+    case.restart()
+    case.control(CONTROL_CLEAR)
+    configure(case, timeout=8)
+    play(case, scene, {0: range(10, 20), 1: range(10, 20)}, order="random")
+    case.finish()
+
+
+def run_diag(case):
+    configure(case, timeout=8)
+    paint = Painted()
+    for step in range(19):
+        paint.rect(0, [2 + step], [170 + step], 2500)
+        paint.rect(0, [2 + step], [240 - step], 2600)
+        paint.rect(1, [2 + step], [200 + abs(step - 9)], 2700)
+        paint.rect(1, [2 + step], [230 - abs(step - 9)], 2800)
+    for block in range(6):
+        paint.rect(0, range(4 + 2 * block, 6 + 2 * block), range(160 - 2 * block, 162 - 2 * block),
+                   2900)
+    speckle = random.Random(7)
+    for head in (0, 1):
+        for column in range(24, 44):
+            for row in range(170, 200):
+                if speckle.random() < 0.35:
+                    paint.rect(head, [column], [row], 2500 + speckle.randrange(20))
+    play(case, paint, {0: range(0, 46), 1: range(0, 46)})
+    case.finish()
+    require(case.model.stats.stale_diagonals > 0, "diag: no diagonal label was a merged child")
+
+
+RUNS = {
+    "workload": (run_workload, "four heads interleaved at random on ray-cast scenes"),
+    "latency": (run_latency, "one head, separate blobs, no merges"),
+    "shapes": (run_shapes, "poles on one head, then one object on two to four heads"),
+    "seam": (run_seam, "the column seam, T = 2, 1023 and 0, and a full revolution"),
+    "merges": (run_merges, "staircase chain, back-to-back merges, U shapes"),
+    "ring": (run_ring, "updates during traffic, ground change in mid-column, refused write"),
+    "flush": (run_flush, "flushes in mid-column and back to back, skips and restarts"),
+    "exhaust": (run_exhaust, "512 live labels on one head, class 3, flush and recovery"),
+    "malformed": (run_malformed, "skipped and repeated rows, skipped columns"),
+    "backpressure": (run_backpressure, "label and object ready held low during merges"),
+    "reset": (run_reset, "stimulus for resets, expected results after the restart line"),
+    "diag": (run_diag, "objects joined only through diagonal neighbours"),
+}
+
+SENSITIVITY = {
+    "ring": [
+        ({"ground_at_column_start": False}, (), "ground settings applied in mid-column"),
+        ({"elevation_while_enabled": True}, (), "elevation write accepted while enabled"),
+        ({}, ("keep_beam",), "beam-angle update left out"),
+    ],
+}
+
+
+def build(name, dirs, variants=(), **options):
+    function, title = RUNS[name]
+    seed = 20240 + list(RUNS).index(name)
+    case = Case(name, title, dirs, seed=seed, variants=variants, **options)
+    function(case)
+    return case
+
+
+def check_sensitivity(name, dirs, case):
+    words = [result.word for result in case.model.results]
+    for options, variants, what in SENSITIVITY.get(name, []):
+        other = build(name, dirs, variants, **options)
+        other_words = [result.word for result in other.model.results]
+        if other_words == words:
+            raise ModelError(f"{name}: the run would not notice {what}")
+
+
+# Files
+
+def header(case, what):
+    return [f"// generated by {COMMAND} --dirs {case.dirs}; do not edit",
+            f"// run {case.name}: {case.title}; {what}"]
+
+
+def write_case(case, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    model = case.model
+    beat_start, emission_start, merge_start = case.start
+    ids = {emission.use: number
+           for number, emission in enumerate(model.emissions[emission_start:])}
+
+    lines = header(case, "op[79:76] argument[75:64] payload[63:0]")
+    lines += [f"{(op << 76) | (argument << 64) | payload:020x}"
+              for op, argument, payload in case.ops]
+    lines.append("f" * 20)
+    (folder / "script.hex").write_text("\n".join(lines) + "\n")
+
+    lines = header(case, "component[47:32] label word[31:0], one line per beat")
+    for result in model.results[beat_start:]:
+        component = 0xFFFF if result.use is None else ids[model.final_use(result.use)]
+        lines.append(f"{(component << 32) | result.word:012x}")
+    lines.append("f" * 12)
+    (folder / "labels.hex").write_text("\n".join(lines) + "\n")
+
+    lines = header(case, "flags[147:144] component[143:128] descriptor[127:0]")
+    for number, emission in enumerate(model.emissions[emission_start:]):
+        flags = 2 | int(emission.either)
+        lines.append(f"{(flags << 144) | (number << 128) | emission.descriptor:037x}")
+    lines.append("f" * 37)
+    (folder / "objects.hex").write_text("\n".join(lines) + "\n")
+
+    lines = header(case, "beat[63:32] column[28:18] head[17:16] component[15:0]")
+    for merge in model.merge_records[merge_start:]:
+        component = ids[model.final_use(merge.root_use)]
+        word = ((merge.beat - beat_start) << 32) | (merge.column << 18) | (merge.head << 16)
+        lines.append(f"{word | component:016x}")
+    lines.append("f" * 16)
+    (folder / "merges.hex").write_text("\n".join(lines) + "\n")
+
+
+def summary_line(case):
+    stats = case.model.stats
+    stalls = case.model.stall_estimate()
+    cycles = stats.beats + stalls
+    beats_after = case.beats
+    classes = [0, 0, 0, 0]
+    for result in case.model.results[case.start[0]:]:
+        classes[unpack_label_word(result.word)["class"]] += 1
+    return {
+        "run": case.name,
+        "beats": beats_after,
+        "frames": stats.frames,
+        "idle": stats.idle_cycles,
+        "empty": classes[0],
+        "ground": classes[1],
+        "object": classes[2],
+        "unlabelled": classes[3],
+        "components": len(case.model.emissions) - case.start[1],
+        "merges": len(case.model.merge_records) - case.start[2],
+        "allocations": stats.allocations,
+        "peak_live": stats.peak_live,
+        "deepest_find": stats.deepest_find,
+        "stalls": stalls,
+        "ideal": stats.beats / cycles if cycles else 0.0,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dirs", type=int, default=2, choices=(2, 3, 4),
+                        help="NEIGHBOR_DIRS of the design under test")
+    parser.add_argument("--out", type=Path, help="case folder (tests/cases for 2 directions)")
+    parser.add_argument("--runs", nargs="*", help="runs to build (default: all)")
+    parser.add_argument("--summary", type=Path,
+                        default=REPOSITORY / "build" / "model" / "summary.txt")
+    args = parser.parse_args()
+
+    out = args.out
+    if out is None:
+        folder = "tests/cases" if args.dirs == 2 else f"build/model/cases_dirs{args.dirs}"
+        out = REPOSITORY / folder
+    names = args.runs or [name for name in RUNS if name != "diag" or args.dirs > 2]
+    if "diag" in names and args.dirs == 2:
+        parser.error("the diag run needs --dirs 3 or 4")
+
+    rows = []
+    for name in names:
+        case = build(name, args.dirs)
+        check_sensitivity(name, args.dirs, case)
+        write_case(case, out / name)
+        rows.append(summary_line(case))
+
+    columns = list(rows[0])
+    text = ["  ".join(f"{column:>12}" for column in columns)]
+    for row in rows:
+        text.append("  ".join(f"{row[column]:>12.3f}" if isinstance(row[column], float)
+                              else f"{row[column]:>12}" for column in columns))
+    report = "\n".join(text) + "\n"
+    print(report, end="")
+    args.summary.parent.mkdir(parents=True, exist_ok=True)
+    args.summary.write_text(f"NEIGHBOR_DIRS {args.dirs}\n" + report)
+
+
+if __name__ == "__main__":
+    main()
