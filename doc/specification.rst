@@ -172,8 +172,10 @@ previous-column table and count only when all of these hold:
   previous-column neighbour for that whole column.
 * The entry's column tag equals the low 6 bits of ``c - 1``, so an entry
   that was not rewritten in the previous column (a skipped row) is ignored.
-* No flush has happened since the head's previous column (a flush clears the
-  table and the per-head state).
+* The head has a column history. A flush clears the table and every head's
+  history, and the head's first beat after the flush starts a new one, so
+  the column after a flush in mid-column joins only the rows that arrived
+  after the flush.
 
 The upper neighbour counts only when the head's previous beat was
 ``(c, r-1)``.

@@ -366,6 +366,10 @@ class LidarSegModel:
                 state.slope = self.slope[head]
                 state.height = self.height[head]
             state.u_ground = state.v_ground = -state.height
+        elif not state.history:
+            # first beat after a flush in mid-column: a new history starts
+            # here, so the next column may join the rows sent from now on
+            state.history = True
         state.last_column = column
 
         # previous-column read-ahead
