@@ -547,3 +547,46 @@ The SRAM read is the tightest path: 6.6 ns clock to output plus derates
 leaves about 0.5 ns for the wire and the setup of the capture register. The
 SRAM clock pins may be clocked up to 0.5 ns ahead of their capture registers,
 since the address and data side has several nanoseconds to spare.
+
+Verification
+------------
+
+The reference model (``model/lidar_seg_model.py``) is written from this
+document. It processes beats one at a time in acceptance order and gives the
+expected label words, descriptors and merges; ``model/gen_cases.py`` writes
+every testbench run's stimulus and expectations into ``tests/cases``. The
+testbench compares class, head, row and column of every label word exactly,
+labels up to renaming, and descriptors one-to-one against the model's
+components. Descriptor order is free, as the interface says.
+
+Reference workload
+~~~~~~~~~~~~~~~~~~
+
+The workload run is built from the seed 20240. Four heads each send 60
+whole columns (61,440 beats): head 0 columns 2020 to 31 across the seam,
+head 1 columns 500 to 559, head 2 columns 1000 to 1059 and head 3 columns
+1500 to 1559. At every beat the next head is drawn at random, weighted by the
+beats each head has left.
+
+================================ ===========================================================
+setting                          value
+================================ ===========================================================
+T                                8
+ground slope t                   tan 8 degrees, code 2303
+mount height H                   500, 500, 490 and 510 (2.00 m, 2.00 m, 1.96 m, 2.04 m)
+K1, K2 direction 0               2967, 2867 (theta 5 degrees, alpha 360/2048 degrees)
+K1, K2 direction 1               5868, 5778 (theta 10 degrees, alpha 40/255 degrees)
+K1, K2 directions 2 and 3        5913, 5778
+elevation of row k               -25 + 40 k / 255 degrees
+================================ ===========================================================
+
+Each head's scene is ray-cast from the sensor at height H above flat ground,
+out to 120 m, with ranges rounded to 4 mm. It holds a wall (30 m by 0.3 m by
+3 m at 30 to 45 m), two cars (4.5 m by 1.8 m body with a cabin, 8 to 25 m,
+random heading), two poles (3 to 7 m tall, 5 to 20 m), a pedestrian (5 to
+15 m) and a gate whose two or three arms join through a post at the far
+side, so that it forms U shapes and merges. An empty cell becomes a noise
+return (1 to 80 m) with probability 0.002, and an echo is dropped with
+probability 0.01. The model gives 17,793 empty, 19,958 ground and 23,689
+object returns, 189 allocations, 74 merges and 115 descriptors, with at most
+57 labels live.

@@ -1,0 +1,253 @@
+// Accumulator lane for one word of every label, stages 12 to 15
+// The lane reads its macro at stage 12, captures the word at the pins at 13,
+// folds at 14 and writes back from registers at 15. A read can miss the three
+// writes that are sampled on or after its own edge, so stage 14 forwards them
+// by label. The three lanes run in lockstep on the same operations, and WORD
+// selects the fields (0 range, 1 height and rows, 2 columns, head and count).
+module acc_lane #(
+  parameter int WORD = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // operation at stage 12
+  input  logic        acc_valid,
+  input  logic        acc_read,
+  input  logic [1:0]  acc_kind,
+  input  logic        acc_use_held,
+  input  logic [8:0]  acc_label,
+  input  logic [31:0] acc_word,
+
+  // emitter read in a free slot
+  input  logic        emit_req,
+  input  logic [8:0]  emit_label,
+
+  // macro pins
+  output logic        rd_en,
+  output logic [8:0]  rd_addr,
+  input  logic [31:0] rd_data,
+  output logic        wr_en,
+  output logic [8:0]  wr_addr,
+  output logic [31:0] wr_data,
+
+  // forwarded word at stage 14, for the emitter
+  output logic [31:0] fwd_word
+);
+
+  localparam logic [1:0] OP_NEW   = 2'd0;
+  localparam logic [1:0] OP_JOIN  = 2'd1;
+  localparam logic [1:0] OP_CHILD = 2'd2;
+
+  // Fold two words of this lane. For the column word, column is the
+  // return's column c and the distances back from c decide.
+  function automatic logic [31:0] fold(input logic [31:0] mem, input logic [31:0] operand,
+                                       input logic [10:0] column);
+    logic [31:0] result;
+    logic [10:0] mem_first;
+    logic [10:0] op_first;
+    logic [10:0] mem_back_first;
+    logic [10:0] mem_back_last;
+    logic [10:0] op_back_first;
+    logic [10:0] op_back_last;
+    logic [8:0]  count_sum;
+    result = 32'd0;
+    if (WORD == 0) begin
+      result[15:0]  = (mem[15:0] < operand[15:0]) ? mem[15:0] : operand[15:0];
+      result[31:16] = (mem[31:16] > operand[31:16]) ? mem[31:16] : operand[31:16];
+    end else if (WORD == 1) begin
+      result[7:0]   = (signed'(mem[7:0]) < signed'(operand[7:0])) ? mem[7:0] : operand[7:0];
+      result[15:8]  = (signed'(mem[15:8]) > signed'(operand[15:8])) ? mem[15:8] : operand[15:8];
+      result[23:16] = (mem[23:16] < operand[23:16]) ? mem[23:16] : operand[23:16];
+      result[31:24] = (mem[31:24] > operand[31:24]) ? mem[31:24] : operand[31:24];
+    end else begin
+      mem_first      = mem[10:0];
+      op_first       = operand[10:0];
+      mem_back_first = column - mem[10:0];
+      mem_back_last  = column - mem[21:11];
+      op_back_first  = column - operand[10:0];
+      op_back_last   = column - operand[21:11];
+      // A word that has wrapped a whole revolution reaches back to c + 1.
+      if (mem_back_first == 11'd0 && mem_back_last != 11'd0) begin
+        mem_first      = column + 11'd1;
+        mem_back_first = 11'd2047;
+      end
+      if (op_back_first == 11'd0 && op_back_last != 11'd0) begin
+        op_first      = column + 11'd1;
+        op_back_first = 11'd2047;
+      end
+      result[10:0]  = (mem_back_first >= op_back_first) ? mem_first : op_first;
+      result[21:11] = (mem_back_last <= op_back_last) ? mem[21:11] : operand[21:11];
+      result[23:22] = operand[23:22];
+      count_sum     = {1'b0, mem[31:24]} + {1'b0, operand[31:24]};
+      result[31:24] = count_sum[8] ? 8'd255 : count_sum[7:0];
+    end
+    return result;
+  endfunction
+
+  // stage 12 read port
+  assign rd_en   = acc_read | emit_req;
+  assign rd_addr = acc_read ? acc_label : emit_label;
+
+  // stage 13
+  logic        s13_valid;
+  logic [1:0]  s13_kind;
+  logic        s13_use_held;
+  logic [8:0]  s13_label;
+  logic [8:0]  s13_read_label;
+  logic        s13_read;
+  logic [31:0] s13_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s13_valid      <= 1'b0;
+      s13_kind       <= OP_NEW;
+      s13_use_held   <= 1'b0;
+      s13_label      <= 9'd0;
+      s13_read_label <= 9'd0;
+      s13_read       <= 1'b0;
+      s13_word       <= 32'd0;
+    end else begin
+      s13_valid      <= acc_valid;
+      s13_kind       <= acc_kind;
+      s13_use_held   <= acc_use_held;
+      s13_label      <= acc_label;
+      s13_read_label <= rd_addr;
+      s13_read       <= rd_en;
+      s13_word       <= acc_word;
+    end
+  end
+
+  // pin register
+  logic [31:0] pin_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_word <= 32'd0;
+    end else if (s13_read) begin
+      pin_word <= rd_data;
+    end
+  end
+
+  // stage 14
+  logic        s14_valid;
+  logic [1:0]  s14_kind;
+  logic        s14_use_held;
+  logic [8:0]  s14_label;
+  logic [8:0]  s14_read_label;
+  logic [31:0] s14_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s14_valid      <= 1'b0;
+      s14_kind       <= OP_NEW;
+      s14_use_held   <= 1'b0;
+      s14_label      <= 9'd0;
+      s14_read_label <= 9'd0;
+      s14_word       <= 32'd0;
+    end else begin
+      s14_valid      <= s13_valid;
+      s14_kind       <= s13_kind;
+      s14_use_held   <= s13_use_held;
+      s14_label      <= s13_label;
+      s14_read_label <= s13_read_label;
+      s14_word       <= s13_word;
+    end
+  end
+
+  // writes sampled one and two edges ago
+  logic        hist1_valid;
+  logic [8:0]  hist1_label;
+  logic [31:0] hist1_data;
+  logic        hist2_valid;
+  logic [8:0]  hist2_label;
+  logic [31:0] hist2_data;
+
+  // forwarding, newest write first
+  always_comb begin
+    if (wr_en && wr_addr == s14_read_label) begin
+      fwd_word = wr_data;
+    end else if (hist1_valid && hist1_label == s14_read_label) begin
+      fwd_word = hist1_data;
+    end else if (hist2_valid && hist2_label == s14_read_label) begin
+      fwd_word = hist2_data;
+    end else begin
+      fwd_word = pin_word;
+    end
+  end
+
+  // fold
+  logic [31:0] held;
+  logic [31:0] operand;
+  logic [31:0] folded;
+  logic [31:0] child_word;
+  logic [31:0] result;
+  logic        held_load;
+
+  assign operand = s14_use_held ? held : s14_word;
+  assign folded  = fold(fwd_word, operand, s14_word[10:0]);
+
+  // a merged child keeps its words, except count 0 and last column c
+  generate
+    if (WORD == 2) begin : g_child_columns
+      assign child_word = {8'd0, fwd_word[23:22], s14_word[10:0], fwd_word[10:0]};
+    end else begin : g_child_same
+      assign child_word = fwd_word;
+    end
+  endgenerate
+
+  always_comb begin
+    case (s14_kind)
+      OP_JOIN:  result = folded;
+      OP_CHILD: result = child_word;
+      default:  result = s14_word;
+    endcase
+  end
+
+  // The held word collects the return and every merged child of a beat,
+  // and the final join folds it into the root.
+  assign held_load = s14_valid && s14_kind == OP_CHILD;
+
+  logic held_clk;
+
+  lidar_cg u_cg_held (
+    .clk     (clk),
+    .enable  (held_load),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 32'd0;
+    end else begin
+      held <= folded;
+    end
+  end
+
+  // stage 15 write registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en       <= 1'b0;
+      wr_addr     <= 9'd0;
+      wr_data     <= 32'd0;
+      hist1_valid <= 1'b0;
+      hist1_label <= 9'd0;
+      hist1_data  <= 32'd0;
+      hist2_valid <= 1'b0;
+      hist2_label <= 9'd0;
+      hist2_data  <= 32'd0;
+    end else begin
+      wr_en       <= s14_valid;
+      wr_addr     <= s14_label;
+      wr_data     <= result;
+      hist1_valid <= wr_en;
+      hist1_label <= wr_addr;
+      hist1_data  <= wr_data;
+      hist2_valid <= hist1_valid;
+      hist2_label <= hist1_label;
+      hist2_data  <= hist1_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1243 @@
+// Union-find of the back end, stages 8 to 11
+// A beat reads the parents of its previous-column labels at stage 8, captures
+// them at the macro pins at 9, looks the parents up in the bitmaps and the
+// merge list at 10 and decides at 11, where every connected neighbour is
+// resolved to its root. The beat then takes the lowest free label, joins its
+// single root, or merges the highest root into the lowest one and decides
+// again in the next cycle. Merges that the parent table or a lookup does not
+// show yet are followed by keeping every looked-up label's list state
+// current on each merge. The upper neighbour needs no read: it is the label
+// of the head's previous beat, which is still a root.
+module union_find
+  import lidar_pkg::*;
+#(
+  parameter int NEIGHBOR_DIRS = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // control and status
+  input  logic clear_start,
+  output logic be_clear_done,
+  output logic be_idle,
+  output logic find_error,
+  output logic exhausted,
+
+  // beat from the front end
+  input  logic fe_valid,
+  output logic be_ready,
+  input  logic [1:0]  fe_head,
+  input  logic [7:0]  fe_row,
+  input  logic [10:0] fe_col,
+  input  logic [15:0] fe_range,
+  input  logic [7:0]  fe_height,
+  input  logic [1:0]  fe_class,
+  input  logic [3:0]  fe_conn,
+  input  logic [8:0]  fe_left_label,
+  input  logic [8:0]  fe_diag_lo_label,
+  input  logic [8:0]  fe_diag_hi_label,
+
+  // previous-column write
+  output logic        pw_valid,
+  output logic [1:0]  pw_head,
+  output logic [7:0]  pw_row,
+  output logic [31:0] pw_entry,
+
+  // parent table, two copies
+  output logic        parent0_en,
+  output logic        parent0_we,
+  output logic [8:0]  parent0_addr,
+  output logic [15:0] parent0_wr_data,
+  input  logic [15:0] parent0_rd_data,
+  output logic        parent1_en,
+  output logic        parent1_we,
+  output logic [8:0]  parent1_addr,
+  output logic [15:0] parent1_wr_data,
+  input  logic [15:0] parent1_rd_data,
+
+  // label word
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  input  logic label_almost_full,
+
+  // merge record
+  output logic        merge_valid,
+  output logic [8:0]  merge_child,
+  output logic [8:0]  merge_root,
+  output logic [1:0]  merge_head,
+  output logic [10:0] merge_column,
+  input  logic object_almost_full,
+
+  // accumulator operation at stage 12
+  output logic        acc_valid,
+  output logic        acc_read,
+  output logic [1:0]  acc_kind,
+  output logic        acc_use_held,
+  output logic [8:0]  acc_label,
+  output logic        acc_beat,
+  output logic [1:0]  acc_head,
+  output logic [10:0] acc_column,
+  output logic [31:0] acc_word0,
+  output logic [31:0] acc_word1,
+  output logic [31:0] acc_word2,
+
+  // emitter
+  input  logic       emit_force,
+  input  logic       emit_free_valid,
+  input  logic [8:0] emit_free_label,
+  input  logic       emit_busy,
+  output logic [511:0]    free_map,
+  output logic            label_alloc,
+  output logic [3:0]      held_valid,
+  output logic [3:0][8:0] held_label
+);
+
+  localparam int DIRS = NEIGHBOR_DIRS;
+  localparam int LIST_DEPTH = 8;
+
+  // candidate 1 is the upper neighbour, the others come from the previous column
+  localparam int UPPER = 1;
+
+  // parent data source of a candidate at stage 10
+  localparam logic [1:0] SRC_HOLD = 2'd0;
+  localparam logic [1:0] SRC_PIN0 = 2'd1;
+  localparam logic [1:0] SRC_PIN1 = 2'd2;
+
+  // Stage 11 states. A find reads, waits for the pins, then looks up and at
+  // the same time reads the next parent in case the chain goes on.
+  localparam logic [1:0] ST_DECIDE = 2'd0;
+  localparam logic [1:0] ST_READ   = 2'd1;
+  localparam logic [1:0] ST_DATA   = 2'd2;
+  localparam logic [1:0] ST_LOOKUP = 2'd3;
+
+  // accumulator operations
+  localparam logic [1:0] OP_NEW   = 2'd0;
+  localparam logic [1:0] OP_JOIN  = 2'd1;
+  localparam logic [1:0] OP_CHILD = 2'd2;
+
+  // Lowest set bit of a 512-bit vector as a balanced tree. Bit 9 of the
+  // result is 1 when any bit is set.
+  function automatic logic [9:0] lowest_set(input logic [511:0] bits);
+    logic [511:0]      valid;
+    logic [511:0][8:0] index;
+    valid = bits;
+    for (int i = 0; i < 512; i++) begin
+      index[i] = 9'(i);
+    end
+    for (int level = 0; level < 9; level++) begin
+      for (int i = 0; i < (256 >> level); i++) begin
+        index[i] = valid[2*i] ? index[2*i] : index[2*i+1];
+        valid[i] = valid[2*i] | valid[2*i+1];
+      end
+    end
+    return {valid[0], index[0]};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // registers
+  // ------------------------------------------------------------------
+
+  // input skid
+  logic        skid_valid;
+  logic [1:0]  skid_head;
+  logic [7:0]  skid_row;
+  logic [10:0] skid_col;
+  logic [15:0] skid_range;
+  logic [7:0]  skid_height;
+  logic [1:0]  skid_class;
+  logic [3:0]  skid_conn;
+  logic [8:0]  skid_left;
+  logic [8:0]  skid_diag_lo;
+  logic [8:0]  skid_diag_hi;
+
+  // stage 9
+  logic                  s9_valid;
+  logic [1:0]            s9_head;
+  logic [7:0]            s9_row;
+  logic [10:0]           s9_col;
+  logic [15:0]           s9_range;
+  logic [7:0]            s9_height;
+  logic [1:0]            s9_class;
+  logic [DIRS-1:0]       s9_cand_valid;
+  logic [DIRS-1:0][8:0]  s9_cand_label;
+  logic [DIRS-1:0]       s9_has_parent;
+  logic [DIRS-1:0]       s9_parent_copy;
+  logic [LIST_DEPTH-1:0] s9_mask;
+  logic                  capture0;
+  logic                  capture1;
+  logic                  find_capture;
+  logic [8:0]            parent0_pin;
+  logic [8:0]            parent1_pin;
+  logic [8:0]            find_parent_pin;
+
+  // stage 10 candidates, with the state of their labels
+  logic                  s10_valid;
+  logic [1:0]            s10_head;
+  logic [7:0]            s10_row;
+  logic [10:0]           s10_col;
+  logic [15:0]           s10_range;
+  logic [7:0]            s10_height;
+  logic [1:0]            s10_class;
+  logic [LIST_DEPTH-1:0] s10_mask;
+  logic [DIRS-1:0]       s10_cand_valid;
+  logic [DIRS-1:0][8:0]  s10_cand_label;
+  logic [DIRS-1:0]       s10_label_root;
+  logic [DIRS-1:0]       s10_label_free;
+  logic [DIRS-1:0]       s10_listed;
+  logic [DIRS-1:0][8:0]  s10_listed_root;
+  logic [DIRS-1:0]       s10_has_parent;
+  logic [DIRS-1:0][1:0]  s10_parent_source;
+  logic [DIRS-1:0][8:0]  s10_parent_hold;
+
+  // stage 11 candidates, with the state of their labels and parents
+  logic                  s11_valid;
+  logic [1:0]            s11_head;
+  logic [7:0]            s11_row;
+  logic [10:0]           s11_col;
+  logic [15:0]           s11_range;
+  logic [7:0]            s11_height;
+  logic [1:0]            s11_class;
+  logic                  s11_first;
+  logic                  s11_had_merge;
+  logic [1:0]            s11_state;
+  logic [1:0]            s11_find_cand;
+  logic [8:0]            find_address;
+  logic [LIST_DEPTH-1:0] s11_mask;
+  logic [DIRS-1:0]       s11_cand_valid;
+  logic [DIRS-1:0][8:0]  s11_cand_label;
+  logic [DIRS-1:0]       s11_label_root;
+  logic [DIRS-1:0]       s11_label_free;
+  logic [DIRS-1:0]       s11_listed;
+  logic [DIRS-1:0][8:0]  s11_listed_root;
+  logic [DIRS-1:0]       s11_has_parent;
+  logic [DIRS-1:0][8:0]  s11_parent;
+  logic [DIRS-1:0]       s11_parent_root;
+  logic [DIRS-1:0]       s11_parent_free;
+  logic [DIRS-1:0]       s11_parent_listed;
+  logic [DIRS-1:0][8:0]  s11_parent_listed_root;
+  logic [DIRS-1:0][8:0]  s11_first_label;
+  logic [DIRS-1:0]       s11_compress;
+  logic                  s11_upper_labelled;
+  logic                  s11_upper_bypass;
+
+  // parent port operation issued by stage 11 for the next cycle
+  logic       port_op_valid;
+  logic       port_op_write;
+  logic [8:0] port_addr;
+  logic [8:0] port_data;
+
+  // parent clear
+  logic       clearing;
+  logic [8:0] clear_count;
+
+  // merge list, newest at entry 0
+  logic [LIST_DEPTH-1:0]      list_valid;
+  logic [LIST_DEPTH-1:0][8:0] list_child;
+  logic [LIST_DEPTH-1:0][8:0] list_root;
+
+  // per-head state of the latest beat that left stage 11, and the label of
+  // the latest beat of any head
+  logic [3:0][8:0] last_label;
+  logic [3:0]      last_labelled;
+  logic [8:0]      leave_label;
+  logic            leave_labelled;
+
+  // root bitmap, where a free label counts as a root
+  logic [511:0] root_map;
+
+  // accumulator stages 13 to 15, for be_idle
+  logic [2:0] acc_pipe;
+
+  // merge of this cycle, highest root into the lowest
+  logic                 push;
+  logic [8:0]           root_min;
+  logic [8:0]           root_max;
+  logic [DIRS-1:0][8:0] root;
+  logic [DIRS-1:0]      is_max;
+
+  // A label that this cycle's merge makes a child equals the root of the
+  // candidate that holds the highest root. The compares start before the
+  // highest root is known.
+  function automatic logic is_merged(input logic [8:0] value);
+    logic hit;
+    hit = 1'b0;
+    for (int k = 0; k < DIRS; k++) begin
+      hit = hit | (is_max[k] & (value == root[k]));
+    end
+    return push & hit;
+  endfunction
+
+  // Carry a label's list state {listed, root} across this cycle's merge. A
+  // listed root that is merged moves to the new root, and an unlisted label
+  // that is merged becomes listed.
+  function automatic logic [9:0] follow(input logic hit, input logic [8:0] tracked, input logic [8:0] value);
+    if (hit) begin
+      return {1'b1, is_merged(tracked) ? root_min : tracked};
+    end else if (is_merged(value)) begin
+      return {1'b1, root_min};
+    end
+    return {1'b0, tracked};
+  endfunction
+
+  // The same for the merge of the previous cycle, from the merge record
+  // register. Applying a merge twice changes nothing.
+  function automatic logic [9:0] follow_last(input logic hit, input logic [8:0] tracked,
+                                             input logic [8:0] value);
+    if (merge_valid && hit && tracked == merge_child) begin
+      return {1'b1, merge_root};
+    end else if (merge_valid && !hit && value == merge_child) begin
+      return {1'b1, merge_root};
+    end
+    return {hit, tracked};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // stage 8 beat and parent copies
+  // ------------------------------------------------------------------
+
+  logic            s8_valid;
+  logic [1:0]      s8_head;
+  logic [7:0]      s8_row;
+  logic [10:0]     s8_col;
+  logic [15:0]     s8_range;
+  logic [7:0]      s8_height;
+  logic [1:0]      s8_class;
+  logic [3:0]      s8_conn;
+  logic [3:0][8:0] s8_label;
+  logic            copy0_used;
+  logic            copy1_used;
+  logic [1:0]      copy0_cand;
+  logic [1:0]      copy1_cand;
+  logic            port_busy;
+  logic            read0;
+  logic            read1;
+  logic            transfer;
+  logic            move_8_9;
+  logic            move_9_10;
+  logic            move_10_11;
+
+  assign transfer = fe_valid & be_ready;
+  assign s8_valid = skid_valid | transfer;
+
+  always_comb begin
+    if (skid_valid) begin
+      s8_head     = skid_head;
+      s8_row      = skid_row;
+      s8_col      = skid_col;
+      s8_range    = skid_range;
+      s8_height   = skid_height;
+      s8_class    = skid_class;
+      s8_conn     = skid_conn;
+      s8_label[0] = skid_left;
+      s8_label[2] = skid_diag_lo;
+      s8_label[3] = skid_diag_hi;
+    end else begin
+      s8_head     = fe_head;
+      s8_row      = fe_row;
+      s8_col      = fe_col;
+      s8_range    = fe_range;
+      s8_height   = fe_height;
+      s8_class    = fe_class;
+      s8_conn     = fe_conn;
+      s8_label[0] = fe_left_label;
+      s8_label[2] = fe_diag_lo_label;
+      s8_label[3] = fe_diag_hi_label;
+    end
+    s8_label[UPPER] = 9'd0;
+    if (s8_class != CLASS_OBJECT) begin
+      s8_conn = 4'b0000;
+    end
+    for (int k = DIRS; k < 4; k++) begin
+      s8_conn[k] = 1'b0;
+    end
+  end
+
+  // Copy 0 reads the left label and copy 1 a diagonal. A diagonal also takes
+  // copy 0 when there is no left neighbour.
+  always_comb begin
+    copy0_used = s8_conn[0];
+    copy0_cand = 2'd0;
+    copy1_used = 1'b0;
+    copy1_cand = 2'd2;
+    for (int k = 2; k < DIRS; k++) begin
+      if (!copy0_used && s8_conn[k]) begin
+        copy0_used = 1'b1;
+        copy0_cand = 2'(k);
+      end else if (!copy1_used && s8_conn[k]) begin
+        copy1_used = 1'b1;
+        copy1_cand = 2'(k);
+      end
+    end
+  end
+
+  logic chase_read;
+
+  assign chase_read = s11_valid & (s11_state == ST_LOOKUP);
+  assign port_busy  = clearing | port_op_valid | chase_read;
+  assign read0      = s8_valid & copy0_used & ~port_busy;
+  assign read1      = s8_valid & copy1_used & ~port_busy;
+
+  // parent macro pins
+  assign parent0_en = clearing | port_op_valid | chase_read | read0;
+  assign parent0_we = clearing | (port_op_valid & port_op_write);
+  always_comb begin
+    if (clearing) begin
+      parent0_addr = clear_count;
+    end else if (port_op_valid) begin
+      parent0_addr = port_addr;
+    end else if (chase_read) begin
+      parent0_addr = find_parent_pin;
+    end else begin
+      parent0_addr = s8_label[copy0_cand];
+    end
+  end
+  assign parent0_wr_data = {7'd0, clearing ? clear_count : port_data};
+  assign parent1_en      = clearing | (port_op_valid & port_op_write) | read1;
+  assign parent1_we      = clearing | (port_op_valid & port_op_write);
+  assign parent1_addr    = clearing ? clear_count : (port_op_valid ? port_addr : s8_label[copy1_cand]);
+  assign parent1_wr_data = {7'd0, clearing ? clear_count : port_data};
+
+  // Entry bits 15:9 are written as zero and never read back.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [13:0] parent_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign parent_spare = {parent0_rd_data[15:9], parent1_rd_data[15:9]};
+
+  // ------------------------------------------------------------------
+  // stage 9 lookups of the previous-column labels
+  // ------------------------------------------------------------------
+
+  logic [DIRS-1:0]      s9_label_root;
+  logic [DIRS-1:0]      s9_label_free;
+  logic [DIRS-1:0]      s9_listed;
+  logic [DIRS-1:0][8:0] s9_listed_root;
+
+  always_comb begin
+    for (int k = 0; k < DIRS; k++) begin
+      s9_label_root[k]  = 1'b0;
+      s9_label_free[k]  = 1'b0;
+      s9_listed[k]      = 1'b0;
+      s9_listed_root[k] = 9'd0;
+      if (k != UPPER) begin
+        s9_label_root[k] = root_map[s9_cand_label[k]];
+        s9_label_free[k] = free_map[s9_cand_label[k]];
+        for (int e = LIST_DEPTH - 1; e >= 0; e--) begin
+          if (list_valid[e] && s9_mask[e] && list_child[e] == s9_cand_label[k]) begin
+            s9_listed[k]      = 1'b1;
+            s9_listed_root[k] = list_root[e];
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // stage 10 parent lookups, lent to a find of stage 11 in its lookup cycle
+  // ------------------------------------------------------------------
+
+  logic [DIRS-1:0][8:0] s10_parent;
+  logic [DIRS-1:0]      s10_listed_now;
+  logic [DIRS-1:0][8:0] s10_listed_root_now;
+  logic [DIRS-1:0][8:0] look_value;
+  logic [DIRS-1:0]      look_root;
+  logic [DIRS-1:0]      look_free;
+  logic [DIRS-1:0]      look_listed;
+  logic [DIRS-1:0][8:0] look_listed_root;
+  logic                 find_lookup;
+
+  assign find_lookup = chase_read;
+
+  // the chain ends at a root, a listed label or a parent that is not lower
+  logic find_resolved;
+
+  always_comb begin
+    find_resolved = 1'b1;
+    for (int k = 0; k < DIRS; k++) begin
+      if (s11_find_cand == 2'(k)) begin
+        find_resolved = look_root[k] | look_listed[k] | (find_parent_pin >= find_address);
+      end
+    end
+  end
+
+  // Stage 10 follows a merge one cycle late, so that the stage-9 compare and
+  // the move into stage 10 need not wait for the decision of stage 11.
+  always_comb begin
+    for (int k = 0; k < DIRS; k++) begin
+      {s10_listed_now[k], s10_listed_root_now[k]} = follow_last(s10_listed[k], s10_listed_root[k],
+                                                                s10_cand_label[k]);
+      case (s10_parent_source[k])
+        SRC_PIN0: s10_parent[k] = parent0_pin;
+        SRC_PIN1: s10_parent[k] = parent1_pin;
+        default:  s10_parent[k] = s10_parent_hold[k];
+      endcase
+      look_value[k]       = s10_parent[k];
+      look_root[k]        = 1'b0;
+      look_free[k]        = 1'b0;
+      look_listed[k]      = 1'b0;
+      look_listed_root[k] = 9'd0;
+      if (k != UPPER) begin
+        if (find_lookup && s11_find_cand == 2'(k)) begin
+          look_value[k] = find_parent_pin;
+        end
+        look_root[k] = root_map[look_value[k]];
+        look_free[k] = free_map[look_value[k]];
+        for (int e = LIST_DEPTH - 1; e >= 0; e--) begin
+          if (list_valid[e] && (find_lookup ? s11_mask[e] : s10_mask[e]) &&
+              list_child[e] == look_value[k]) begin
+            look_listed[k]      = 1'b1;
+            look_listed_root[k] = list_root[e];
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // stage 11 decision
+  // ------------------------------------------------------------------
+
+  logic                 is_object;
+  logic                 freeze;
+  logic                 act;
+  logic [DIRS-1:0][8:0] label;
+  logic [DIRS-1:0]      listed;
+  logic [DIRS-1:0][8:0] listed_root;
+  logic [DIRS-1:0]      label_root;
+  logic [DIRS-1:0]      label_free;
+  logic [DIRS-1:0]      cand_valid;
+  logic [DIRS-1:0]      done;
+  logic [DIRS-1:0]      drop;
+  logic [DIRS-1:0]      need;
+  logic [DIRS-1:0][8:0] need_address;
+  logic [DIRS-1:0]      error;
+  logic [DIRS-1:0]      use_root;
+
+  assign is_object = (s11_class == CLASS_OBJECT);
+  assign freeze    = label_almost_full | emit_force;
+  assign act       = s11_valid & (s11_state == ST_DECIDE) & ~freeze;
+
+  always_comb begin
+    for (int k = 0; k < DIRS; k++) begin
+      // The upper label is the one that the head's previous beat received.
+      // Labels belong to one head and only a beat of that head can merge
+      // them, so it is still a root in this beat's first cycle. When that
+      // beat left on the edge that brought this one in, its label was not
+      // yet in the per-head state at the move.
+      if (k == UPPER && s11_first) begin
+        label[k]       = s11_upper_bypass ? leave_label : s11_cand_label[k];
+        listed[k]      = 1'b0;
+        listed_root[k] = s11_listed_root[k];
+        label_root[k]  = 1'b1;
+        label_free[k]  = 1'b0;
+        cand_valid[k]  = s11_cand_valid[k] &
+                         (s11_upper_bypass ? leave_labelled : s11_upper_labelled);
+      end else begin
+        label[k]       = s11_cand_label[k];
+        listed[k]      = s11_listed[k];
+        listed_root[k] = s11_listed_root[k];
+        label_root[k]  = s11_label_root[k];
+        label_free[k]  = s11_label_free[k];
+        cand_valid[k]  = s11_cand_valid[k];
+      end
+
+      done[k]         = 1'b0;
+      root[k]         = label[k];
+      drop[k]         = 1'b0;
+      need[k]         = 1'b0;
+      need_address[k] = label[k];
+      error[k]        = 1'b0;
+      if (!cand_valid[k]) begin
+        done[k] = 1'b0;
+      end else if (listed[k]) begin
+        done[k] = 1'b1;
+        root[k] = listed_root[k];
+      end else if (label_root[k]) begin
+        done[k] = 1'b1;
+        drop[k] = label_free[k];
+      end else if (!s11_has_parent[k]) begin
+        need[k] = 1'b1;
+      end else if (s11_parent[k] >= label[k]) begin
+        // a corrupted table gives the label itself as root
+        done[k]  = 1'b1;
+        error[k] = 1'b1;
+      end else if (s11_parent_listed[k]) begin
+        done[k] = 1'b1;
+        root[k] = s11_parent_listed_root[k];
+      end else if (s11_parent_root[k]) begin
+        done[k] = 1'b1;
+        root[k] = s11_parent[k];
+        drop[k] = s11_parent_free[k];
+      end else begin
+        need[k]         = 1'b1;
+        need_address[k] = s11_parent[k];
+      end
+      use_root[k] = cand_valid[k] & done[k] & ~drop[k];
+    end
+  end
+
+  // lowest and highest root from one set of pairwise compares
+  logic [DIRS-1:0][DIRS-1:0] below;
+  logic [DIRS-1:0]           is_min;
+  logic                      any_use;
+  logic                      distinct_roots;
+
+  always_comb begin
+    for (int i = 0; i < DIRS; i++) begin
+      for (int j = 0; j < DIRS; j++) begin
+        below[i][j] = root[i] < root[j];
+      end
+    end
+    distinct_roots = 1'b0;
+    for (int i = 0; i < DIRS; i++) begin
+      is_min[i] = use_root[i];
+      is_max[i] = use_root[i];
+      for (int j = 0; j < DIRS; j++) begin
+        if (j < i) begin
+          is_min[i] = is_min[i] & ~(use_root[j] & ~below[i][j]);
+          is_max[i] = is_max[i] & ~(use_root[j] & ~below[j][i]);
+        end else if (j > i) begin
+          is_min[i]      = is_min[i] & ~(use_root[j] & below[j][i]);
+          is_max[i]      = is_max[i] & ~(use_root[j] & below[i][j]);
+          distinct_roots = distinct_roots | (use_root[i] & use_root[j] & (root[i] != root[j]));
+        end
+      end
+    end
+    any_use  = |use_root;
+    root_min = 9'd0;
+    root_max = 9'd0;
+    for (int i = 0; i < DIRS; i++) begin
+      root_min = root_min | (is_min[i] ? root[i] : 9'd0);
+      root_max = root_max | (is_max[i] ? root[i] : 9'd0);
+    end
+  end
+
+  logic       any_need;
+  logic [1:0] find_cand;
+  logic       compress_pending;
+  logic [1:0] compress_cand;
+
+  always_comb begin
+    any_need         = 1'b0;
+    find_cand        = 2'd0;
+    compress_pending = 1'b0;
+    compress_cand    = 2'd0;
+    for (int k = DIRS - 1; k >= 0; k--) begin
+      if (need[k]) begin
+        any_need  = 1'b1;
+        find_cand = 2'(k);
+      end
+      if (s11_compress[k] && use_root[k]) begin
+        compress_pending = 1'b1;
+        compress_cand    = 2'(k);
+      end
+    end
+  end
+
+  logic [9:0] low_free;
+  logic       any_free;
+  logic       do_find;
+  logic       do_merge;
+  logic       do_compress;
+  logic       s11_leave;
+  logic       new_label;
+  logic       labelled;
+  logic [8:0] out_label;
+  logic [1:0] out_class;
+
+  assign low_free = lowest_set(free_map);
+  assign any_free = low_free[9];
+
+  assign do_find     = act & is_object & any_need;
+  assign do_merge    = act & is_object & ~any_need & distinct_roots & ~object_almost_full;
+  assign do_compress = act & is_object & ~any_need & ~distinct_roots & compress_pending;
+  assign s11_leave   = act & (~is_object | (~any_need & ~distinct_roots & ~compress_pending));
+  assign push        = do_merge;
+
+  assign new_label = is_object & ~any_use;
+  assign labelled  = is_object & (any_use | any_free);
+  assign out_label = labelled ? (any_use ? root_min : low_free[8:0]) : 9'd0;
+
+  always_comb begin
+    if (is_object) begin
+      out_class = labelled ? CLASS_OBJECT : CLASS_UNLABEL;
+    end else begin
+      out_class = s11_class;
+    end
+  end
+
+  assign word_valid = s11_leave;
+  assign word_data  = {out_class, s11_head, s11_row, s11_col, out_label};
+
+  assign pw_valid = s11_leave;
+  assign pw_head  = s11_head;
+  assign pw_row   = s11_row;
+  assign pw_entry = {s11_col[5:0], labelled, out_label, s11_range};
+
+  always_comb begin
+    held_valid = 4'b0000;
+    held_label = '0;
+    for (int k = 0; k < DIRS; k++) begin
+      held_valid[k] = s11_valid & cand_valid[k];
+      held_label[k] = label[k];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // pipeline movement and input skid
+  // ------------------------------------------------------------------
+
+  assign move_10_11 = s10_valid & (~s11_valid | s11_leave);
+  assign move_9_10  = s9_valid & (~s10_valid | move_10_11);
+  assign move_8_9   = s8_valid & ~((copy0_used | copy1_used) & port_busy) & (~s9_valid | move_9_10);
+
+  logic skid_load;
+  logic skid_next;
+  logic skid_clk;
+
+  assign skid_load = transfer & ~skid_valid & ~move_8_9;
+  assign skid_next = skid_valid ? ~move_8_9 : skid_load;
+
+  lidar_cg u_cg_skid (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_head    <= 2'd0;
+      skid_row     <= 8'd0;
+      skid_col     <= 11'd0;
+      skid_range   <= 16'd0;
+      skid_height  <= 8'd0;
+      skid_class   <= 2'd0;
+      skid_conn    <= 4'd0;
+      skid_left    <= 9'd0;
+      skid_diag_lo <= 9'd0;
+      skid_diag_hi <= 9'd0;
+    end else begin
+      skid_head    <= fe_head;
+      skid_row     <= fe_row;
+      skid_col     <= fe_col;
+      skid_range   <= fe_range;
+      skid_height  <= fe_height;
+      skid_class   <= fe_class;
+      skid_conn    <= fe_conn;
+      skid_left    <= fe_left_label;
+      skid_diag_lo <= fe_diag_lo_label;
+      skid_diag_hi <= fe_diag_hi_label;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      be_ready   <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+      be_ready   <= ~skid_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // stage 9 registers
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s9_valid       <= 1'b0;
+      s9_head        <= 2'd0;
+      s9_row         <= 8'd0;
+      s9_col         <= 11'd0;
+      s9_range       <= 16'd0;
+      s9_height      <= 8'd0;
+      s9_class       <= 2'd0;
+      s9_cand_valid  <= '0;
+      s9_cand_label  <= '0;
+      s9_has_parent  <= '0;
+      s9_parent_copy <= '0;
+      s9_mask        <= '0;
+      capture0       <= 1'b0;
+      capture1       <= 1'b0;
+    end else begin
+      capture0 <= read0 & move_8_9;
+      capture1 <= read1 & move_8_9;
+      if (move_8_9) begin
+        s9_valid  <= 1'b1;
+        s9_head   <= s8_head;
+        s9_row    <= s8_row;
+        s9_col    <= s8_col;
+        s9_range  <= s8_range;
+        s9_height <= s8_height;
+        s9_class  <= s8_class;
+        for (int k = 0; k < DIRS; k++) begin
+          s9_cand_valid[k]  <= s8_conn[k];
+          s9_cand_label[k]  <= s8_label[k];
+          s9_has_parent[k]  <= (copy0_used && copy0_cand == 2'(k)) || (copy1_used && copy1_cand == 2'(k));
+          s9_parent_copy[k] <= copy1_used && copy1_cand == 2'(k);
+        end
+        // a merge decided in the cycle of the read is already missed by it
+        s9_mask <= push ? {{(LIST_DEPTH-1){1'b0}}, 1'b1} : '0;
+      end else begin
+        if (move_9_10) begin
+          s9_valid <= 1'b0;
+        end
+        if (push) begin
+          s9_mask <= {s9_mask[LIST_DEPTH-2:0], 1'b1};
+        end
+      end
+    end
+  end
+
+  // parent pin registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parent0_pin     <= 9'd0;
+      parent1_pin     <= 9'd0;
+      find_parent_pin <= 9'd0;
+      find_capture    <= 1'b0;
+    end else begin
+      find_capture <= (port_op_valid & ~port_op_write) | chase_read;
+      if (capture0) begin
+        parent0_pin <= parent0_rd_data[8:0];
+      end
+      if (capture1) begin
+        parent1_pin <= parent1_rd_data[8:0];
+      end
+      if (find_capture) begin
+        find_parent_pin <= parent0_rd_data[8:0];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // stage 10 registers
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s10_valid  <= 1'b0;
+      s10_head   <= 2'd0;
+      s10_row    <= 8'd0;
+      s10_col    <= 11'd0;
+      s10_range  <= 16'd0;
+      s10_height <= 8'd0;
+      s10_class  <= 2'd0;
+      s10_mask   <= '0;
+    end else if (move_9_10) begin
+      s10_valid  <= 1'b1;
+      s10_head   <= s9_head;
+      s10_row    <= s9_row;
+      s10_col    <= s9_col;
+      s10_range  <= s9_range;
+      s10_height <= s9_height;
+      s10_class  <= s9_class;
+      s10_mask   <= push ? {s9_mask[LIST_DEPTH-2:0], 1'b1} : s9_mask;
+    end else begin
+      if (move_10_11) begin
+        s10_valid <= 1'b0;
+      end
+      if (push) begin
+        s10_mask <= {s10_mask[LIST_DEPTH-2:0], 1'b1};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s10_cand_valid    <= '0;
+      s10_cand_label    <= '0;
+      s10_label_root    <= '0;
+      s10_label_free    <= '0;
+      s10_listed        <= '0;
+      s10_listed_root   <= '0;
+      s10_has_parent    <= '0;
+      s10_parent_source <= '0;
+      s10_parent_hold   <= '0;
+    end else if (move_9_10) begin
+      for (int k = 0; k < DIRS; k++) begin
+        s10_cand_valid[k]  <= s9_cand_valid[k];
+        s10_cand_label[k]  <= s9_cand_label[k];
+        s10_label_root[k]  <= s9_label_root[k];
+        s10_label_free[k]  <= s9_label_free[k];
+        s10_listed[k]      <= s9_listed[k];
+        s10_listed_root[k] <= s9_listed_root[k];
+        s10_has_parent[k]  <= s9_has_parent[k];
+        s10_parent_hold[k] <= 9'd0;
+        if (!s9_has_parent[k]) begin
+          s10_parent_source[k] <= SRC_HOLD;
+        end else if (s9_parent_copy[k]) begin
+          s10_parent_source[k] <= SRC_PIN1;
+        end else begin
+          s10_parent_source[k] <= SRC_PIN0;
+        end
+      end
+    end else if (s10_valid) begin
+      for (int k = 0; k < DIRS; k++) begin
+        s10_parent_hold[k]   <= s10_parent[k];
+        s10_parent_source[k] <= SRC_HOLD;
+        s10_listed[k]        <= s10_listed_now[k];
+        s10_listed_root[k]   <= s10_listed_root_now[k];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // stage 11 registers
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s11_valid     <= 1'b0;
+      s11_head      <= 2'd0;
+      s11_row       <= 8'd0;
+      s11_col       <= 11'd0;
+      s11_range     <= 16'd0;
+      s11_height    <= 8'd0;
+      s11_class     <= 2'd0;
+      s11_first     <= 1'b0;
+      s11_had_merge <= 1'b0;
+      s11_state     <= ST_DECIDE;
+      s11_find_cand <= 2'd0;
+      find_address  <= 9'd0;
+      s11_mask      <= '0;
+    end else if (move_10_11) begin
+      s11_valid     <= 1'b1;
+      s11_head      <= s10_head;
+      s11_row       <= s10_row;
+      s11_col       <= s10_col;
+      s11_range     <= s10_range;
+      s11_height    <= s10_height;
+      s11_class     <= s10_class;
+      s11_first     <= 1'b1;
+      s11_had_merge <= 1'b0;
+      s11_state     <= ST_DECIDE;
+      s11_mask      <= s10_mask;
+    end else if (s11_leave) begin
+      s11_valid <= 1'b0;
+    end else if (s11_valid) begin
+      if (push) begin
+        s11_mask <= {s11_mask[LIST_DEPTH-2:0], 1'b1};
+      end
+      case (s11_state)
+        ST_DECIDE: begin
+          s11_first <= 1'b0;
+          if (do_find) begin
+            s11_state     <= ST_READ;
+            s11_find_cand <= find_cand;
+            find_address  <= need_address[find_cand];
+          end
+          if (do_merge) begin
+            s11_had_merge <= 1'b1;
+          end
+        end
+        ST_READ:  s11_state <= ST_DATA;
+        ST_DATA:  s11_state <= ST_LOOKUP;
+        default: begin
+          if (find_resolved) begin
+            s11_state <= ST_DECIDE;
+          end else begin
+            s11_state    <= ST_DATA;
+            find_address <= find_parent_pin;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The list state of each label and parent follows every merge, so the
+  // decision never compares against the whole list.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s11_cand_valid         <= '0;
+      s11_cand_label         <= '0;
+      s11_label_root         <= '0;
+      s11_label_free         <= '0;
+      s11_listed             <= '0;
+      s11_listed_root        <= '0;
+      s11_has_parent         <= '0;
+      s11_parent             <= '0;
+      s11_parent_root        <= '0;
+      s11_parent_free        <= '0;
+      s11_parent_listed      <= '0;
+      s11_parent_listed_root <= '0;
+      s11_first_label        <= '0;
+      s11_compress           <= '0;
+      s11_upper_labelled     <= 1'b0;
+      s11_upper_bypass       <= 1'b0;
+    end else if (move_10_11) begin
+      // the upper candidate takes the head's state here, off stage 11
+      s11_upper_labelled <= last_labelled[s10_head];
+      s11_upper_bypass   <= s11_leave && s11_head == s10_head;
+      for (int k = 0; k < DIRS; k++) begin
+        s11_cand_valid[k]         <= s10_cand_valid[k];
+        s11_cand_label[k]         <= (k == UPPER) ? last_label[s10_head] : s10_cand_label[k];
+        s11_label_root[k]         <= s10_label_root[k];
+        s11_label_free[k]         <= s10_label_free[k];
+        s11_listed[k]             <= (k == UPPER) ? 1'b0 : s10_listed_now[k];
+        s11_listed_root[k]        <= (k == UPPER) ? 9'd0 : s10_listed_root_now[k];
+        s11_has_parent[k]         <= s10_has_parent[k];
+        s11_parent[k]             <= s10_parent[k];
+        s11_parent_root[k]        <= look_root[k];
+        s11_parent_free[k]        <= look_free[k];
+        s11_parent_listed[k]      <= look_listed[k];
+        s11_parent_listed_root[k] <= look_listed_root[k];
+        s11_first_label[k]        <= s10_cand_label[k];
+        s11_compress[k]           <= 1'b0;
+      end
+    end else if (s11_valid && s11_state == ST_LOOKUP) begin
+      // The label read is not a root and not listed, so it becomes the label
+      // to resolve, with the data as its parent.
+      for (int k = 0; k < DIRS; k++) begin
+        if (s11_find_cand == 2'(k)) begin
+          s11_cand_label[k]         <= find_address;
+          s11_label_root[k]         <= 1'b0;
+          s11_label_free[k]         <= 1'b0;
+          s11_listed[k]             <= 1'b0;
+          s11_compress[k]           <= find_address != s11_first_label[k];
+          s11_has_parent[k]         <= 1'b1;
+          s11_parent[k]             <= find_parent_pin;
+          s11_parent_root[k]        <= look_root[k];
+          s11_parent_free[k]        <= look_free[k];
+          s11_parent_listed[k]      <= look_listed[k];
+          s11_parent_listed_root[k] <= look_listed_root[k];
+        end
+      end
+    end else if (s11_valid && s11_state == ST_DECIDE) begin
+      for (int k = 0; k < DIRS; k++) begin
+        s11_cand_valid[k] <= cand_valid[k];
+        s11_cand_label[k] <= label[k];
+        s11_label_root[k] <= label_root[k];
+        s11_label_free[k] <= label_free[k];
+        if (k == UPPER && s11_first) begin
+          s11_first_label[k] <= label[k];
+        end
+        {s11_listed[k], s11_listed_root[k]} <= follow(listed[k], listed_root[k], label[k]);
+        {s11_parent_listed[k], s11_parent_listed_root[k]} <= follow(s11_parent_listed[k],
+                                                                    s11_parent_listed_root[k], s11_parent[k]);
+        if (do_compress && compress_cand == 2'(k)) begin
+          s11_compress[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // parent port operation for the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_op_valid <= 1'b0;
+      port_op_write <= 1'b0;
+      port_addr     <= 9'd0;
+      port_data     <= 9'd0;
+    end else begin
+      port_op_valid <= do_find | do_merge | do_compress;
+      port_op_write <= do_merge | do_compress;
+      if (do_find) begin
+        port_addr <= need_address[find_cand];
+      end else if (do_merge) begin
+        port_addr <= root_max;
+      end else begin
+        port_addr <= s11_first_label[compress_cand];
+      end
+      port_data <= root_min;
+    end
+  end
+
+  // parent clear, every label its own parent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing      <= 1'b0;
+      clear_count   <= 9'd0;
+      be_clear_done <= 1'b0;
+    end else if (clear_start) begin
+      clearing      <= 1'b1;
+      clear_count   <= 9'd0;
+      be_clear_done <= 1'b0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 9'd1;
+      if (clear_count == 9'd511) begin
+        clearing      <= 1'b0;
+        be_clear_done <= 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // merge list
+  // ------------------------------------------------------------------
+
+  logic list_clk;
+
+  lidar_cg u_cg_list (
+    .clk     (clk),
+    .enable  (push | clear_start),
+    .scan_en (scan_en),
+    .gclk    (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_valid <= '0;
+      list_child <= '0;
+      list_root  <= '0;
+    end else if (clear_start) begin
+      list_valid <= '0;
+      list_child <= '0;
+      list_root  <= '0;
+    end else begin
+      // keep every listed root current
+      for (int e = 1; e < LIST_DEPTH; e++) begin
+        list_valid[e] <= list_valid[e-1];
+        list_child[e] <= list_child[e-1];
+        list_root[e]  <= is_merged(list_root[e-1]) ? root_min : list_root[e-1];
+      end
+      list_valid[0] <= 1'b1;
+      list_child[0] <= root_max;
+      list_root[0]  <= root_min;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // per-head upper state
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_label    <= '0;
+      last_labelled <= '0;
+    end else if (clear_start) begin
+      last_label    <= '0;
+      last_labelled <= '0;
+    end else if (s11_leave) begin
+      last_label[s11_head]    <= out_label;
+      last_labelled[s11_head] <= labelled;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // bitmaps
+  // ------------------------------------------------------------------
+
+  logic [511:0] alloc_hot;
+  logic [511:0] merge_hot;
+  logic [511:0] freed_hot;
+  logic         alloc_now;
+
+  assign alloc_now = s11_leave & new_label & labelled;
+  assign alloc_hot = alloc_now ? (512'd1 << low_free[8:0]) : '0;
+  assign freed_hot = emit_free_valid ? (512'd1 << emit_free_label) : '0;
+
+  // The root bit of a merged child is cleared a cycle after the merge, from
+  // the merge record register, to keep the decode out of stage 11. Every
+  // beat in flight has the new list entry in its mask or follows the merge,
+  // and a beat that reads later sees the cleared bit.
+  assign merge_hot = merge_valid ? (512'd1 << merge_child) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      root_map <= '1;
+    end else if (clear_start) begin
+      free_map <= '1;
+      root_map <= '1;
+    end else begin
+      free_map <= (free_map & ~alloc_hot) | freed_hot;
+      root_map <= (root_map & ~merge_hot) | freed_hot;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // stage 12 accumulator operation and merge record
+  // ------------------------------------------------------------------
+
+  logic [7:0]  acc_row;
+  logic [15:0] acc_range;
+  logic [7:0]  acc_height;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid      <= 1'b0;
+      acc_read       <= 1'b0;
+      acc_kind       <= OP_NEW;
+      acc_use_held   <= 1'b0;
+      acc_label      <= 9'd0;
+      acc_beat       <= 1'b0;
+      acc_head       <= 2'd0;
+      acc_row        <= 8'd0;
+      acc_column     <= 11'd0;
+      acc_range      <= 16'd0;
+      acc_height     <= 8'd0;
+      acc_pipe       <= 3'd0;
+      leave_label    <= 9'd0;
+      leave_labelled <= 1'b0;
+      merge_valid    <= 1'b0;
+      label_alloc    <= 1'b0;
+      find_error     <= 1'b0;
+      exhausted      <= 1'b0;
+      be_idle        <= 1'b0;
+    end else begin
+      acc_valid    <= (s11_leave & labelled) | do_merge;
+      acc_read     <= (s11_leave & labelled & any_use) | do_merge;
+      acc_use_held <= s11_had_merge;
+      acc_beat     <= s11_leave;
+      if (do_merge) begin
+        acc_kind  <= OP_CHILD;
+        acc_label <= root_max;
+      end else begin
+        acc_kind  <= any_use ? OP_JOIN : OP_NEW;
+        acc_label <= out_label;
+      end
+      acc_head   <= s11_head;
+      acc_row    <= s11_row;
+      acc_column <= s11_col;
+      acc_range  <= s11_range;
+      acc_height <= s11_height;
+      acc_pipe   <= {acc_pipe[1:0], acc_valid | acc_beat};
+
+      if (s11_leave) begin
+        leave_label    <= out_label;
+        leave_labelled <= labelled;
+      end
+      merge_valid <= do_merge;
+
+      label_alloc <= alloc_now;
+      find_error  <= act & is_object & (|error);
+      exhausted   <= s11_leave & is_object & ~any_use & ~any_free;
+
+      be_idle <= ~(transfer | skid_valid | s9_valid | s10_valid | s11_valid | port_op_valid |
+                   find_capture | clearing | acc_valid | acc_beat | (|acc_pipe) | merge_valid |
+                   emit_busy);
+    end
+  end
+
+  // merge record
+  logic merge_clk;
+
+  lidar_cg u_cg_merge (
+    .clk     (clk),
+    .enable  (do_merge),
+    .scan_en (scan_en),
+    .gclk    (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_child  <= 9'd0;
+      merge_root   <= 9'd0;
+      merge_head   <= 2'd0;
+      merge_column <= 11'd0;
+    end else begin
+      merge_child  <= root_max;
+      merge_root   <= root_min;
+      merge_head   <= s11_head;
+      merge_column <= s11_col;
+    end
+  end
+
+  assign acc_word0 = {acc_range, acc_range};
+  assign acc_word1 = {acc_row, acc_row, acc_height, acc_height};
+  assign acc_word2 = {8'd1, acc_head, acc_column, acc_column};
+
+endmodule
