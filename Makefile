@@ -1,0 +1,91 @@
+# lidar_seg build
+
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/lidar_seg.toml
+
+PROJECT := $(CURDIR)
+FLOW_WORK := $(PROJECT)/build/flow
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lidar_seg/$(FLOW_VARIANT)
+REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lidar_seg/$(FLOW_VARIANT)
+LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lidar_seg/$(FLOW_VARIANT)
+GRADE := $(PROJECT)/build/grade
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES)
+OPENROAD := LIDAR_GRADE_TCL=$(GRADE)/grade.tcl openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+
+# Yosys's abc hangs with a long TMPDIR
+export TMPDIR := /tmp
+
+.PHONY: grade synth floorplan place ci-flow early check-floorplan check-floorplan-bad
+
+# grade setup
+grade: $(GRADE)/grade.mk $(GRADE)/grade.tcl
+
+$(GRADE)/grade.mk $(GRADE)/grade.tcl: flow/grade/grade.py
+	python3 flow/grade/grade.py --out $(GRADE)
+
+# synthesis and its cell count
+synth: grade
+	$(ORFS) synth
+	$(MAKE) --no-print-directory $(REPORTS)/synth_cells.txt
+
+$(REPORTS)/synth_cells.txt: $(RESULTS)/1_synth.odb
+	LIDAR_RESULTS=$(RESULTS) LIDAR_REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(LOGS)/1_4_count_cells.log flow/report/count_cells.tcl </dev/null
+
+floorplan: synth
+	$(ORFS) floorplan
+
+# through detailed placement, with timing at the slow and fast corners
+place: synth
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(REPORTS)/place_timing_slow.rpt $(REPORTS)/place_timing_fast.rpt \
+	  $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+
+$(REPORTS)/place_timing_%.rpt: $(RESULTS)/3_place.odb
+	LIDAR_CORNER=$* LIDAR_ODB=$< LIDAR_REPORT=$@ \
+	  $(OPENROAD) -log $(LOGS)/3_7_timing_$*.log flow/report/timing.tcl </dev/null
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	LIDAR_ODB=$< LIDAR_DEF=$@ $(OPENROAD) -log $(LOGS)/$*_def.log flow/report/write_def.tcl </dev/null
+
+# The flow in CI stops after global placement, which runs the flow's own checks.
+ci-flow: grade
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def \
+	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk --global-placement
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff_early -j $(NUM_CORES)
+
+# floorplan targets
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def \
+	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
+
+# The bad case must fail, and for its two planted faults.
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan/rotated_macro.def \
+	    --config tests/cases/floorplan/rotated_macro.mk > build/flow/check_floorplan_bad.log 2>&1; then \
+	  cat build/flow/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@cat build/flow/check_floorplan_bad.log
+	@grep -q "u_acc1.*R90" build/flow/check_floorplan_bad.log || { echo "the rotated macro was not reported"; exit 1; }
+	@grep -q "lbl_valid.*west of ret_" build/flow/check_floorplan_bad.log || { echo "the pin order was not reported"; exit 1; }
+	@echo "check_floorplan failed on the bad floorplan for both planted faults"
+
+# CI: the README's test command
+.PHONY: ci test-model bench
+test-model:
+	python3 -m pytest -q model
+
+bench: grade
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff_ci
+
+ci:
+	bash scripts/ci.sh

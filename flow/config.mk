@@ -1,0 +1,66 @@
+# OpenROAD-flow-scripts settings for lidar_seg
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export LIDAR_FLOW_DIR = $(FLOW_DIR)
+export DESIGN_NAME = lidar_seg
+export DESIGN_NICKNAME = lidar_seg
+export PLATFORM = ihp-sg13g2
+
+# sources and grade
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+export VERILOG_FILES := $(shell python3 -c "import json; print(' '.join('$(PROJECT_DIR)/'+f for f in json.load(open('$(DESIGN_JSON)'))['files']))")
+export SDC_FILE = $(FLOW_DIR)/sdc/func.sdc
+export LIDAR_SDC_FILE = $(SDC_FILE)
+export LIDAR_GRADE_TCL = $(PROJECT_DIR)/build/grade/grade.tcl
+# scan_en stays free in the flow's timing, so that shift paths get hold repair
+export LIDAR_SCAN_EN_FREE = 1
+include $(PROJECT_DIR)/build/grade/grade.mk
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+
+# floorplan
+export LIDAR_UTILIZATION = 52
+export LIDAR_ASPECT = 1.5
+export LIDAR_CORE_MARGIN = 20
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/pre_floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/floorplan/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/floorplan/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+export LIDAR_LANE_CHANNEL = 140
+export LIDAR_MACRO_HALO = 10
+export LIDAR_SOUTH_GAP_MIN = 30
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/hooks/post_macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/floorplan/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/floorplan/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/checks/power_grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place/fences.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/place/fences.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing and fill
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
+# decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,3 @@
+# Before detailed placement
+
+source $::env(LIDAR_FLOW_DIR)/place/fences.tcl
