@@ -12,7 +12,7 @@ The block runs at 118 MHz (8.47 ns) on IHP SG13G2, takes one return per cycle,
 holds eight kit SRAMs and is hardened flat as one level. This document is the
 reference for the RTL, the reference model (``model/``) and the testbench.
 The port-level contract, with the outcome of every collision, is in the
-interface description (doc/interface.rst).
+lidar_seg interface document.
 
 Streams and data formats
 ------------------------
@@ -547,6 +547,65 @@ The SRAM read is the tightest path: 6.6 ns clock to output plus derates
 leaves about 0.5 ns for the wire and the setup of the capture register. The
 SRAM clock pins may be clocked up to 0.5 ns ahead of their capture registers,
 since the address and data side has several nanoseconds to spare.
+
+Floorplan
+---------
+
+The outline follows from the first full-size synthesis (run r01): 603,117
+um2 of standard cells, counted without the synthesis buffers, and 893,358 um2
+of macros. At 52% utilization and 1.5:1 this gives a core of 2,087.5 by
+1,372.1 um (52.25% once snapped to whole sites and rows) and, with 20 um
+margins, a die of 2,127.8 by 1,417.5 um. The plan's estimate of 2,050 by
+1,370 um assumed 560,000 um2 of cells.
+
+The macros stand in two stacks against the west and east edges, with the
+parent pair on the south edge between them. The kit's macros have their
+signal pins on the bottom edge, so an MX macro faces up and an R0 macro
+faces down.
+
+=========== ====== ======================================================================
+macro       orient place
+=========== ====== ======================================================================
+u_prev0     MX     south-west corner, pins up into the west lane channel
+u_prev1     R0     above the 140 um west lane channel, pins down into it
+u_elev      MX     on top of u_prev1, pins up toward the ingest logic
+u_acc0      MX     south-east corner, pins up into the east lane channel
+u_acc1      R0     above the 140 um east lane channel, pins down into it
+u_acc2      MX     on top of u_acc1, pins up toward the north band
+u_parent0/1 MX     side by side on the south edge between the stacks, 81 um apart,
+                   with the union-find logic directly above
+=========== ====== ======================================================================
+
+Each lane channel is an exclusive fence for its lane: ``u_prev_lane`` in the
+west channel and ``u_acc_lane0`` and ``u_acc_lane1`` in the east channel,
+with the repair buffers that land on their nets. The rows between the south
+macros are removed, so no cell is placed in the narrow gaps. Every other cell
+is placed in the north band and the centre. Only MX and R0 are used, so the
+macros' Metal4 supply pins stay upright under the Metal5 straps.
+
+The streams' pins sit on the north edge on Metal4 at a 2.88 um pitch, west to
+east ``ret_*``, ``lbl_*`` and ``obj_*``, each group centred over the logic
+it serves. ``clk``, ``rst_n``, the ring and the test ports sit on the west
+edge above the west stack at a 5.04 um pitch, with ``clk`` and ``ring_clk``
+on Metal5 so that their trunks start on a trunk layer.
+
+The grid has Metal1 rails, TopMetal1 straps (2.2 um wide, 75.6 um pitch)
+over the whole core and Metal5 straps (2.0 um wide, 30 um pitch) over the
+macros, which cross the macros' upright Metal4 supply pins. The TopMetal1
+straps are the supply pins. Signals use Metal2 to Metal5 and nothing is drawn
+on TopMetal2.
+
+Test
+----
+
+Every flop but the synchronizer flops is replaced by its scan twin after the
+floorplan, and the chains are stitched by location after global placement:
+eight chains in ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``, about 720
+flops each) and one in ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``,
+about 115 flops). No chain crosses a clock domain or starts or ends on a
+synchronizer. Clock gates are sg13g2_slgcp_1 behind ``lidar_cg``, with SCE
+tied to ``scan_en`` so that every gated register shifts. In scan shift,
+``test_mode`` bypasses the reset synchronizers.
 
 Verification
 ------------

@@ -166,7 +166,9 @@ module lidar_seg #(
   );
 
   // front end: ingest, previous-column lane, ground filter, neighbour test
-  logic        fe_advance;
+  logic        advance_ingest;
+  logic        advance_prev;
+  logic        advance_ground;
   logic        fe_output_busy;
 
   logic        elev_en;
@@ -179,24 +181,24 @@ module lidar_seg #(
   logic [1:0]  entry_head;
   logic [7:0]  entry_row;
 
-  logic        stage3_valid;
-  logic [1:0]  stage3_head;
-  logic [7:0]  stage3_row;
-  logic [10:0] stage3_column;
-  logic [15:0] stage3_range;
-  logic        stage4_valid;
-  logic [1:0]  stage4_head;
-  logic [10:0] stage4_column;
-  logic [15:0] stage5_distance;
-  logic [16:0] stage5_z;
-  logic        stage7_valid;
-  logic [1:0]  stage7_head;
-  logic [7:0]  stage7_row;
-  logic [10:0] stage7_column;
-  logic [15:0] stage7_range;
-  logic        stage7_flag;
-  logic [7:0]  stage7_height;
-  logic [1:0]  ground_class;
+  logic [7:0]       stage1_row;
+  logic [10:0]      stage1_column;
+  logic             stage2_valid;
+  logic [1:0]       stage2_head;
+  logic [7:0]       stage2_row;
+  logic [10:0]      stage2_column;
+  logic [15:0]      stage2_range;
+  logic [15:0]      stage3_range;
+  logic [1:0][31:0] stage3_cosine;
+  logic [1:0][34:0] stage3_sine;
+  logic             stage6_valid;
+  logic [1:0]       stage6_head;
+  logic [7:0]       stage6_row;
+  logic [10:0]      stage6_column;
+  logic [15:0]      stage6_range;
+  logic             stage6_flag;
+  logic [7:0]       stage6_height;
+  logic [1:0]       ground_class;
 
   logic        prev0_rd_en;
   logic [8:0]  prev0_rd_addr;
@@ -222,7 +224,7 @@ module lidar_seg #(
     .ret_data        (ret_data),
     .ingest_en       (ingest_en),
     .fe_clear_done   (fe_clear_done),
-    .advance         (fe_advance),
+    .advance         (advance_ingest),
     .output_busy     (fe_output_busy),
     .fe_idle         (fe_idle),
     .elev_we         (elev_we),
@@ -236,23 +238,22 @@ module lidar_seg #(
     .entry_valid     (entry_valid),
     .entry_head      (entry_head),
     .entry_row       (entry_row),
-    .stage3_valid    (stage3_valid),
-    .stage3_head     (stage3_head),
-    .stage3_row      (stage3_row),
-    .stage3_column   (stage3_column),
+    .stage1_row      (stage1_row),
+    .stage1_column   (stage1_column),
+    .stage2_valid    (stage2_valid),
+    .stage2_head     (stage2_head),
+    .stage2_row      (stage2_row),
+    .stage2_column   (stage2_column),
+    .stage2_range    (stage2_range),
     .stage3_range    (stage3_range),
-    .stage4_valid    (stage4_valid),
-    .stage4_head     (stage4_head),
-    .stage4_column   (stage4_column),
-    .stage5_distance (stage5_distance),
-    .stage5_z        (stage5_z),
-    .stage7_valid    (stage7_valid),
-    .stage7_head     (stage7_head),
-    .stage7_row      (stage7_row),
-    .stage7_column   (stage7_column),
-    .stage7_range    (stage7_range),
-    .stage7_flag     (stage7_flag),
-    .stage7_height   (stage7_height)
+    .stage3_cosine   (stage3_cosine),
+    .stage3_sine     (stage3_sine),
+    .stage6_valid    (stage6_valid),
+    .stage6_head     (stage6_head),
+    .stage6_row      (stage6_row),
+    .stage6_column   (stage6_column),
+    .stage6_range    (stage6_range),
+    .stage6_flag     (stage6_flag)
   );
 
   sram_1p_256x32 u_elev (
@@ -268,7 +269,7 @@ module lidar_seg #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .advance       (fe_advance),
+    .advance       (advance_prev),
     .entry_valid   (entry_valid),
     .entry_head    (entry_head),
     .entry_row     (entry_row),
@@ -318,18 +319,19 @@ module lidar_seg #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .advance         (fe_advance),
+    .advance         (advance_ground),
     .cfg_slope       (cfg_slope),
     .cfg_height      (cfg_height),
-    .stage4_valid    (stage4_valid),
-    .stage4_head     (stage4_head),
-    .stage4_column   (stage4_column),
-    .stage5_distance (stage5_distance),
-    .stage5_z        (stage5_z),
-    .stage7_valid    (stage7_valid),
-    .stage7_head     (stage7_head),
-    .stage7_flag     (stage7_flag),
-    .ground_class    (ground_class)
+    .stage2_valid    (stage2_valid),
+    .stage2_head     (stage2_head),
+    .stage2_column   (stage2_column),
+    .stage3_cosine   (stage3_cosine),
+    .stage3_sine     (stage3_sine),
+    .stage6_valid    (stage6_valid),
+    .stage6_head     (stage6_head),
+    .stage6_flag     (stage6_flag),
+    .ground_class    (ground_class),
+    .stage6_height   (stage6_height)
   );
 
   neighbor_test #(
@@ -339,23 +341,29 @@ module lidar_seg #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .clear_start      (clear_start),
-    .stage3_valid     (stage3_valid),
-    .stage3_head      (stage3_head),
-    .stage3_row       (stage3_row),
-    .stage3_column    (stage3_column),
-    .stage3_range     (stage3_range),
+    .entry_head       (entry_head),
+    .stage1_row       (stage1_row),
+    .stage1_column    (stage1_column),
+    .stage2_valid     (stage2_valid),
+    .stage2_head      (stage2_head),
+    .stage2_row       (stage2_row),
+    .stage2_column    (stage2_column),
+    .stage2_range     (stage2_range),
     .read_data        (prev_read_data),
     .read_ignore      (prev_read_ignore),
+    .stage3_range     (stage3_range),
     .cfg_k1           (cfg_k1),
     .cfg_k2           (cfg_k2),
-    .stage7_valid     (stage7_valid),
-    .stage7_head      (stage7_head),
-    .stage7_row       (stage7_row),
-    .stage7_column    (stage7_column),
-    .stage7_range     (stage7_range),
-    .stage7_height    (stage7_height),
+    .stage6_valid     (stage6_valid),
+    .stage6_head      (stage6_head),
+    .stage6_row       (stage6_row),
+    .stage6_column    (stage6_column),
+    .stage6_range     (stage6_range),
+    .stage6_height    (stage6_height),
     .ground_class     (ground_class),
-    .advance          (fe_advance),
+    .advance_ingest   (advance_ingest),
+    .advance_prev     (advance_prev),
+    .advance_ground   (advance_ground),
     .output_busy      (fe_output_busy),
     .fe_valid         (fe_valid),
     .be_ready         (be_ready),

@@ -1,7 +1,8 @@
 // Pin registers of the two previous-column macros.
-// A beat entering stage 1 loads the read address {head[0], row + 1}, and the
-// read is sampled at the edge that moves it to stage 2 (head[1] picks the
-// macro). Port B takes the registered back-end write, or the clear, which
+// The entry of row r is kept at address {head[0], r - 1}, so a beat leaving
+// stage 0 reads its read-ahead row r + 1 at its own {head[0], row} (head[1]
+// picks the macro) and the data is captured at the pins at the end of
+// stage 1. Port B takes the registered back-end write, or the clear, which
 // writes zero to all 512 entries of both macros in parallel. A read that meets
 // a write of the same entry on the same edge is flagged so that the entry is
 // ignored.
@@ -11,7 +12,7 @@ module prev_lane (
   input  logic        scan_en,
   input  logic        advance,
 
-  // beat entering stage 1
+  // beat at stage 0
   input  logic        entry_valid,
   input  logic [1:0]  entry_head,
   input  logic [7:0]  entry_row,
@@ -47,35 +48,22 @@ module prev_lane (
   output logic        read_ignore
 );
 
-  // read address at stage 1
-  logic       read_valid;
-  logic       read_macro;
+  // Read as the beat leaves stage 0. The address comes straight from the
+  // ingest skid mux, since the rows are stored one address down.
+  logic       read0;
+  logic       read1;
   logic [8:0] read_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid   <= 1'b0;
-      read_macro   <= 1'b0;
-      read_address <= '0;
-    end else if (advance) begin
-      read_valid   <= entry_valid;
-      read_macro   <= entry_head[1];
-      read_address <= {entry_head[0], entry_row + 8'd1};
-    end
-  end
-
-  logic read0;
-  logic read1;
-
-  assign read0 = read_valid & ~read_macro & advance;
-  assign read1 = read_valid & read_macro & advance;
+  assign read_address = {entry_head[0], entry_row};
+  assign read0        = entry_valid & ~entry_head[1] & advance;
+  assign read1        = entry_valid & entry_head[1] & advance;
 
   assign prev0_rd_en   = read0;
   assign prev1_rd_en   = read1;
   assign prev0_rd_addr = read_address;
   assign prev1_rd_addr = read_address;
 
-  // write registers
+  // write registers, one address down
   logic        write_valid;
   logic        write_macro;
   logic [8:0]  write_address;
@@ -90,7 +78,7 @@ module prev_lane (
     end else begin
       write_valid   <= pw_valid;
       write_macro   <= pw_head[1];
-      write_address <= {pw_head[0], pw_row};
+      write_address <= {pw_head[0], pw_row - 8'd1};
       write_data    <= pw_entry;
     end
   end

@@ -1,10 +1,10 @@
 // Return ingest, elevation lookup and the beat pipeline of the front end.
 // Beats enter a pin register and, while the front end is held, a two-entry
-// skid, then walk stages 1 to 7 together whenever advance is high. The
-// elevation entry of the row is read at stage 1 and turned into the ground
-// distance d and the height z over stages 3 and 4, and into the 64 mm height
-// at stage 5. ret_ready is a flop that only rises when the skid can take
-// every beat that may still arrive after the next stall.
+// skid, then walk stages 1 to 6 together whenever advance is high. The
+// elevation entry of the row is read as the beat leaves stage 0, and at
+// stage 2 r*cos and r*sin are reduced to carry-save rows for the ground
+// filter. ret_ready is a flop that only rises when the skid can take every
+// beat that may still arrive after the next stall.
 module ret_ingest
   import lidar_pkg::*;
 (
@@ -39,35 +39,34 @@ module ret_ingest
   output logic [31:0] elev_wr_data,
   input  logic [31:0] elev_rd_data,
 
-  // beat entering stage 1
+  // beat at stage 0, read by the previous-column lane
   output logic        entry_valid,
   output logic [1:0]  entry_head,
   output logic [7:0]  entry_row,
 
-  // stage 3
-  output logic        stage3_valid,
-  output logic [1:0]  stage3_head,
-  output logic [7:0]  stage3_row,
-  output logic [10:0] stage3_column,
-  output logic [15:0] stage3_range,
+  // stage 1
+  output logic [7:0]  stage1_row,
+  output logic [10:0] stage1_column,
 
-  // stage 4
-  output logic        stage4_valid,
-  output logic [1:0]  stage4_head,
-  output logic [10:0] stage4_column,
+  // stage 2
+  output logic        stage2_valid,
+  output logic [1:0]  stage2_head,
+  output logic [7:0]  stage2_row,
+  output logic [10:0] stage2_column,
+  output logic [15:0] stage2_range,
 
-  // stage 5
-  output logic [15:0] stage5_distance,
-  output logic [16:0] stage5_z,
+  // stage 3: r*cos and r*sin as carry-save rows
+  output logic [15:0]       stage3_range,
+  output logic [1:0][31:0]  stage3_cosine,
+  output logic [1:0][34:0]  stage3_sine,
 
-  // stage 7
-  output logic        stage7_valid,
-  output logic [1:0]  stage7_head,
-  output logic [7:0]  stage7_row,
-  output logic [10:0] stage7_column,
-  output logic [15:0] stage7_range,
-  output logic        stage7_flag,
-  output logic [7:0]  stage7_height
+  // stage 6
+  output logic        stage6_valid,
+  output logic [1:0]  stage6_head,
+  output logic [7:0]  stage6_row,
+  output logic [10:0] stage6_column,
+  output logic [15:0] stage6_range,
+  output logic        stage6_flag
 );
 
   typedef struct packed {
@@ -163,6 +162,7 @@ module ret_ingest
   end
 
   // Stage 0 output: the skid drains first, so the order of beats is kept.
+  // The macro read addresses are taken from this mux.
   beat_t entry_beat;
 
   assign entry_beat  = (skid_count != 2'd0) ? skid_first : pin_beat;
@@ -182,28 +182,28 @@ module ret_ingest
     end
   end
 
-  // beat pipeline, stages 1 to 7
-  beat_t [7:1] stage_beat;
-  logic  [7:1] stage_valid;
+  // beat pipeline, stages 1 to 6
+  beat_t [6:1] stage_beat;
+  logic  [6:1] stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_beat  <= '0;
       stage_valid <= '0;
     end else if (advance) begin
-      stage_beat  <= {stage_beat[6:1], entry_beat};
-      stage_valid <= {stage_valid[6:1], entry_valid};
+      stage_beat  <= {stage_beat[5:1], entry_beat};
+      stage_valid <= {stage_valid[5:1], entry_valid};
     end
   end
 
-  // elevation read at stage 1
+  // elevation read as the beat leaves stage 0
   logic elev_read;
   logic elev_sampled;
 
-  assign elev_read    = stage_valid[1] & advance & ~elev_we;
+  assign elev_read    = entry_valid & advance & ~elev_we;
   assign elev_en      = elev_read | elev_we;
   assign elev_write   = elev_we;
-  assign elev_addr    = elev_we ? elev_row : stage_beat[1].row;
+  assign elev_addr    = elev_we ? elev_row : entry_beat.row;
   assign elev_wr_data = elev_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,7 +214,7 @@ module ret_ingest
     end
   end
 
-  // capture at the macro pins, at stage 2
+  // capture at the macro pins, at stage 1
   logic [31:0] elev_pin;
   logic        elev_pin_clock;
 
@@ -234,7 +234,7 @@ module ret_ingest
   end
 
   // The pin register takes the next read one cycle after the beat behind has
-  // entered stage 2, so a beat held at stage 3 keeps its entry in a copy made
+  // entered stage 1, so a beat held at stage 2 keeps its entry in a copy made
   // on the first held edge.
   logic [31:0] elev_hold;
   logic        elev_hold_clock;
@@ -266,107 +266,106 @@ module ret_ingest
 
   assign elevation = held ? elev_hold : elev_pin;
 
-  // Stage 3: 8x8 partial products of r*cos and r*sin. Index bit 1 picks the
-  // range byte and bit 0 the elevation byte, and only the products with the
-  // high sine byte are signed.
-  logic [7:0]              range_low;
-  logic [7:0]              range_high;
-  logic [3:0][15:0]        distance_part;
-  logic [1:0][15:0]        height_part;
-  logic [1:0][16:0]        height_signed_part;
+  // Stage 2: r*cos and r*sin as sums of one row per range bit. The sine is
+  // signed, so each row carries its sign bit inverted and the constant below
+  // takes 2^15 off every row, modulo 2^35. That width keeps z = (r*sin) >>> 15
+  // exact over 20 bits for the ground filter.
+  localparam logic [34:0] SINE_OFFSET = 35'h7_8000_8000;
 
-  assign range_low  = stage_beat[3].range[7:0];
-  assign range_high = stage_beat[3].range[15:8];
+  function automatic logic [1:0][34:0] add3(input logic [34:0] first,
+                                            input logic [34:0] second,
+                                            input logic [34:0] third);
+    add3[0] = first ^ second ^ third;
+    add3[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      distance_part      <= '0;
-      height_part        <= '0;
-      height_signed_part <= '0;
-    end else if (advance) begin
-      distance_part[0]      <= range_low * elevation[7:0];
-      distance_part[1]      <= range_low * elevation[15:8];
-      distance_part[2]      <= range_high * elevation[7:0];
-      distance_part[3]      <= range_high * elevation[15:8];
-      height_part[0]        <= range_low * elevation[23:16];
-      height_part[1]        <= range_high * elevation[23:16];
-      height_signed_part[0] <= $signed({1'b0, range_low}) * $signed(elevation[31:24]);
-      height_signed_part[1] <= $signed({1'b0, range_high}) * $signed(elevation[31:24]);
+  // seventeen rows to two in six levels of 3:2 adders
+  function automatic logic [1:0][34:0] reduce(input logic [16:0][34:0] rows);
+    logic [11:0][34:0] level1;
+    logic [7:0][34:0]  level2;
+    logic [5:0][34:0]  level3;
+    logic [3:0][34:0]  level4;
+    logic [2:0][34:0]  level5;
+
+    for (int i = 0; i < 5; i++) begin
+      level1[2*i +: 2] = add3(rows[3*i], rows[3*i+1], rows[3*i+2]);
     end
-  end
+    level1[10] = rows[15];
+    level1[11] = rows[16];
 
-  // stage 4: d = (r*cos) >> 16, z = (r*sin) >>> 15
-  logic [15:0]        distance_sum;
-  logic [16:0]        height_sum;
-  logic [15:0]        distance;
-  logic signed [16:0] height;
-
-  assign distance_sum = 16'(({distance_part[3], 16'd0}
-                           + {8'd0, distance_part[2], 8'd0}
-                           + {8'd0, distance_part[1], 8'd0}
-                           + {16'd0, distance_part[0]}) >> 16);
-  assign height_sum   = 17'(((33'($signed(height_signed_part[1])) << 16)
-                           + (33'($signed(height_signed_part[0])) << 8)
-                           + {9'd0, height_part[1], 8'd0}
-                           + {17'd0, height_part[0]}) >> 15);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      distance <= '0;
-      height   <= '0;
-    end else if (advance) begin
-      distance <= distance_sum;
-      height   <= height_sum;
+    for (int i = 0; i < 4; i++) begin
+      level2[2*i +: 2] = add3(level1[3*i], level1[3*i+1], level1[3*i+2]);
     end
-  end
 
-  // stage 5: 64 mm height, saturated
-  logic signed [12:0] height_coarse;
-  logic [7:0]         height_byte;
-  logic [7:0]         stage6_height;
+    for (int i = 0; i < 2; i++) begin
+      level3[2*i +: 2] = add3(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
 
-  assign height_coarse = height[16:4];
+    for (int i = 0; i < 2; i++) begin
+      level4[2*i +: 2] = add3(level3[3*i], level3[3*i+1], level3[3*i+2]);
+    end
+
+    level5[1:0] = add3(level4[0], level4[1], level4[2]);
+    level5[2]   = level4[3];
+
+    reduce = add3(level5[0], level5[1], level5[2]);
+  endfunction
+
+  logic [15:0]       range;
+  logic [15:0]       cosine;
+  logic [15:0]       sine;
+  logic [16:0][34:0] cosine_rows;
+  logic [16:0][34:0] sine_rows;
+  logic [1:0][34:0]  cosine_sum;
+  logic [1:0][34:0]  sine_sum;
+
+  assign range  = stage_beat[2].range;
+  assign cosine = elevation[15:0];
+  assign sine   = elevation[31:16];
 
   always_comb begin
-    if (height_coarse > 13'sd127) begin
-      height_byte = 8'h7f;
-    end else if (height_coarse < -13'sd128) begin
-      height_byte = 8'h80;
-    end else begin
-      height_byte = height_coarse[7:0];
+    for (int i = 0; i < 16; i++) begin
+      cosine_rows[i] = range[i] ? (35'(cosine) << i) : 35'd0;
+      sine_rows[i]   = 35'({~(range[i] & sine[15]), sine[14:0] & {15{range[i]}}}) << i;
     end
+    cosine_rows[16] = 35'd0;
+    sine_rows[16]   = SINE_OFFSET;
   end
+
+  assign cosine_sum = reduce(cosine_rows);
+  assign sine_sum   = reduce(sine_rows);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage6_height <= '0;
-      stage7_height <= '0;
+      stage3_cosine <= '0;
+      stage3_sine   <= '0;
     end else if (advance) begin
-      stage6_height <= height_byte;
-      stage7_height <= stage6_height;
+      stage3_cosine[0] <= cosine_sum[0][31:0];
+      stage3_cosine[1] <= cosine_sum[1][31:0];
+      stage3_sine      <= sine_sum;
     end
   end
 
   // stage outputs
-  assign stage3_valid  = stage_valid[3];
-  assign stage3_head   = stage_beat[3].head;
-  assign stage3_row    = stage_beat[3].row;
-  assign stage3_column = stage_beat[3].column;
+  assign stage1_row    = stage_beat[1].row;
+  assign stage1_column = stage_beat[1].column;
+
+  assign stage2_valid  = stage_valid[2];
+  assign stage2_head   = stage_beat[2].head;
+  assign stage2_row    = stage_beat[2].row;
+  assign stage2_column = stage_beat[2].column;
+  assign stage2_range  = stage_beat[2].range;
+
   assign stage3_range  = stage_beat[3].range;
 
-  assign stage4_valid  = stage_valid[4];
-  assign stage4_head   = stage_beat[4].head;
-  assign stage4_column = stage_beat[4].column;
-
-  assign stage5_distance = distance;
-  assign stage5_z   = height;
-
-  assign stage7_valid  = stage_valid[7];
-  assign stage7_head   = stage_beat[7].head;
-  assign stage7_row    = stage_beat[7].row;
-  assign stage7_column = stage_beat[7].column;
-  assign stage7_range  = stage_beat[7].range;
-  assign stage7_flag   = stage_beat[7].flag;
+  assign stage6_valid  = stage_valid[6];
+  assign stage6_head   = stage_beat[6].head;
+  assign stage6_row    = stage_beat[6].row;
+  assign stage6_column = stage_beat[6].column;
+  assign stage6_range  = stage_beat[6].range;
+  assign stage6_flag   = stage_beat[6].flag;
 
   // Idle is only reported while ret_ready is low, because a beat can be on
   // the port in a cycle with ready high and nothing inside yet.
