@@ -391,12 +391,12 @@ not cleared.
 Clocks, resets and modes
 ------------------------
 
-========== ======= ========= =====================
-clock      port    period    source
-========== ======= ========= =====================
-clk        clk     8.47 ns   chip tree
-ring_clk   ring_clk 40 ns    asynchronous to clk
-========== ======= ========= =====================
+========== ========== ========= =====================
+clock      port       period    source
+========== ========== ========= =====================
+clk        clk        8.47 ns   chip tree
+ring_clk   ring_clk   40 ns     asynchronous to clk
+========== ========== ========= =====================
 
 =========== ======== ========= ==============================
 mode        clk      ring_clk  case analysis
@@ -468,18 +468,41 @@ bits     field
 31:0     data
 ======== ========== =========================================================
 
-====== ============== ========================================================= ===========
-target name           data                                                      default
-====== ============== ========================================================= ===========
-0      none           no transfer is made
-1      control        bit 0 enable, bit 1 flush request, bit 2 clear sticky bits enable 0
-2      timeout        bits 9:0 ``T``; values below 2 are taken as 2               T = 8
-3      ground         head = index[1:0]; bits 15:0 ``t``, bits 31:16 ``H``       0, 0
-4      beam angle     direction = index[1:0]; bits 15:0 K1, bits 31:16 K2        0, 0
-5      elevation      row; bits 15:0 cosine, bits 31:16 sine; refused while      (not reset)
-                      enabled
-6-15   (reserved)     ignored after the handshake
-====== ============== ========================================================= ===========
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - name
+     - data
+     - default
+   * - 0
+     - none
+     - no transfer is made
+     -
+   * - 1
+     - control
+     - bit 0 enable, bit 1 flush request, bit 2 clear sticky bits
+     - enable 0
+   * - 2
+     - timeout
+     - bits 9:0 ``T``; values below 2 are taken as 2
+     - T = 8
+   * - 3
+     - ground
+     - head = index[1:0]; bits 15:0 ``t``, bits 31:16 ``H``
+     - 0, 0
+   * - 4
+     - beam angle
+     - direction = index[1:0]; bits 15:0 K1, bits 31:16 K2
+     - 0, 0
+   * - 5
+     - elevation
+     - row; bits 15:0 cosine, bits 31:16 sine; refused while enabled
+     - not reset
+   * - 6 to 15
+     - reserved
+     - ignored after the handshake
+     -
 
 Status word
 ~~~~~~~~~~~
@@ -520,6 +543,32 @@ the new settings and never a mix. Ground settings then reach each head at its
 next column start. An elevation write is applied to ``u_elev`` only while
 the enable bit is 0; otherwise it is dropped and ``refused`` is set. A flush
 request starts a flush as described above.
+
+Ring timing
+~~~~~~~~~~~
+
+The figures below were measured in the configuration unit's own simulation
+with drifting clock phase. An update edge is the rising ``ring_clk`` edge
+that samples ``ring_update``.
+
+================================================ ==========================================
+event                                            time
+================================================ ==========================================
+core copies the update and acknowledges          25.4 to 33.9 ns after the update edge
+``busy`` high                                    from the update edge to the 8th edge after
+                                                 it; an update 9 or more edges later is taken
+settings applied with the pipeline empty         from 67.8 ns after the update edge
+settings applied under traffic                   at the 4th cycle in a row with the front
+                                                 and back end idle after ingest stopped
+status snapshot age at capture                   166 to 295 ns
+core status bits after a ring reset              0 until the 11th edge after the port release
+================================================ ==========================================
+
+A target 0 frame opens no handshake and never sets ``dropped``, so frames
+meant for other ring members pass. Every control frame rewrites the enable
+bit, so a frame that clears the sticky bits must carry enable 1 to keep the
+block running. Reserved targets are acknowledged and discarded without
+stopping ingest.
 
 Timing
 ------
