@@ -1,9 +1,10 @@
 // Accumulator lane for one word of every label, stages 12 to 15
 // The lane reads its macro at stage 12, captures the word at the pins at 13,
 // folds at 14 and writes back from registers at 15. A read can miss the three
-// writes that are sampled on or after its own edge, so stage 14 forwards them
-// by label. The three lanes run in lockstep on the same operations, and WORD
-// selects the fields (0 range, 1 height and rows, 2 columns, head and count).
+// writes that are sampled on or after its own edge, so stage 13 picks the
+// newest of them by label and stage 14 forwards it. The three lanes run in
+// lockstep on the same operations, and WORD selects the fields (0 range,
+// 1 height and rows, 2 columns, head and count).
 module acc_lane #(
   parameter int WORD = 0
 ) (
@@ -39,17 +40,24 @@ module acc_lane #(
   localparam logic [1:0] OP_JOIN  = 2'd1;
   localparam logic [1:0] OP_CHILD = 2'd2;
 
+  // Column x lies further back from c than column y. Counted back from c,
+  // the columns above c come before those at or below it, so three plain
+  // compares replace the subtractions.
+  function automatic logic further(input logic [10:0] x, input logic [10:0] y,
+                                   input logic [10:0] column);
+    if ((x > column) == (y > column)) begin
+      return x < y;
+    end
+    return x > column;
+  endfunction
+
   // Fold two words of this lane. For the column word, column is the
-  // return's column c and the distances back from c decide.
+  // return's column c.
   function automatic logic [31:0] fold(input logic [31:0] mem, input logic [31:0] operand,
                                        input logic [10:0] column);
     logic [31:0] result;
-    logic [10:0] mem_first;
-    logic [10:0] op_first;
-    logic [10:0] mem_back_first;
-    logic [10:0] mem_back_last;
-    logic [10:0] op_back_first;
-    logic [10:0] op_back_last;
+    logic        mem_wrap;
+    logic        op_wrap;
     logic [8:0]  count_sum;
     result = 32'd0;
     if (WORD == 0) begin
@@ -61,23 +69,15 @@ module acc_lane #(
       result[23:16] = (mem[23:16] < operand[23:16]) ? mem[23:16] : operand[23:16];
       result[31:24] = (mem[31:24] > operand[31:24]) ? mem[31:24] : operand[31:24];
     end else begin
-      mem_first      = mem[10:0];
-      op_first       = operand[10:0];
-      mem_back_first = column - mem[10:0];
-      mem_back_last  = column - mem[21:11];
-      op_back_first  = column - operand[10:0];
-      op_back_last   = column - operand[21:11];
       // A word that has wrapped a whole revolution reaches back to c + 1.
-      if (mem_back_first == 11'd0 && mem_back_last != 11'd0) begin
-        mem_first      = column + 11'd1;
-        mem_back_first = 11'd2047;
+      mem_wrap = mem[10:0] == column && mem[21:11] != column;
+      op_wrap  = operand[10:0] == column && operand[21:11] != column;
+      if (mem_wrap || op_wrap) begin
+        result[10:0] = column + 11'd1;
+      end else begin
+        result[10:0] = further(operand[10:0], mem[10:0], column) ? operand[10:0] : mem[10:0];
       end
-      if (op_back_first == 11'd0 && op_back_last != 11'd0) begin
-        op_first      = column + 11'd1;
-        op_back_first = 11'd2047;
-      end
-      result[10:0]  = (mem_back_first >= op_back_first) ? mem_first : op_first;
-      result[21:11] = (mem_back_last <= op_back_last) ? mem[21:11] : operand[21:11];
+      result[21:11] = further(mem[21:11], operand[21:11], column) ? operand[21:11] : mem[21:11];
       result[23:22] = operand[23:22];
       count_sum     = {1'b0, mem[31:24]} + {1'b0, operand[31:24]};
       result[31:24] = count_sum[8] ? 8'd255 : count_sum[7:0];
@@ -134,47 +134,58 @@ module acc_lane #(
   logic [1:0]  s14_kind;
   logic        s14_use_held;
   logic [8:0]  s14_label;
-  logic [8:0]  s14_read_label;
   logic [31:0] s14_word;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s14_valid      <= 1'b0;
-      s14_kind       <= OP_NEW;
-      s14_use_held   <= 1'b0;
-      s14_label      <= 9'd0;
-      s14_read_label <= 9'd0;
-      s14_word       <= 32'd0;
-    end else begin
-      s14_valid      <= s13_valid;
-      s14_kind       <= s13_kind;
-      s14_use_held   <= s13_use_held;
-      s14_label      <= s13_label;
-      s14_read_label <= s13_read_label;
-      s14_word       <= s13_word;
-    end
-  end
 
   // writes sampled one and two edges ago
   logic        hist1_valid;
   logic [8:0]  hist1_label;
   logic [31:0] hist1_data;
-  logic        hist2_valid;
-  logic [8:0]  hist2_label;
   logic [31:0] hist2_data;
 
-  // forwarding, newest write first
-  always_comb begin
-    if (wr_en && wr_addr == s14_read_label) begin
-      fwd_word = wr_data;
-    end else if (hist1_valid && hist1_label == s14_read_label) begin
-      fwd_word = hist1_data;
-    end else if (hist2_valid && hist2_label == s14_read_label) begin
-      fwd_word = hist2_data;
+  // The forwarding source is chosen at stage 13 by label, newest write
+  // first: the op now at stage 14, the write now issued and the one before.
+  // The fold forwards by the label of its operation, which may have left the
+  // read to the emitter, and the emitter's word by the label read.
+  function automatic logic [3:0] source(input logic [8:0] label);
+    if (s14_valid && s14_label == label) begin
+      return 4'b0001;
+    end else if (wr_en && wr_addr == label) begin
+      return 4'b0010;
+    end else if (hist1_valid && hist1_label == label) begin
+      return 4'b0100;
+    end
+    return 4'b1000;
+  endfunction
+
+  logic [3:0] forward;
+  logic [3:0] forward_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s14_valid    <= 1'b0;
+      s14_kind     <= OP_NEW;
+      s14_use_held <= 1'b0;
+      s14_label    <= 9'd0;
+      s14_word     <= 32'd0;
+      forward      <= 4'b1000;
+      forward_read <= 4'b1000;
     end else begin
-      fwd_word = pin_word;
+      s14_valid    <= s13_valid;
+      s14_kind     <= s13_kind;
+      s14_use_held <= s13_use_held;
+      s14_label    <= s13_label;
+      s14_word     <= s13_word;
+      forward      <= source(s13_label);
+      forward_read <= source(s13_read_label);
     end
   end
+
+  logic [31:0] mem_word;
+
+  assign mem_word = ({32{forward[0]}} & wr_data) | ({32{forward[1]}} & hist1_data) |
+                    ({32{forward[2]}} & hist2_data) | ({32{forward[3]}} & pin_word);
+  assign fwd_word = ({32{forward_read[0]}} & wr_data) | ({32{forward_read[1]}} & hist1_data) |
+                    ({32{forward_read[2]}} & hist2_data) | ({32{forward_read[3]}} & pin_word);
 
   // fold
   logic [31:0] held;
@@ -185,14 +196,14 @@ module acc_lane #(
   logic        held_load;
 
   assign operand = s14_use_held ? held : s14_word;
-  assign folded  = fold(fwd_word, operand, s14_word[10:0]);
+  assign folded  = fold(mem_word, operand, s14_word[10:0]);
 
   // a merged child keeps its words, except count 0 and last column c
   generate
     if (WORD == 2) begin : g_child_columns
-      assign child_word = {8'd0, fwd_word[23:22], s14_word[10:0], fwd_word[10:0]};
+      assign child_word = {8'd0, mem_word[23:22], s14_word[10:0], mem_word[10:0]};
     end else begin : g_child_same
-      assign child_word = fwd_word;
+      assign child_word = mem_word;
     end
   endgenerate
 
@@ -234,8 +245,6 @@ module acc_lane #(
       hist1_valid <= 1'b0;
       hist1_label <= 9'd0;
       hist1_data  <= 32'd0;
-      hist2_valid <= 1'b0;
-      hist2_label <= 9'd0;
       hist2_data  <= 32'd0;
     end else begin
       wr_en       <= s14_valid;
@@ -244,8 +253,6 @@ module acc_lane #(
       hist1_valid <= wr_en;
       hist1_label <= wr_addr;
       hist1_data  <= wr_data;
-      hist2_valid <= hist1_valid;
-      hist2_label <= hist1_label;
       hist2_data  <= hist1_data;
     end
   end

@@ -88,32 +88,26 @@ module emitter
   logic [31:0] word2;
 
   // ------------------------------------------------------------------
-  // beats past the accumulator stage
+  // operations entering the accumulator stage
   // ------------------------------------------------------------------
 
+  // A head's column is taken as its operations enter the lanes, so that no
+  // word the emitter reads is newer than it. A merge's child operation
+  // carries the column too, because its beat may follow cycles later.
   logic [3:0][10:0] current;
-  logic [2:0]       beat_pipe;
-  logic [2:0][1:0]  head_pipe;
-  logic [2:0][10:0] column_pipe;
   logic [2:0]       op_pipe;
   logic [2:0][8:0]  label_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_pipe   <= '0;
-      head_pipe   <= '0;
-      column_pipe <= '0;
-      op_pipe     <= '0;
-      label_pipe  <= '0;
-      current     <= '0;
+      op_pipe    <= '0;
+      label_pipe <= '0;
+      current    <= '0;
     end else begin
-      beat_pipe   <= {beat_pipe[1:0], acc_beat};
-      head_pipe   <= {head_pipe[1:0], acc_head};
-      column_pipe <= {column_pipe[1:0], acc_column};
-      op_pipe     <= {op_pipe[1:0], acc_valid};
-      label_pipe  <= {label_pipe[1:0], acc_label};
-      if (beat_pipe[2]) begin
-        current[head_pipe[2]] <= column_pipe[2];
+      op_pipe    <= {op_pipe[1:0], acc_valid};
+      label_pipe <= {label_pipe[1:0], acc_label};
+      if (acc_beat || acc_valid) begin
+        current[acc_head] <= acc_column;
       end
     end
   end
@@ -139,6 +133,23 @@ module emitter
 
   assign group_next = lowest_set(group_alloc & group_above);
 
+  // The search result is registered and taken in the next cycle, while the
+  // scan goes on to the next group. The result comes from a bitmap one cycle
+  // old, which is safe because the only label the emitter has just freed is
+  // the pointer itself and the search of the pointer's group leaves it out.
+  logic       found;
+  logic [8:0] found_label;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found       <= 1'b0;
+      found_label <= 9'd0;
+    end else begin
+      found       <= (state == ST_NEXT) & ~found & (live_count != 10'd0) & group_next[5] & ~clear_start;
+      found_label <= {scan_group, group_next[4:0]};
+    end
+  end
+
   // ------------------------------------------------------------------
   // evaluation of the visited label
   // ------------------------------------------------------------------
@@ -154,13 +165,11 @@ module emitter
 
   assign grant = emit_req & ~acc_read;
 
-  assign word_head = word2[23:22];
-  assign word_last = word2[21:11];
+  // The timeout test runs on the word as the lanes forward it, a cycle
+  // before the visit is evaluated, to keep the subtraction out of that cycle.
+  assign word_head = acc2_word[23:22];
+  assign word_last = acc2_word[21:11];
   assign age       = current[word_head] - word_last;
-  assign timed_out = age > {1'b0, cfg_timeout};
-  // Only the emitter frees labels, so the visited label is still allocated,
-  // and a merged child is the only allocated label with count 0.
-  assign visit_root = word2[31:24] != 8'd0;
 
   // a label that a beat holds between its decision and write-back is left alone
   always_comb begin
@@ -199,15 +208,21 @@ module emitter
     .gclk    (words_clk)
   );
 
+  // Only the emitter frees labels, so the visited label is still allocated,
+  // and a merged child is the only allocated label with count 0.
   always_ff @(posedge words_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word0 <= 32'd0;
-      word1 <= 32'd0;
-      word2 <= 32'd0;
+      word0      <= 32'd0;
+      word1      <= 32'd0;
+      word2      <= 32'd0;
+      timed_out  <= 1'b0;
+      visit_root <= 1'b0;
     end else begin
-      word0 <= acc0_word;
-      word1 <= acc1_word;
-      word2 <= acc2_word;
+      word0      <= acc0_word;
+      word1      <= acc1_word;
+      word2      <= acc2_word;
+      timed_out  <= age > {1'b0, cfg_timeout};
+      visit_root <= acc2_word[31:24] != 8'd0;
     end
   end
 
@@ -261,8 +276,8 @@ module emitter
               flush_mode <= 1'b0;
               flush_done <= 1'b1;
             end
-          end else if (group_next[5]) begin
-            emit_label <= {scan_group, group_next[4:0]};
+          end else if (found) begin
+            emit_label <= found_label;
             emit_req   <= 1'b1;
             wait_count <= 4'd0;
             state      <= ST_REQUEST;

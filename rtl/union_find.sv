@@ -1,13 +1,12 @@
 // Union-find of the back end, stages 8 to 11
-// A beat reads the parents of its previous-column labels at stage 8, captures
-// them at the macro pins at 9, looks the parents up in the bitmaps and the
-// merge list at 10 and decides at 11, where every connected neighbour is
-// resolved to its root. The beat then takes the lowest free label, joins its
-// single root, or merges the highest root into the lowest one and decides
-// again in the next cycle. Merges that the parent table or a lookup does not
-// show yet are followed by keeping every looked-up label's list state
-// current on each merge. The upper neighbour needs no read: it is the label
-// of the head's previous beat, which is still a root.
+// A beat reads the parents of its previous-column labels at stage 8 and
+// captures them at the macro pins at 9, while its labels are looked up in the
+// bitmaps and the merge list. Stage 10 looks up the parents and resolves every
+// candidate to a root or to a label still to be read, so that stage 11 decides
+// from registers: the beat takes the lowest free label, joins its single root,
+// or merges the highest root into the lowest and decides again. The upper
+// neighbour needs no read, since it is the label of the head's previous beat
+// and still a root.
 module union_find
   import lidar_pkg::*;
 #(
@@ -99,11 +98,6 @@ module union_find
   // candidate 1 is the upper neighbour, the others come from the previous column
   localparam int UPPER = 1;
 
-  // parent data source of a candidate at stage 10
-  localparam logic [1:0] SRC_HOLD = 2'd0;
-  localparam logic [1:0] SRC_PIN0 = 2'd1;
-  localparam logic [1:0] SRC_PIN1 = 2'd2;
-
   // Stage 11 states. A find reads, waits for the pins, then looks up and at
   // the same time reads the next parent in case the chain goes on.
   localparam logic [1:0] ST_DECIDE = 2'd0;
@@ -116,22 +110,75 @@ module union_find
   localparam logic [1:0] OP_JOIN  = 2'd1;
   localparam logic [1:0] OP_CHILD = 2'd2;
 
-  // Lowest set bit of a 512-bit vector as a balanced tree. Bit 9 of the
-  // result is 1 when any bit is set.
-  function automatic logic [9:0] lowest_set(input logic [511:0] bits);
-    logic [511:0]      valid;
-    logic [511:0][8:0] index;
+  // Lowest set bit of 16 bits as a balanced tree, as {valid, index}
+  function automatic logic [4:0] lowest_set(input logic [15:0] bits);
+    logic [15:0]      valid;
+    logic [15:0][3:0] index;
     valid = bits;
-    for (int i = 0; i < 512; i++) begin
-      index[i] = 9'(i);
+    for (int i = 0; i < 16; i++) begin
+      index[i] = 4'(i);
     end
-    for (int level = 0; level < 9; level++) begin
-      for (int i = 0; i < (256 >> level); i++) begin
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < (8 >> level); i++) begin
         index[i] = valid[2*i] ? index[2*i] : index[2*i+1];
         valid[i] = valid[2*i] | valid[2*i+1];
       end
     end
     return {valid[0], index[0]};
+  endfunction
+
+  // Lowest free label above the label being taken, as {valid, label}, with
+  // the taken label the lowest one in the map. It is either in the taken
+  // label's own group of 16 or it is the lowest one of the next group that
+  // has a free label. The group tree carries whole labels, so no late
+  // select of a group follows it.
+  function automatic logic [9:0] next_free(input logic [511:0] map, input logic [8:0] taken);
+    logic [31:0]      valid;
+    logic [31:0][8:0] label;
+    logic [4:0]       lowest;
+    logic [4:0]       own;
+    for (int g = 0; g < 32; g++) begin
+      lowest   = lowest_set(map[16*g +: 16]);
+      valid[g] = lowest[4] & (5'(g) != taken[8:4]);
+      label[g] = {5'(g), lowest[3:0]};
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        label[i] = valid[2*i] ? label[2*i] : label[2*i+1];
+        valid[i] = valid[2*i] | valid[2*i+1];
+      end
+    end
+    own = lowest_set(map[{taken[8:4], 4'd0} +: 16] & ~(16'd1 << taken[3:0]));
+    if (own[4]) begin
+      return {1'b1, taken[8:4], own[3:0]};
+    end
+    return {valid[0], label[0]};
+  endfunction
+
+  // Resolve a candidate from what is known of its label and of the label's
+  // parent, as {done, drop, error, label}. A done candidate carries its root
+  // and the others the label that has to be read next.
+  function automatic logic [11:0] resolve(input logic [8:0] label, input logic label_root,
+                                          input logic label_free, input logic listed,
+                                          input logic [8:0] listed_root, input logic has_parent,
+                                          input logic [8:0] parent, input logic parent_root,
+                                          input logic parent_free, input logic parent_listed,
+                                          input logic [8:0] parent_listed_root);
+    if (listed) begin
+      return {3'b100, listed_root};
+    end else if (label_root) begin
+      return {1'b1, label_free, 1'b0, label};
+    end else if (!has_parent) begin
+      return {3'b000, label};
+    end else if (parent >= label) begin
+      // a corrupted table gives the label itself as root
+      return {3'b101, label};
+    end else if (parent_listed) begin
+      return {3'b100, parent_listed_root};
+    end else if (parent_root) begin
+      return {1'b1, parent_free, 1'b0, parent};
+    end
+    return {3'b000, parent};
   endfunction
 
   // ------------------------------------------------------------------
@@ -171,7 +218,7 @@ module union_find
   logic [8:0]            parent1_pin;
   logic [8:0]            find_parent_pin;
 
-  // stage 10 candidates, with the state of their labels
+  // stage 10 candidates, with the state of their labels and parents
   logic                  s10_valid;
   logic [1:0]            s10_head;
   logic [7:0]            s10_row;
@@ -187,10 +234,15 @@ module union_find
   logic [DIRS-1:0]       s10_listed;
   logic [DIRS-1:0][8:0]  s10_listed_root;
   logic [DIRS-1:0]       s10_has_parent;
-  logic [DIRS-1:0][1:0]  s10_parent_source;
+  logic [DIRS-1:0]       s10_parent_copy;
+  logic                  s10_first;
   logic [DIRS-1:0][8:0]  s10_parent_hold;
+  logic [DIRS-1:0]       s10_parent_root;
+  logic [DIRS-1:0]       s10_parent_free;
+  logic [DIRS-1:0]       s10_parent_listed;
+  logic [DIRS-1:0][8:0]  s10_parent_listed_root;
 
-  // stage 11 candidates, with the state of their labels and parents
+  // stage 11 beat and its resolved candidates
   logic                  s11_valid;
   logic [1:0]            s11_head;
   logic [7:0]            s11_row;
@@ -198,28 +250,18 @@ module union_find
   logic [15:0]           s11_range;
   logic [7:0]            s11_height;
   logic [1:0]            s11_class;
-  logic                  s11_first;
   logic                  s11_had_merge;
   logic [1:0]            s11_state;
   logic [1:0]            s11_find_cand;
   logic [8:0]            find_address;
   logic [LIST_DEPTH-1:0] s11_mask;
-  logic [DIRS-1:0]       s11_cand_valid;
-  logic [DIRS-1:0][8:0]  s11_cand_label;
-  logic [DIRS-1:0]       s11_label_root;
-  logic [DIRS-1:0]       s11_label_free;
-  logic [DIRS-1:0]       s11_listed;
-  logic [DIRS-1:0][8:0]  s11_listed_root;
-  logic [DIRS-1:0]       s11_has_parent;
-  logic [DIRS-1:0][8:0]  s11_parent;
-  logic [DIRS-1:0]       s11_parent_root;
-  logic [DIRS-1:0]       s11_parent_free;
-  logic [DIRS-1:0]       s11_parent_listed;
-  logic [DIRS-1:0][8:0]  s11_parent_listed_root;
-  logic [DIRS-1:0][8:0]  s11_first_label;
-  logic [DIRS-1:0]       s11_compress;
-  logic                  s11_upper_labelled;
-  logic                  s11_upper_bypass;
+  logic [DIRS-1:0]       cand_valid;
+  logic [DIRS-1:0]       cand_done;
+  logic [DIRS-1:0]       cand_drop;
+  logic [DIRS-1:0]       cand_error;
+  logic [DIRS-1:0]       cand_compress;
+  logic [DIRS-1:0][8:0]  cand_root;
+  logic [DIRS-1:0][8:0]  cand_first;
 
   // parent port operation issued by stage 11 for the next cycle
   logic       port_op_valid;
@@ -236,29 +278,33 @@ module union_find
   logic [LIST_DEPTH-1:0][8:0] list_child;
   logic [LIST_DEPTH-1:0][8:0] list_root;
 
-  // per-head state of the latest beat that left stage 11, and the label of
-  // the latest beat of any head
+  // per-head label of the latest beat that left stage 11
   logic [3:0][8:0] last_label;
   logic [3:0]      last_labelled;
-  logic [8:0]      leave_label;
-  logic            leave_labelled;
 
   // root bitmap, where a free label counts as a root
   logic [511:0] root_map;
 
+  // lowest free label
+  logic       any_free;
+  logic [8:0] free_label;
+
   // accumulator stages 13 to 15, for be_idle
   logic [2:0] acc_pipe;
+
+  // labels written by the operations at stages 13 and 14
+  logic [1:0]      write_valid;
+  logic [1:0][8:0] write_label;
 
   // merge of this cycle, highest root into the lowest
   logic                 push;
   logic [8:0]           root_min;
   logic [8:0]           root_max;
-  logic [DIRS-1:0][8:0] root;
   logic [DIRS-1:0]      is_max;
+  logic [DIRS-1:0][8:0] root;
 
   // A label that this cycle's merge makes a child equals the root of the
-  // candidate that holds the highest root. The compares start before the
-  // highest root is known.
+  // candidate that holds the highest root.
   function automatic logic is_merged(input logic [8:0] value);
     logic hit;
     hit = 1'b0;
@@ -268,20 +314,9 @@ module union_find
     return push & hit;
   endfunction
 
-  // Carry a label's list state {listed, root} across this cycle's merge. A
-  // listed root that is merged moves to the new root, and an unlisted label
-  // that is merged becomes listed.
-  function automatic logic [9:0] follow(input logic hit, input logic [8:0] tracked, input logic [8:0] value);
-    if (hit) begin
-      return {1'b1, is_merged(tracked) ? root_min : tracked};
-    end else if (is_merged(value)) begin
-      return {1'b1, root_min};
-    end
-    return {1'b0, tracked};
-  endfunction
-
-  // The same for the merge of the previous cycle, from the merge record
-  // register. Applying a merge twice changes nothing.
+  // Carry a label's list state {listed, root} across the merge of the
+  // previous cycle, from the merge record register. Applying a merge twice
+  // changes nothing.
   function automatic logic [9:0] follow_last(input logic hit, input logic [8:0] tracked,
                                              input logic [8:0] value);
     if (merge_valid && hit && tracked == merge_child) begin
@@ -408,22 +443,30 @@ module union_find
   // stage 9 lookups of the previous-column labels
   // ------------------------------------------------------------------
 
+  // Candidate 0's lookup is lent to the find of stage 11 in its lookup
+  // cycle, and the beat at stage 9 waits for that cycle.
+  logic                 find_lookup;
+  logic [DIRS-1:0][8:0] s9_index;
   logic [DIRS-1:0]      s9_label_root;
   logic [DIRS-1:0]      s9_label_free;
   logic [DIRS-1:0]      s9_listed;
   logic [DIRS-1:0][8:0] s9_listed_root;
 
+  assign find_lookup = chase_read;
+
   always_comb begin
     for (int k = 0; k < DIRS; k++) begin
+      s9_index[k]       = (k == 0 && find_lookup) ? find_parent_pin : s9_cand_label[k];
       s9_label_root[k]  = 1'b0;
       s9_label_free[k]  = 1'b0;
       s9_listed[k]      = 1'b0;
       s9_listed_root[k] = 9'd0;
       if (k != UPPER) begin
-        s9_label_root[k] = root_map[s9_cand_label[k]];
-        s9_label_free[k] = free_map[s9_cand_label[k]];
+        s9_label_root[k] = root_map[s9_index[k]];
+        s9_label_free[k] = free_map[s9_index[k]];
         for (int e = LIST_DEPTH - 1; e >= 0; e--) begin
-          if (list_valid[e] && s9_mask[e] && list_child[e] == s9_cand_label[k]) begin
+          if (list_valid[e] && ((k == 0 && find_lookup) ? s11_mask[e] : s9_mask[e]) &&
+              list_child[e] == s9_index[k]) begin
             s9_listed[k]      = 1'b1;
             s9_listed_root[k] = list_root[e];
           end
@@ -433,85 +476,70 @@ module union_find
   end
 
   // ------------------------------------------------------------------
-  // stage 10 parent lookups, lent to a find of stage 11 in its lookup cycle
+  // stage 10 parent lookups and resolution
   // ------------------------------------------------------------------
 
-  logic [DIRS-1:0][8:0] s10_parent;
-  logic [DIRS-1:0]      s10_listed_now;
-  logic [DIRS-1:0][8:0] s10_listed_root_now;
-  logic [DIRS-1:0][8:0] look_value;
-  logic [DIRS-1:0]      look_root;
-  logic [DIRS-1:0]      look_free;
-  logic [DIRS-1:0]      look_listed;
-  logic [DIRS-1:0][8:0] look_listed_root;
-  logic                 find_lookup;
+  // A parent is looked up straight from its pin register in the beat's
+  // first cycle at stage 10. A beat that waits keeps the result and follows
+  // the merges from there, since the pin register may be loaded again.
+  logic [DIRS-1:0][8:0]  s10_parent;
+  logic [DIRS-1:0][8:0]  s10_pin;
+  logic [DIRS-1:0]       s10_listed_now;
+  logic [DIRS-1:0][8:0]  s10_listed_root_now;
+  logic [DIRS-1:0]       parent_root;
+  logic [DIRS-1:0]       parent_free;
+  logic [DIRS-1:0]       parent_listed;
+  logic [DIRS-1:0][8:0]  parent_listed_root;
+  logic [DIRS-1:0][11:0] s10_resolved;
 
-  assign find_lookup = chase_read;
-
-  // the chain ends at a root, a listed label or a parent that is not lower
-  logic find_resolved;
-
-  always_comb begin
-    find_resolved = 1'b1;
-    for (int k = 0; k < DIRS; k++) begin
-      if (s11_find_cand == 2'(k)) begin
-        find_resolved = look_root[k] | look_listed[k] | (find_parent_pin >= find_address);
-      end
-    end
-  end
-
-  // Stage 10 follows a merge one cycle late, so that the stage-9 compare and
-  // the move into stage 10 need not wait for the decision of stage 11.
   always_comb begin
     for (int k = 0; k < DIRS; k++) begin
       {s10_listed_now[k], s10_listed_root_now[k]} = follow_last(s10_listed[k], s10_listed_root[k],
                                                                 s10_cand_label[k]);
-      case (s10_parent_source[k])
-        SRC_PIN0: s10_parent[k] = parent0_pin;
-        SRC_PIN1: s10_parent[k] = parent1_pin;
-        default:  s10_parent[k] = s10_parent_hold[k];
-      endcase
-      look_value[k]       = s10_parent[k];
-      look_root[k]        = 1'b0;
-      look_free[k]        = 1'b0;
-      look_listed[k]      = 1'b0;
-      look_listed_root[k] = 9'd0;
+      s10_pin[k]               = s10_parent_copy[k] ? parent1_pin : parent0_pin;
+      s10_parent[k]            = s10_first ? s10_pin[k] : s10_parent_hold[k];
+      parent_root[k]           = s10_parent_root[k];
+      parent_free[k]           = s10_parent_free[k];
+      {parent_listed[k], parent_listed_root[k]} = follow_last(s10_parent_listed[k],
+                                                              s10_parent_listed_root[k],
+                                                              s10_parent_hold[k]);
+      s10_resolved[k]          = '0;
       if (k != UPPER) begin
-        if (find_lookup && s11_find_cand == 2'(k)) begin
-          look_value[k] = find_parent_pin;
-        end
-        look_root[k] = root_map[look_value[k]];
-        look_free[k] = free_map[look_value[k]];
-        for (int e = LIST_DEPTH - 1; e >= 0; e--) begin
-          if (list_valid[e] && (find_lookup ? s11_mask[e] : s10_mask[e]) &&
-              list_child[e] == look_value[k]) begin
-            look_listed[k]      = 1'b1;
-            look_listed_root[k] = list_root[e];
+        if (s10_first) begin
+          parent_root[k]        = root_map[s10_pin[k]];
+          parent_free[k]        = free_map[s10_pin[k]];
+          parent_listed[k]      = 1'b0;
+          parent_listed_root[k] = 9'd0;
+          for (int e = LIST_DEPTH - 1; e >= 0; e--) begin
+            if (list_valid[e] && s10_mask[e] && list_child[e] == s10_pin[k]) begin
+              parent_listed[k]      = 1'b1;
+              parent_listed_root[k] = list_root[e];
+            end
           end
         end
+        s10_resolved[k] = resolve(s10_cand_label[k], s10_label_root[k], s10_label_free[k],
+                                  s10_listed_now[k], s10_listed_root_now[k], s10_has_parent[k],
+                                  s10_parent[k], parent_root[k], parent_free[k], parent_listed[k],
+                                  parent_listed_root[k]);
       end
     end
   end
+
+  // the label read by a find, with its parent just captured
+  logic [11:0] find_resolved;
+
+  assign find_resolved = resolve(find_address, 1'b0, 1'b0, 1'b0, 9'd0, 1'b1, find_parent_pin,
+                                 s9_label_root[0], s9_label_free[0], s9_listed[0], s9_listed_root[0]);
 
   // ------------------------------------------------------------------
   // stage 11 decision
   // ------------------------------------------------------------------
 
-  logic                 is_object;
-  logic                 freeze;
-  logic                 act;
-  logic [DIRS-1:0][8:0] label;
-  logic [DIRS-1:0]      listed;
-  logic [DIRS-1:0][8:0] listed_root;
-  logic [DIRS-1:0]      label_root;
-  logic [DIRS-1:0]      label_free;
-  logic [DIRS-1:0]      cand_valid;
-  logic [DIRS-1:0]      done;
-  logic [DIRS-1:0]      drop;
-  logic [DIRS-1:0]      need;
-  logic [DIRS-1:0][8:0] need_address;
-  logic [DIRS-1:0]      error;
-  logic [DIRS-1:0]      use_root;
+  logic            is_object;
+  logic            freeze;
+  logic            act;
+  logic [DIRS-1:0] need;
+  logic [DIRS-1:0] use_root;
 
   assign is_object = (s11_class == CLASS_OBJECT);
   assign freeze    = label_almost_full | emit_force;
@@ -519,65 +547,15 @@ module union_find
 
   always_comb begin
     for (int k = 0; k < DIRS; k++) begin
-      // The upper label is the one that the head's previous beat received.
-      // Labels belong to one head and only a beat of that head can merge
-      // them, so it is still a root in this beat's first cycle. When that
-      // beat left on the edge that brought this one in, its label was not
-      // yet in the per-head state at the move.
-      if (k == UPPER && s11_first) begin
-        label[k]       = s11_upper_bypass ? leave_label : s11_cand_label[k];
-        listed[k]      = 1'b0;
-        listed_root[k] = s11_listed_root[k];
-        label_root[k]  = 1'b1;
-        label_free[k]  = 1'b0;
-        cand_valid[k]  = s11_cand_valid[k] &
-                         (s11_upper_bypass ? leave_labelled : s11_upper_labelled);
-      end else begin
-        label[k]       = s11_cand_label[k];
-        listed[k]      = s11_listed[k];
-        listed_root[k] = s11_listed_root[k];
-        label_root[k]  = s11_label_root[k];
-        label_free[k]  = s11_label_free[k];
-        cand_valid[k]  = s11_cand_valid[k];
-      end
-
-      done[k]         = 1'b0;
-      root[k]         = label[k];
-      drop[k]         = 1'b0;
-      need[k]         = 1'b0;
-      need_address[k] = label[k];
-      error[k]        = 1'b0;
-      if (!cand_valid[k]) begin
-        done[k] = 1'b0;
-      end else if (listed[k]) begin
-        done[k] = 1'b1;
-        root[k] = listed_root[k];
-      end else if (label_root[k]) begin
-        done[k] = 1'b1;
-        drop[k] = label_free[k];
-      end else if (!s11_has_parent[k]) begin
-        need[k] = 1'b1;
-      end else if (s11_parent[k] >= label[k]) begin
-        // a corrupted table gives the label itself as root
-        done[k]  = 1'b1;
-        error[k] = 1'b1;
-      end else if (s11_parent_listed[k]) begin
-        done[k] = 1'b1;
-        root[k] = s11_parent_listed_root[k];
-      end else if (s11_parent_root[k]) begin
-        done[k] = 1'b1;
-        root[k] = s11_parent[k];
-        drop[k] = s11_parent_free[k];
-      end else begin
-        need[k]         = 1'b1;
-        need_address[k] = s11_parent[k];
-      end
-      use_root[k] = cand_valid[k] & done[k] & ~drop[k];
+      root[k]     = cand_root[k];
+      need[k]     = cand_valid[k] & ~cand_done[k];
+      use_root[k] = cand_valid[k] & cand_done[k] & ~cand_drop[k];
     end
   end
 
   // lowest and highest root from one set of pairwise compares
   logic [DIRS-1:0][DIRS-1:0] below;
+  logic [DIRS-1:0][DIRS-1:0] same;
   logic [DIRS-1:0]           is_min;
   logic                      any_use;
   logic                      distinct_roots;
@@ -586,6 +564,7 @@ module union_find
     for (int i = 0; i < DIRS; i++) begin
       for (int j = 0; j < DIRS; j++) begin
         below[i][j] = root[i] < root[j];
+        same[i][j]  = root[i] == root[j];
       end
     end
     distinct_roots = 1'b0;
@@ -599,7 +578,7 @@ module union_find
         end else if (j > i) begin
           is_min[i]      = is_min[i] & ~(use_root[j] & below[j][i]);
           is_max[i]      = is_max[i] & ~(use_root[j] & below[i][j]);
-          distinct_roots = distinct_roots | (use_root[i] & use_root[j] & (root[i] != root[j]));
+          distinct_roots = distinct_roots | (use_root[i] & use_root[j] & ~same[i][j]);
         end
       end
     end
@@ -627,36 +606,61 @@ module union_find
         any_need  = 1'b1;
         find_cand = 2'(k);
       end
-      if (s11_compress[k] && use_root[k]) begin
+      if (cand_compress[k] && use_root[k]) begin
         compress_pending = 1'b1;
         compress_cand    = 2'(k);
       end
     end
   end
 
-  logic [9:0] low_free;
-  logic       any_free;
+  // a candidate whose root this cycle's merge makes a child
+  logic [DIRS-1:0] merged;
+
+  always_comb begin
+    for (int k = 0; k < DIRS; k++) begin
+      merged[k] = 1'b0;
+      for (int j = 0; j < DIRS; j++) begin
+        merged[k] = merged[k] | (is_max[j] & same[k][j]);
+      end
+    end
+  end
+
+  // A join needs no read when one of the three operations ahead writes its
+  // root, because the lanes forward that write. The read slot then goes to
+  // the emitter.
+  logic [DIRS-1:0] written;
+  logic            join_written;
+
+  always_comb begin
+    join_written = 1'b0;
+    for (int k = 0; k < DIRS; k++) begin
+      written[k] = (acc_valid & (acc_label == root[k])) |
+                   (write_valid[0] & (write_label[0] == root[k])) |
+                   (write_valid[1] & (write_label[1] == root[k]));
+      join_written = join_written | (is_min[k] & written[k]);
+    end
+  end
+
   logic       do_find;
   logic       do_merge;
   logic       do_compress;
   logic       s11_leave;
-  logic       new_label;
   logic       labelled;
+  logic       alloc_now;
   logic [8:0] out_label;
   logic [1:0] out_class;
 
-  assign low_free = lowest_set(free_map);
-  assign any_free = low_free[9];
-
-  assign do_find     = act & is_object & any_need;
-  assign do_merge    = act & is_object & ~any_need & distinct_roots & ~object_almost_full;
-  assign do_compress = act & is_object & ~any_need & ~distinct_roots & compress_pending;
-  assign s11_leave   = act & (~is_object | (~any_need & ~distinct_roots & ~compress_pending));
+  // Candidates exist for object beats only, so a beat of any other class
+  // leaves at once.
+  assign do_find     = act & any_need;
+  assign do_merge    = act & ~any_need & distinct_roots & ~object_almost_full;
+  assign do_compress = act & ~any_need & ~distinct_roots & compress_pending;
+  assign s11_leave   = act & ~any_need & ~distinct_roots & ~compress_pending;
   assign push        = do_merge;
 
-  assign new_label = is_object & ~any_use;
   assign labelled  = is_object & (any_use | any_free);
-  assign out_label = labelled ? (any_use ? root_min : low_free[8:0]) : 9'd0;
+  assign alloc_now = s11_leave & is_object & ~any_use & any_free;
+  assign out_label = labelled ? (any_use ? root_min : free_label) : 9'd0;
 
   always_comb begin
     if (is_object) begin
@@ -669,17 +673,12 @@ module union_find
   assign word_valid = s11_leave;
   assign word_data  = {out_class, s11_head, s11_row, s11_col, out_label};
 
-  assign pw_valid = s11_leave;
-  assign pw_head  = s11_head;
-  assign pw_row   = s11_row;
-  assign pw_entry = {s11_col[5:0], labelled, out_label, s11_range};
-
   always_comb begin
     held_valid = 4'b0000;
     held_label = '0;
     for (int k = 0; k < DIRS; k++) begin
       held_valid[k] = s11_valid & cand_valid[k];
-      held_label[k] = label[k];
+      held_label[k] = cand_root[k];
     end
   end
 
@@ -688,7 +687,7 @@ module union_find
   // ------------------------------------------------------------------
 
   assign move_10_11 = s10_valid & (~s11_valid | s11_leave);
-  assign move_9_10  = s9_valid & (~s10_valid | move_10_11);
+  assign move_9_10  = s9_valid & ~find_lookup & (~s10_valid | move_10_11);
   assign move_8_9   = s8_valid & ~((copy0_used | copy1_used) & port_busy) & (~s9_valid | move_9_10);
 
   logic skid_load;
@@ -847,16 +846,22 @@ module union_find
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s10_cand_valid    <= '0;
-      s10_cand_label    <= '0;
-      s10_label_root    <= '0;
-      s10_label_free    <= '0;
-      s10_listed        <= '0;
-      s10_listed_root   <= '0;
-      s10_has_parent    <= '0;
-      s10_parent_source <= '0;
-      s10_parent_hold   <= '0;
+      s10_first              <= 1'b0;
+      s10_cand_valid         <= '0;
+      s10_cand_label         <= '0;
+      s10_label_root         <= '0;
+      s10_label_free         <= '0;
+      s10_listed             <= '0;
+      s10_listed_root        <= '0;
+      s10_has_parent         <= '0;
+      s10_parent_copy        <= '0;
+      s10_parent_hold        <= '0;
+      s10_parent_root        <= '0;
+      s10_parent_free        <= '0;
+      s10_parent_listed      <= '0;
+      s10_parent_listed_root <= '0;
     end else if (move_9_10) begin
+      s10_first <= 1'b1;
       for (int k = 0; k < DIRS; k++) begin
         s10_cand_valid[k]  <= s9_cand_valid[k];
         s10_cand_label[k]  <= s9_cand_label[k];
@@ -865,21 +870,18 @@ module union_find
         s10_listed[k]      <= s9_listed[k];
         s10_listed_root[k] <= s9_listed_root[k];
         s10_has_parent[k]  <= s9_has_parent[k];
-        s10_parent_hold[k] <= 9'd0;
-        if (!s9_has_parent[k]) begin
-          s10_parent_source[k] <= SRC_HOLD;
-        end else if (s9_parent_copy[k]) begin
-          s10_parent_source[k] <= SRC_PIN1;
-        end else begin
-          s10_parent_source[k] <= SRC_PIN0;
-        end
+        s10_parent_copy[k] <= s9_parent_copy[k];
       end
     end else if (s10_valid) begin
+      s10_first <= 1'b0;
       for (int k = 0; k < DIRS; k++) begin
-        s10_parent_hold[k]   <= s10_parent[k];
-        s10_parent_source[k] <= SRC_HOLD;
-        s10_listed[k]        <= s10_listed_now[k];
-        s10_listed_root[k]   <= s10_listed_root_now[k];
+        s10_listed[k]             <= s10_listed_now[k];
+        s10_listed_root[k]        <= s10_listed_root_now[k];
+        s10_parent_hold[k]        <= s10_parent[k];
+        s10_parent_root[k]        <= parent_root[k];
+        s10_parent_free[k]        <= parent_free[k];
+        s10_parent_listed[k]      <= parent_listed[k];
+        s10_parent_listed_root[k] <= parent_listed_root[k];
       end
     end
   end
@@ -897,7 +899,6 @@ module union_find
       s11_range     <= 16'd0;
       s11_height    <= 8'd0;
       s11_class     <= 2'd0;
-      s11_first     <= 1'b0;
       s11_had_merge <= 1'b0;
       s11_state     <= ST_DECIDE;
       s11_find_cand <= 2'd0;
@@ -911,7 +912,6 @@ module union_find
       s11_range     <= s10_range;
       s11_height    <= s10_height;
       s11_class     <= s10_class;
-      s11_first     <= 1'b1;
       s11_had_merge <= 1'b0;
       s11_state     <= ST_DECIDE;
       s11_mask      <= s10_mask;
@@ -923,11 +923,10 @@ module union_find
       end
       case (s11_state)
         ST_DECIDE: begin
-          s11_first <= 1'b0;
           if (do_find) begin
             s11_state     <= ST_READ;
             s11_find_cand <= find_cand;
-            find_address  <= need_address[find_cand];
+            find_address  <= root[find_cand];
           end
           if (do_merge) begin
             s11_had_merge <= 1'b1;
@@ -936,7 +935,7 @@ module union_find
         ST_READ:  s11_state <= ST_DATA;
         ST_DATA:  s11_state <= ST_LOOKUP;
         default: begin
-          if (find_resolved) begin
+          if (find_resolved[11]) begin
             s11_state <= ST_DECIDE;
           end else begin
             s11_state    <= ST_DATA;
@@ -947,78 +946,52 @@ module union_find
     end
   end
 
-  // The list state of each label and parent follows every merge, so the
-  // decision never compares against the whole list.
+  // The upper candidate is the label of the head's previous beat. When that
+  // beat leaves in the cycle of the move, its label comes straight from the
+  // decision.
+  logic upper_bypass;
+
+  assign upper_bypass = s11_valid & (s11_head == s10_head);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s11_cand_valid         <= '0;
-      s11_cand_label         <= '0;
-      s11_label_root         <= '0;
-      s11_label_free         <= '0;
-      s11_listed             <= '0;
-      s11_listed_root        <= '0;
-      s11_has_parent         <= '0;
-      s11_parent             <= '0;
-      s11_parent_root        <= '0;
-      s11_parent_free        <= '0;
-      s11_parent_listed      <= '0;
-      s11_parent_listed_root <= '0;
-      s11_first_label        <= '0;
-      s11_compress           <= '0;
-      s11_upper_labelled     <= 1'b0;
-      s11_upper_bypass       <= 1'b0;
+      cand_valid    <= '0;
+      cand_done     <= '0;
+      cand_drop     <= '0;
+      cand_error    <= '0;
+      cand_compress <= '0;
+      cand_root     <= '0;
+      cand_first    <= '0;
     end else if (move_10_11) begin
-      // the upper candidate takes the head's state here, off stage 11
-      s11_upper_labelled <= last_labelled[s10_head];
-      s11_upper_bypass   <= s11_leave && s11_head == s10_head;
       for (int k = 0; k < DIRS; k++) begin
-        s11_cand_valid[k]         <= s10_cand_valid[k];
-        s11_cand_label[k]         <= (k == UPPER) ? last_label[s10_head] : s10_cand_label[k];
-        s11_label_root[k]         <= s10_label_root[k];
-        s11_label_free[k]         <= s10_label_free[k];
-        s11_listed[k]             <= (k == UPPER) ? 1'b0 : s10_listed_now[k];
-        s11_listed_root[k]        <= (k == UPPER) ? 9'd0 : s10_listed_root_now[k];
-        s11_has_parent[k]         <= s10_has_parent[k];
-        s11_parent[k]             <= s10_parent[k];
-        s11_parent_root[k]        <= look_root[k];
-        s11_parent_free[k]        <= look_free[k];
-        s11_parent_listed[k]      <= look_listed[k];
-        s11_parent_listed_root[k] <= look_listed_root[k];
-        s11_first_label[k]        <= s10_cand_label[k];
-        s11_compress[k]           <= 1'b0;
+        cand_compress[k] <= 1'b0;
+        cand_first[k]    <= s10_cand_label[k];
+        if (k == UPPER) begin
+          cand_valid[k] <= s10_cand_valid[k] & (upper_bypass ? labelled : last_labelled[s10_head]);
+          cand_done[k]  <= 1'b1;
+          cand_drop[k]  <= 1'b0;
+          cand_error[k] <= 1'b0;
+          cand_root[k]  <= upper_bypass ? out_label : last_label[s10_head];
+        end else begin
+          cand_valid[k] <= s10_cand_valid[k];
+          {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= s10_resolved[k];
+        end
       end
     end else if (s11_valid && s11_state == ST_LOOKUP) begin
-      // The label read is not a root and not listed, so it becomes the label
-      // to resolve, with the data as its parent.
       for (int k = 0; k < DIRS; k++) begin
-        if (s11_find_cand == 2'(k)) begin
-          s11_cand_label[k]         <= find_address;
-          s11_label_root[k]         <= 1'b0;
-          s11_label_free[k]         <= 1'b0;
-          s11_listed[k]             <= 1'b0;
-          s11_compress[k]           <= find_address != s11_first_label[k];
-          s11_has_parent[k]         <= 1'b1;
-          s11_parent[k]             <= find_parent_pin;
-          s11_parent_root[k]        <= look_root[k];
-          s11_parent_free[k]        <= look_free[k];
-          s11_parent_listed[k]      <= look_listed[k];
-          s11_parent_listed_root[k] <= look_listed_root[k];
+        if (s11_find_cand == 2'(k) && find_resolved[11]) begin
+          {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= find_resolved;
+          cand_compress[k] <= find_address != cand_first[k];
         end
       end
-    end else if (s11_valid && s11_state == ST_DECIDE) begin
+    end else if (act) begin
+      // candidates that joined the merged root follow it to the lowest one
       for (int k = 0; k < DIRS; k++) begin
-        s11_cand_valid[k] <= cand_valid[k];
-        s11_cand_label[k] <= label[k];
-        s11_label_root[k] <= label_root[k];
-        s11_label_free[k] <= label_free[k];
-        if (k == UPPER && s11_first) begin
-          s11_first_label[k] <= label[k];
+        if (do_merge && merged[k]) begin
+          cand_root[k] <= root_min;
         end
-        {s11_listed[k], s11_listed_root[k]} <= follow(listed[k], listed_root[k], label[k]);
-        {s11_parent_listed[k], s11_parent_listed_root[k]} <= follow(s11_parent_listed[k],
-                                                                    s11_parent_listed_root[k], s11_parent[k]);
         if (do_compress && compress_cand == 2'(k)) begin
-          s11_compress[k] <= 1'b0;
+          cand_compress[k] <= 1'b0;
         end
       end
     end
@@ -1035,11 +1008,11 @@ module union_find
       port_op_valid <= do_find | do_merge | do_compress;
       port_op_write <= do_merge | do_compress;
       if (do_find) begin
-        port_addr <= need_address[find_cand];
+        port_addr <= root[find_cand];
       end else if (do_merge) begin
         port_addr <= root_max;
       end else begin
-        port_addr <= s11_first_label[compress_cand];
+        port_addr <= cand_first[compress_cand];
       end
       port_data <= root_min;
     end
@@ -1117,16 +1090,18 @@ module union_find
   end
 
   // ------------------------------------------------------------------
-  // bitmaps
+  // bitmaps and free labels
   // ------------------------------------------------------------------
 
+  logic [511:0] free_hot;
   logic [511:0] alloc_hot;
   logic [511:0] merge_hot;
   logic [511:0] freed_hot;
-  logic         alloc_now;
 
-  assign alloc_now = s11_leave & new_label & labelled;
-  assign alloc_hot = alloc_now ? (512'd1 << low_free[8:0]) : '0;
+  // The decode of the free label starts from its register, so only the
+  // allocate enable comes late.
+  assign free_hot  = 512'd1 << free_label;
+  assign alloc_hot = free_hot & {512{alloc_now}};
   assign freed_hot = emit_free_valid ? (512'd1 << emit_free_label) : '0;
 
   // The root bit of a merged child is cleared a cycle after the merge, from
@@ -1148,38 +1123,75 @@ module union_find
     end
   end
 
+  // The lowest free label is kept in a register. An allocation searches the
+  // bitmap above the label it takes, and a freed label replaces the
+  // register when it is lower, so the register follows the bitmap exactly.
+  logic free_change;
+  logic free_clk;
+
+  assign free_change = alloc_now | emit_free_valid | clear_start;
+
+  lidar_cg u_cg_free (
+    .clk     (clk),
+    .enable  (free_change),
+    .scan_en (scan_en),
+    .gclk    (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      any_free   <= 1'b1;
+      free_label <= 9'd0;
+    end else if (clear_start) begin
+      any_free   <= 1'b1;
+      free_label <= 9'd0;
+    end else if (alloc_now) begin
+      if (emit_free_valid && emit_free_label < free_label) begin
+        free_label <= emit_free_label;
+      end else begin
+        {any_free, free_label} <= next_free(free_map | freed_hot, free_label);
+      end
+    end else if (!any_free || emit_free_label < free_label) begin
+      any_free   <= 1'b1;
+      free_label <= emit_free_label;
+    end
+  end
+
   // ------------------------------------------------------------------
-  // stage 12 accumulator operation and merge record
+  // stage 12 accumulator operation, merge record and previous-column write
   // ------------------------------------------------------------------
 
   logic [7:0]  acc_row;
   logic [15:0] acc_range;
   logic [7:0]  acc_height;
+  logic        error_seen;
+
+  assign error_seen = |(cand_valid & cand_error);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_valid      <= 1'b0;
-      acc_read       <= 1'b0;
-      acc_kind       <= OP_NEW;
-      acc_use_held   <= 1'b0;
-      acc_label      <= 9'd0;
-      acc_beat       <= 1'b0;
-      acc_head       <= 2'd0;
-      acc_row        <= 8'd0;
-      acc_column     <= 11'd0;
-      acc_range      <= 16'd0;
-      acc_height     <= 8'd0;
-      acc_pipe       <= 3'd0;
-      leave_label    <= 9'd0;
-      leave_labelled <= 1'b0;
-      merge_valid    <= 1'b0;
-      label_alloc    <= 1'b0;
-      find_error     <= 1'b0;
-      exhausted      <= 1'b0;
-      be_idle        <= 1'b0;
+      acc_valid    <= 1'b0;
+      acc_read     <= 1'b0;
+      acc_kind     <= OP_NEW;
+      acc_use_held <= 1'b0;
+      acc_label    <= 9'd0;
+      acc_beat     <= 1'b0;
+      acc_head     <= 2'd0;
+      acc_row      <= 8'd0;
+      acc_column   <= 11'd0;
+      acc_range    <= 16'd0;
+      acc_height   <= 8'd0;
+      acc_pipe     <= 3'd0;
+      write_valid  <= 2'd0;
+      write_label  <= '0;
+      merge_valid  <= 1'b0;
+      label_alloc  <= 1'b0;
+      find_error   <= 1'b0;
+      exhausted    <= 1'b0;
+      be_idle      <= 1'b0;
     end else begin
       acc_valid    <= (s11_leave & labelled) | do_merge;
-      acc_read     <= (s11_leave & labelled & any_use) | do_merge;
+      acc_read     <= (s11_leave & labelled & any_use & ~join_written) | do_merge;
       acc_use_held <= s11_had_merge;
       acc_beat     <= s11_leave;
       if (do_merge) begin
@@ -1196,19 +1208,34 @@ module union_find
       acc_height <= s11_height;
       acc_pipe   <= {acc_pipe[1:0], acc_valid | acc_beat};
 
-      if (s11_leave) begin
-        leave_label    <= out_label;
-        leave_labelled <= labelled;
-      end
+      write_valid <= {write_valid[0], acc_valid};
+      write_label <= {write_label[0], acc_label};
+
       merge_valid <= do_merge;
 
       label_alloc <= alloc_now;
-      find_error  <= act & is_object & (|error);
+      find_error  <= s11_leave & error_seen;
       exhausted   <= s11_leave & is_object & ~any_use & ~any_free;
 
       be_idle <= ~(transfer | skid_valid | s9_valid | s10_valid | s11_valid | port_op_valid |
                    find_capture | clearing | acc_valid | acc_beat | (|acc_pipe) | merge_valid |
                    emit_busy);
+    end
+  end
+
+  // The previous-column write leaves from registers, a cycle after the
+  // decision. The entry is read again at the earliest a column later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pw_valid <= 1'b0;
+      pw_head  <= 2'd0;
+      pw_row   <= 8'd0;
+      pw_entry <= 32'd0;
+    end else begin
+      pw_valid <= s11_leave;
+      pw_head  <= s11_head;
+      pw_row   <= s11_row;
+      pw_entry <= {s11_col[5:0], labelled, out_label, s11_range};
     end
   end
 
