@@ -239,8 +239,9 @@ full-circle extent instead of collapsing to a few columns.
 Emitter and timeout
 ~~~~~~~~~~~~~~~~~~~
 
-For each head the block keeps ``cur[h]``, the column of the latest beat of
-that head that has passed the accumulator stage. A label is timed out when
+For each head the block keeps ``cur[h]``, the column of the latest
+accumulator operation of that head to enter the accumulator lanes (stage
+11), a merged child's operation included. A label is timed out when
 ``(cur[h] - last) mod 2048 > T``, with ``h`` and ``last`` from its acc2 word
 and ``T`` programmable from 2 to 1023. Because a return can only join labels
 seen in its own or the previous column, a timed-out label never gets another
@@ -249,8 +250,10 @@ return.
 The emitter walks the allocated labels in increasing order, wrapping, and
 skips free ones by the bitmap. Each visit reads the label's three words
 through the accumulator pipeline in a cycle when no return needs the read
-ports; after 16 cycles without such a cycle it takes one by stalling the back
-end for a cycle. The emitter acts on a visited label only when the object
+ports: a ground or empty beat, an object without a label, or a join whose
+root is already being written by one of the three operations ahead of it
+(the lanes forward that write). After 16 cycles without such a cycle it
+takes one by stalling the back end for a cycle. The emitter acts on a visited label only when the object
 queue and the object output register are empty:
 
 * A timed-out root sends its descriptor (flush bit 0). The label is freed
@@ -278,52 +281,73 @@ Pipeline
 --------
 
 One beat enters per cycle. The stages below are those of a beat that meets
-no stall.
+no stall. Stage 0 is the cycle after the beat was accepted.
 
-====== ========================== ==============================================
-stage  unit                       work
-====== ========================== ==============================================
-0      ret_ingest                 input skid register at the pins
-1      ret_ingest, neighbor_test  elevation read by row; previous-column read of
-                                  ``(head, (row + 1) mod 256)``
-2      ret_ingest, neighbor_test  read data captured at the macro pins; window
-                                  update
-3-4    ret_ingest, neighbor_test  ``d`` and ``z``; ``b*K1`` and ``a*K2`` for each
-                                  direction
-5-6    ground_filter              ``t*d``, then ``u`` and ``v``
-7      ground_filter,             ground decision (one-cycle loop per head);
-       neighbor_test              connect flags masked by ground and validity
-8      union_find                 parent reads: left label in copy 0, upper label
-                                  in copy 1
-9      union_find                 parent data captured at the macro pins
-10     union_find                 root resolve with the bitmaps and the merge
-                                  forwarding list; upper bypass; merge, new label
-                                  or join; previous-column write data; label word
-11     acc_lane, label_out        accumulator read; label word registered at the
-                                  port
-12     acc_lane                   accumulator data captured at the macro pins
-13     acc_lane                   fold with forwarding of the last three writes
-14     acc_lane                   write back
-====== ========================== ==============================================
+====== ============================ ==============================================
+stage  unit                         work
+====== ============================ ==============================================
+0      ret_ingest, prev_lane        input skid at the pins; elevation read by row
+                                    and previous-column read of ``{head[0], row}``,
+                                    both addressed from the skid output
+1      ret_ingest, prev_lane,       read data captured at the macro pins; the
+       neighbor_test                head's window and history picked, with the
+                                    stage-2 beat forwarded; continuity, row and
+                                    tag checks for the left, upper and low
+                                    diagonal neighbours
+2      ret_ingest, neighbor_test,   ``r*cos`` and ``r*sin`` as carry-save rows;
+       ground_filter                window update; high-diagonal check; range
+                                    pair ordered; column start and ``t``
+3      ground_filter, neighbor_test ``t*d`` from the carry-save ``d``; ``b*K1``
+                                    and ``a*K2`` as carry-save rows
+4      ground_filter, neighbor_test carries folded in; ``u`` and ``v`` as two
+                                    rows; ``z``; lower half of the beam compare
+5      ground_filter, neighbor_test ``u``, ``v`` and the 64 mm height; the
+                                    head's last ground point picked, with the
+                                    stage-6 beat forwarded; sign of
+                                    ``b*K1 - a*K2``
+6      ground_filter, neighbor_test ground decision (one-cycle loop per head);
+                                    connect flags masked; output register to
+                                    the back end
+7      union_find                   input skid; parent read of the left label in
+                                    copy 0 (a diagonal in copy 1)
+8      union_find                   parent data captured at the macro pins; label
+                                    lookups in the bitmaps and the merge list
+9      union_find                   parent lookups from the pin registers; every
+                                    candidate resolved to a root, or to the next
+                                    label to read
+10     union_find, label_out        decision from registers: new label, join or
+                                    merge; label word into the port register;
+                                    accumulator operation, merge record and
+                                    previous-column write registered
+11     acc_lane, prev_lane          accumulator read; previous-column write
+                                    registered at the macro pins
+12     acc_lane                     accumulator data captured at the macro pins;
+                                    forwarding source chosen
+13     acc_lane                     fold
+14     acc_lane                     write back
+====== ============================ ==============================================
 
-A label word is presented at most 14 cycles after its beat was accepted when
-no merge or multi-step find is pending and ``lbl_ready`` is high.
+A label word is presented 12 cycles after its beat was accepted when no
+merge or multi-step find is pending and ``lbl_ready`` is high, and 13 cycles
+when the emitter takes a read slot by force in that window. The bound is 14.
 
 Previous-column read-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The previous-column table is addressed by ``{head[0], row}`` in
-``u_prev0`` (head 0 and 1) or ``u_prev1`` (head 2 and 3). Each beat
-``(c, r)`` reads the entry of row ``r + 1`` of its head, and the beat
-``(c, 255)`` reads row 0, which is the left entry of the next column's row 0.
-Every head has a window of the last three entries read, each tagged with its
-row, so the beat ``(c, r)`` finds its left entry (row ``r``) and the
-diagonal ``(c-1, r-1)`` in the window and ``(c-1, r+1)`` in its own read. A
-window entry whose row does not match is ignored. A read that meets a write
-of the same entry in the same cycle is ignored too.
+``u_prev0`` (head 0 and 1) or ``u_prev1`` (head 2 and 3). The entry of row
+``r`` is kept at address ``{head[0], (r - 1) mod 256}``, so a beat ``(c, r)``
+reads the entry of row ``r + 1`` at its own address with no adder in front of
+the macro, and the beat ``(c, 255)`` reads row 0, which is the left entry of
+the next column's row 0. Every head has a window of the two entries read
+before, each tagged with its row, so the beat ``(c, r)`` finds its left entry
+(row ``r``) and the diagonal ``(c-1, r-1)`` in the window and ``(c-1, r+1)``
+in its own read. The window is searched newest first, so a repeated row still
+finds its left neighbour. A window entry whose row does not match is
+ignored. A read that meets a write of the same entry in the same cycle is
+ignored too.
 
-Each beat writes its own entry ``(head, row)`` at stage 11, ground and empty
-beats included:
+Each beat writes its own entry at stage 12, ground and empty beats included:
 
 ====== ===================================
 bits   field
@@ -337,32 +361,40 @@ bits   field
 Merge forwarding
 ~~~~~~~~~~~~~~~~
 
-A parent read at stage 8 can miss merges decided while the beat is at
-stages 8 to 10, because their parent writes land later. The union-find keeps
-a list of the last eight merges, each with a sequence number from a 4-bit
-merge counter, and keeps the list's roots current: a new merge of ``X`` into
-``R`` rewrites every listed root ``X`` to ``R``. A beat records the counter
-when its parent read is sampled and uses only the entries made after that. At
-stage 10 a label ``Y`` with parent data ``P`` resolves as follows: a listed
-``Y`` gives its root, a root ``Y`` gives ``Y``, a listed ``P`` gives its root,
-a root ``P`` gives ``P``, and anything else needs another read.
+A parent read at stage 7 can miss merges decided while the beat is between
+stages 7 and 10, because their parent writes land later. The union-find
+keeps a list of the last eight merges and keeps the list's roots current: a
+new merge of ``X`` into ``R`` rewrites every listed root ``X`` to ``R``. Each
+beat carries an 8-bit mask of the list entries made after its parent read
+was sampled, shifted with the list, and uses only those. A label ``Y`` with
+parent data ``P`` resolves as follows: a listed ``Y`` gives its root, a root
+``Y`` gives ``Y``, a listed ``P`` gives its root, a root ``P`` gives ``P``,
+and anything else needs another read.
 
-The upper neighbour's label is the label that the head's previous beat
-received at stage 10. When that beat was within two stages, the label is
-taken from stage 10's own result (the upper bypass) in place of the copy 1
-read, and resolved through the list from the counter value of that beat.
+The upper neighbour needs no find. Labels belong to one head and only that
+head's next beat can merge its previous beat's label, so the label the head's
+previous beat received is still a root. It is taken from a per-head register,
+or from the decision's own output when the head's previous beat leaves stage
+10 in the cycle this beat enters it.
+
+The lowest free label is kept exactly in a register. An allocation searches
+only the bitmap above the label it takes, and a freed label replaces the
+register when it is lower.
 
 Stalls
 ~~~~~~
 
-The back end (stages 8 to 14) stalls for a merge (one cycle each), for every
-extra read of a multi-step find and for its compression write, for an
-emitter slot taken by force, when the object queue is full and a merge record
-is due, and when the label queue is nearly full. A stall is registered before
+The back end (stages 7 to 14) stalls for each merge (one extra decision
+cycle and one blocked stage-7 read for the parent write, two cycles at
+most), for a multi-step find (three cycles for the first extra read, two for
+each further one, one for the compression write), for an emitter slot taken
+by force (one cycle), when the object queue is full and a merge record is
+due, and when the label queue is nearly full. A stall is registered before
 it reaches the front end, a skid entry at each unit boundary takes the beat
-that was already on its way, and ``ret_ready`` falls one cycle later. No stall
-signal crosses a unit combinationally. Two merges in a row therefore stop the
-back end for two cycles without losing or repeating a beat.
+that was already on its way, and ``ret_ready`` falls one cycle later. No
+stall signal crosses a unit combinationally. Two merges in a row therefore
+stop the back end for four cycles at most without losing or repeating a
+beat.
 
 Memories
 --------
