@@ -25,6 +25,7 @@ OP_MASK = 5
 OP_HOLD = 6
 OP_END = 7
 OP_RESTART = 8
+OP_FRAME_LIVE = 9
 
 HOLD_LABEL = 1
 HOLD_OBJECT = 2
@@ -121,6 +122,11 @@ class Case:
     def frame(self, target, index=0, row=0, data=0):
         word = pack_frame(target, index, row, data)
         self.ops.append((OP_FRAME, 0, word))
+        self.model.ring_frame(word)
+
+    def live_frame(self, target, index=0, row=0, data=0):
+        word = pack_frame(target, index, row, data)
+        self.ops.append((OP_FRAME_LIVE, 0, word))
         self.model.ring_frame(word)
 
     def control(self, bits):
@@ -498,16 +504,84 @@ def run_shapes(case):
         plan = {head: columns for head in range(heads)}
         play(case, paint, plan, order="round")
         first_column += 8
+
+    # far objects, 70 to 106 m, so folds forward range words with bit 14 set
+    for heads in (1, 2, 3, 4):
+        columns = range(first_column, first_column + 8)
+        for head in range(heads):
+            paint.rect(head, range(first_column + 2, first_column + 7), range(FAR_ROWS, FAR_ROWS + 40),
+                       lambda column, row, head=head:
+                       17500 + 3000 * head + 3 * (row - FAR_ROWS) + 5 * (column % 8))
+        play(case, paint, {head: columns for head in range(heads)}, order="round")
+        first_column += 8
+
+    beam_threshold(case, paint, first_column)
     case.finish()
     found = components_of(case)
+    far = [emission for emission, members in found
+           if 40 <= emission.word.first < first_column and len(members) == 200]
+    require(len(far) == 10 and all(emission.word.range_min >= 1 << 14 for emission in far),
+            "shapes: far objects did not give ten components of 200")
     pole_parts = [members for emission, members in found
                   if emission.word.head == 0 and emission.word.last < 16]
     require(sorted(map(len, pole_parts)) == sorted(len(columns) * len(rows)
                                                    for columns, rows, _ in poles),
             "shapes: a pole split")
-    objects = [emission for emission, members in found if len(members) == 200]
+    objects = [emission for emission, members in found
+               if len(members) == 200 and emission.word.first < 40]
     require(len(objects) == 9 and all(emission.word.count == 200 for emission in objects),
             "shapes: interleaved objects did not give nine components of 200")
+
+
+FAR_ROWS = 216
+
+
+def threshold_pair(rng, k1, k2, target):
+    """Nearer range a and farther b with b * K1 - a * K2 close to target."""
+    best = None
+    for _ in range(300):
+        near = int(math.exp(rng.uniform(math.log(300), math.log(60000))))
+        far = (near * k1 - target) // k2
+        if not near <= far <= 0xFFFF:
+            continue
+        for candidate in (far, far + 1):
+            error = abs(near * k1 - candidate * k2 - target)
+            if candidate <= 0xFFFF and (best is None or error < best[0]):
+                best = (error, near, candidate)
+    return best[1], best[2]
+
+
+def beam_threshold(case, paint, first_column):
+    """Left-neighbour pairs within a few LSBs of the beam threshold.
+
+    Pairs sit on every other row from FAR_ROWS up, in two adjacent columns
+    followed by an empty one, so each pair is joined or not by the left test
+    alone. The ranges spread over the whole scale and every K setting runs
+    both orders of the pair.
+    """
+    settings = [BEAMS[0], beam_constants(ALPHA_COLUMN, 2.0), beam_constants(ALPHA_COLUMN, 12.0),
+                beam_constants(ALPHA_COLUMN, 30.0)]
+    joined = split = 0
+    column = first_column
+    for k1, k2 in settings:
+        case.frame(TARGET_BEAM, index=0, data=(k2 << 16) | k1)
+        start = column
+        for _ in range(3):
+            for row in range(FAR_ROWS, ROWS - 1, 2):
+                magnitude = int(math.exp(case.rng.uniform(0.0, math.log(4096))))
+                target = magnitude if case.rng.random() < 0.5 else 1 - magnitude
+                near, far = threshold_pair(case.rng, k1, k2, target)
+                if near * k1 > far * k2:
+                    joined += 1
+                else:
+                    split += 1
+                left, right = (near, far) if case.rng.random() < 0.5 else (far, near)
+                paint.rect(0, [column], [row], left)
+                paint.rect(0, [column + 1], [row], right)
+            column += 3
+        play(case, paint, {0: range(start, column)})
+    case.frame(TARGET_BEAM, index=0, data=(BEAMS[0][1] << 16) | BEAMS[0][0])
+    require(joined > 40 and split > 40, "shapes: threshold pairs all on one side")
 
 
 def run_seam(case):
@@ -621,9 +695,93 @@ def run_merges(case):
     paint.rect(1, [60], range(180, 224), 2800)
     paint.rect(1, [66], range(160, 244), 2800)
     play(case, paint, {0: range(48, 72), 1: range(48, 72)}, order="random")
-    case.finish()
     require(case.model.stats.extra_reads > staircase_reads,
             "merges: no multi-step find outside the staircase")
+
+    stale_parents(case, paint)
+    case.finish()
+
+
+def stale_parents(case, paint):
+    """Labels taken again after they were merged children.
+
+    A freed label keeps its old parent entry, so a find that missed its
+    root bit or a recent merge would follow that entry to label 0. First
+    nearly the whole pool is merged into label 0 and timed out. Then label 0
+    is taken by a single cell that stays live, and the reused labels go
+    through joins and bursts of merges that must never reach it.
+    """
+    case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+    case.expect_status()
+
+    # ten combs of 47 teeth joined through row 160, so labels 1 to 470 end as children of 0
+    case.frame(TARGET_TIMEOUT, data=40)
+    teeth, link = (2500, 2600), 2550
+    require(connects(0, link, teeth[0]) and connects(0, link, teeth[1])
+            and not connects(0, teeth[0], teeth[1]) and not connects(1, link, teeth[0]),
+            "merges: comb ranges do not separate")
+    for group in range(10):
+        column = 300 + 2 * group
+        paint.rect(1, [column], [160], link)
+        paint.rect(1, [column], range(162, 256, 2), teeth[group % 2])
+        paint.rect(1, [column + 1], range(160, 256), teeth[group % 2])
+    merges_before = len(case.model.merge_records)
+    play(case, paint, {1: range(300, 320)})
+    records = case.model.merge_records[merges_before:]
+    require(len(records) == 470 and {merge.root for merge in records} == {0},
+            "merges: combs did not end in label 0")
+    play(case, paint, {1: [360]})
+    case.frame(TARGET_TIMEOUT, data=8)
+    case.idle(LONG_IDLE)
+    case.expect_status()
+
+    # label 0 alone, labels from 192 up taken again and joined
+    ranges = (2500, 3000)
+    for column in range(400, 404):
+        paint.rect(1, [column], range(160, 256, 2), ranges[column % 2])
+    paint.rect(1, [404, 405], range(160, 256, 2), ranges[0])
+    beats_before = len(case.model.results)
+    play(case, paint, {1: range(400, 406)})
+    labels = [result.word & 0x1FF for result in case.model.results[beats_before:]
+              if result.word >> 30 == CLASS_OBJECT]
+    require(labels[0] == 0 and labels.count(192) == 2,
+            "merges: label 192 not taken again and joined")
+
+    merge_bursts(case, paint, (((2,), 500), ((0, 3), 504)))
+    require(case.model.root[0] and 0 in case.model.head_labels[1],
+            "merges: label 0 did not stay a root through the bursts")
+
+
+def merge_bursts(case, paint, sections):
+    """Runs of back-to-back merges, each closed by a beat that needs the oldest.
+
+    Column c - 2 holds a bar of range A, column c - 1 the bar's two ends with
+    k cells of ranges B and C between them, and column c a spine of range S.
+    Every middle cell is a separate component, so the spine merges k + 1
+    labels in a row and its next beat finds the bar's end, merged k + 1
+    merges before.
+    """
+    spine, bar, middle = 2500, 2425, (2577, 2525)
+    require(all(connects(0, spine, value) for value in (bar,) + middle)
+            and not connects(0, bar, middle[0]) and not connects(0, bar, middle[1])
+            and not connects(1, middle[0], middle[1]) and not connects(1, bar, middle[0])
+            and not connects(1, bar, middle[1]),
+            "merges: burst ranges do not separate")
+    merges_before = case.model.stats.merges
+    for heads, first in sections:
+        for head in heads:
+            row = 160
+            for inner in (2, 3, 4, 5, 6, 2, 3, 4, 5, 6):
+                paint.rect(head, [first], range(row, row + inner + 2), bar)
+                paint.rect(head, [first + 1], [row, row + inner + 1], bar)
+                for step in range(inner):
+                    paint.rect(head, [first + 1], [row + 1 + step], middle[step % 2])
+                row += inner + 3
+            paint.rect(head, [first + 2], range(160, row), spine)
+        play(case, paint, {head: range(first, first + 4) for head in heads}, order="round")
+    sections_played = sum(len(heads) for heads, _ in sections)
+    require(case.model.stats.merges - merges_before == sections_played * (2 * sum(range(3, 8)) - 1),
+            "merges: bursts did not merge as planned")
 
 
 def ramp_world(head, rng):
@@ -709,7 +867,65 @@ def run_flush(case):
                        3: list(range(95, 101)) + list(range(165, 169))})
     case.idle(LONG_IDLE)
     case.expect_status()
+    held_flush(case)
+    live_flush(case)
     case.finish()
+
+
+def held_flush(case):
+    """A flush that arrives while the back end holds beats behind a full label queue.
+
+    With lbl_ready held low, a few empty beats fill the label queue and the
+    two object beats behind them stop inside the back end while the front
+    end runs empty. The flush must wait for them, so they are described by
+    it, and the next column's cells in the same rows start a new component.
+    The number of empty beats is swept because where the two beats stop
+    depends on the queue depth.
+    """
+    paint = Painted()
+    row = 200
+    for index, empty_beats in enumerate(range(2, 10)):
+        column = 220 + 4 * index
+        paint.rect(0, [column, column + 1], [row, row + 1], 2600)
+
+        def hold():
+            case.idle(64)
+            case.hold(HOLD_LABEL, 3000)
+
+        def flush():
+            case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+
+        case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+        case.expect_status()
+        play(case, paint, {0: [column, column + 1]},
+             hooks={(0, column, row - empty_beats): [hold], (0, column, row + 2): [flush]})
+
+
+def live_flush(case):
+    """A flush shifted in while beats stream on.
+
+    The core takes it a few hundred beats after the frame starts, at a point
+    that depends on the ring's clock phase. Every object return from here to
+    the final flush is a component of its own, and none times out, so the
+    expected outputs are the same wherever the flush lands. A settled flush
+    first empties the pool, because the window's columns would time out
+    anything older before the live flush arrives. The four ranges
+    are far enough apart that no neighbour in any direction connects.
+    """
+    ranges = (5000, 7500, 11250, 16900)
+    require(not any(connects(direction, first, second)
+                    for direction in range(4) for first in ranges for second in ranges
+                    if first != second), "flush: live flush ranges connect")
+    paint = Painted()
+    for head in (0, 1):
+        for column in range(200, 203):
+            paint.rect(head, [column], range(160, 256),
+                       lambda column, row: ranges[(column + 2 * row) % 4])
+    case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+    case.expect_status()
+    case.live_frame(TARGET_CONTROL, data=CONTROL_ENABLE | CONTROL_FLUSH)
+    play(case, paint, {0: range(200, 203), 1: range(200, 201)})
+    require(case.model.live < 400, "flush: live flush window holds too many labels")
 
 
 def run_exhaust(case):

@@ -32,6 +32,7 @@ module lidar_seg_tb;
   localparam logic [3:0] OP_HOLD   = 4'd6;
   localparam logic [3:0] OP_END    = 4'd7;
   localparam logic [3:0] OP_RESTART = 4'd8;
+  localparam logic [3:0] OP_FRAME_LIVE = 4'd9;
 
   // Update frame targets
   localparam logic [3:0] TARGET_CONTROL   = 4'd1;
@@ -968,6 +969,23 @@ module lidar_seg_tb;
   bit   skip_elevation = 1'b0;
   int   beat_hook = -1;
   bit   hook_reached = 1'b0;
+  bit   live_frame_busy = 1'b0;
+  bit   live_frame_open = 1'b0;
+
+  // Shift a frame in and commit it while the script's next beats stream on,
+  // so the core has to stop ingest and drain the back end before applying it
+  task automatic live_frame(input logic [47:0] frame);
+    live_frame_busy = 1'b1;
+    live_frame_open = 1'b1;
+    traffic_running = 1'b1;
+    fork
+      begin
+        ring_send(frame);
+        traffic_running = 1'b0;
+        live_frame_busy = 1'b0;
+      end
+    join_none
+  endtask
 
   task automatic run_script(input int start_pc);
     logic [79:0] line;
@@ -979,10 +997,14 @@ module lidar_seg_tb;
     for (int pc = start_pc; pc < script_length; pc++) begin
       line = script_mem[pc];
       op = line[79:76];
-      if (op != OP_BEAT && op != OP_HOLD && !hold_first) release_valid();
+      if (op != OP_BEAT && op != OP_HOLD && op != OP_FRAME_LIVE && !hold_first) release_valid();
+      if (op != OP_BEAT && op != OP_HOLD && live_frame_open) begin
+        wait (!live_frame_busy);
+        live_frame_open = 1'b0;
+      end
       case (op)
         OP_BEAT: begin
-          if (ring_handshake_open && !hold_first) ring_wait_idle();
+          if (ring_handshake_open && !hold_first && !live_frame_open) ring_wait_idle();
           if (beat_number == beat_hook) hook_reached = 1'b1;
           if (hold_first) begin
             if (ret_data != line[63:0]) fail("held beat differs from the script's first beat");
@@ -998,6 +1020,7 @@ module lidar_seg_tb;
           if (!(skip_elevation && line[47:44] == TARGET_ELEVATION && !enable_state))
             ring_send(line[47:0]);
         end
+        OP_FRAME_LIVE: live_frame(line[47:0]);
         OP_IDLE: repeat (int'(line[63:0])) @(posedge clk);
         OP_SETTLE: settle();
         OP_STATUS: expected_status = line[47:0];
