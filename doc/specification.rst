@@ -185,7 +185,11 @@ Union-find
 
 Labels are 9 bits from one pool of 512 shared by all heads. Two flop bitmaps
 hold the free labels and the roots. The parent table is kept twice, in
-``u_parent0`` and ``u_parent1``, so two finds run in each cycle. A non-root
+``u_parent0`` and ``u_parent1``. Copy 0 serves the left neighbour's find.
+Copy 1 serves a diagonal's find where NEIGHBOR_DIRS is above 2, and whenever
+it has no diagonal to read it reads ahead the parent of the parent that copy
+0 has just returned, so that a two-step find stalls three cycles instead of
+five. A read-ahead entry is dropped as soon as a parent write touches it. A non-root
 label's parent is always a lower label, because on every merge the lower root
 stays root.
 

@@ -6,7 +6,10 @@
 // from registers: the beat takes the lowest free label, joins its single root,
 // or merges the highest root into the lowest and decides again. The upper
 // neighbour needs no read, since it is the label of the head's previous beat
-// and still a root.
+// and still a root. Copy 1 has no read of its own at two directions, so
+// while it is free it reads ahead the parent of the parent that copy 0 just
+// gave the stage-10 beat, and a find that needs exactly that entry next
+// skips its own read.
 module union_find
   import lidar_pkg::*;
 #(
@@ -253,6 +256,7 @@ module union_find
   logic                  s11_had_merge;
   logic [1:0]            s11_state;
   logic [1:0]            s11_find_cand;
+  logic                  s11_ahead;
   logic [8:0]            find_address;
   logic [LIST_DEPTH-1:0] s11_mask;
   logic [DIRS-1:0]       cand_valid;
@@ -413,6 +417,22 @@ module union_find
   assign read0      = s8_valid & copy0_used & ~port_busy;
   assign read1      = s8_valid & copy1_used & ~port_busy;
 
+  // grandparent read-ahead in copy 1
+  logic       copy1_write;
+  logic       ahead_read;
+  logic       ahead_capture;
+  logic       ahead_valid;
+  logic       ahead_kill;
+  logic [8:0] ahead_label;
+
+  // A diagonal read waits in copy 1's pin register while its beat is at
+  // stage 9, so no read-ahead is issued then, to keep it from being overwritten.
+  // The read-ahead also gives way to every port operation and to a diagonal
+  // flag without a beat, because the address select looks at those alone.
+  assign copy1_write = clearing | (port_op_valid & port_op_write);
+  assign ahead_read  = s10_valid & s10_first & (|(s10_has_parent & ~s10_parent_copy)) &
+                       ~clearing & ~port_op_valid & ~copy1_used & ~(s9_valid & (|s9_parent_copy));
+
   // parent macro pins
   assign parent0_en = clearing | port_op_valid | chase_read | read0;
   assign parent0_we = clearing | (port_op_valid & port_op_write);
@@ -428,9 +448,19 @@ module union_find
     end
   end
   assign parent0_wr_data = {7'd0, clearing ? clear_count : port_data};
-  assign parent1_en      = clearing | (port_op_valid & port_op_write) | read1;
-  assign parent1_we      = clearing | (port_op_valid & port_op_write);
-  assign parent1_addr    = clearing ? clear_count : (port_op_valid ? port_addr : s8_label[copy1_cand]);
+  assign parent1_en      = copy1_write | read1 | ahead_read;
+  assign parent1_we      = copy1_write;
+  always_comb begin
+    if (clearing) begin
+      parent1_addr = clear_count;
+    end else if (port_op_valid) begin
+      parent1_addr = port_addr;
+    end else if (copy1_used) begin
+      parent1_addr = s8_label[copy1_cand];
+    end else begin
+      parent1_addr = parent0_pin;
+    end
+  end
   assign parent1_wr_data = {7'd0, clearing ? clear_count : port_data};
 
   // Entry bits 15:9 are written as zero and never read back.
@@ -662,6 +692,35 @@ module union_find
   assign alloc_now = s11_leave & is_object & ~any_use & any_free;
   assign out_label = labelled ? (any_use ? root_min : free_label) : 9'd0;
 
+  // The read-ahead holds while no write has reached its label since it was
+  // sampled and no diagonal has taken the pin register. A find that would
+  // read that label copies copy 1's pin register into the find's own and
+  // goes to its lookup, one cycle later when the data is still on its way.
+  logic ahead_hit;
+  logic ahead_load;
+
+  assign ahead_kill = clearing | capture1 |
+                      (port_op_valid & port_op_write & (port_addr == ahead_label));
+  assign ahead_hit  = ahead_valid & ~ahead_kill & (root[find_cand] == ahead_label);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+      ahead_label <= 9'd0;
+      s11_ahead   <= 1'b0;
+    end else begin
+      if (ahead_read) begin
+        ahead_valid <= 1'b1;
+        ahead_label <= parent0_pin;
+      end else if (ahead_kill) begin
+        ahead_valid <= 1'b0;
+      end
+      s11_ahead <= do_find & ahead_hit & ahead_capture;
+    end
+  end
+
+  assign ahead_load = (do_find & ahead_hit & ~ahead_capture) | s11_ahead;
+
   always_comb begin
     if (is_object) begin
       out_class = labelled ? CLASS_OBJECT : CLASS_UNLABEL;
@@ -797,15 +856,19 @@ module union_find
       parent1_pin     <= 9'd0;
       find_parent_pin <= 9'd0;
       find_capture    <= 1'b0;
+      ahead_capture   <= 1'b0;
     end else begin
-      find_capture <= (port_op_valid & ~port_op_write) | chase_read;
+      find_capture  <= (port_op_valid & ~port_op_write) | chase_read;
+      ahead_capture <= ahead_read;
       if (capture0) begin
         parent0_pin <= parent0_rd_data[8:0];
       end
-      if (capture1) begin
+      if (capture1 || ahead_capture) begin
         parent1_pin <= parent1_rd_data[8:0];
       end
-      if (find_capture) begin
+      if (ahead_load) begin
+        find_parent_pin <= parent1_pin;
+      end else if (find_capture) begin
         find_parent_pin <= parent0_rd_data[8:0];
       end
     end
@@ -924,7 +987,11 @@ module union_find
       case (s11_state)
         ST_DECIDE: begin
           if (do_find) begin
-            s11_state     <= ST_READ;
+            if (!ahead_hit) begin
+              s11_state <= ST_READ;
+            end else begin
+              s11_state <= ahead_capture ? ST_DATA : ST_LOOKUP;
+            end
             s11_find_cand <= find_cand;
             find_address  <= root[find_cand];
           end
@@ -1005,7 +1072,7 @@ module union_find
       port_addr     <= 9'd0;
       port_data     <= 9'd0;
     end else begin
-      port_op_valid <= do_find | do_merge | do_compress;
+      port_op_valid <= (do_find & ~ahead_hit) | do_merge | do_compress;
       port_op_write <= do_merge | do_compress;
       if (do_find) begin
         port_addr <= root[find_cand];
