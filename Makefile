@@ -34,17 +34,19 @@ synth: grade
 	$(MAKE) --no-print-directory $(REPORTS)/synth_cells.txt
 
 $(REPORTS)/synth_cells.txt: $(RESULTS)/1_synth.odb
-	LIDAR_RESULTS=$(RESULTS) LIDAR_REPORTS=$(REPORTS) \
-	  $(OPENROAD) -log $(LOGS)/1_4_count_cells.log flow/report/count_cells.tcl </dev/null
+	LIDAR_ODB=$< LIDAR_REPORT=$@ $(OPENROAD) -log $(LOGS)/1_4_count_cells.log flow/report/count_cells.tcl </dev/null
 
 floorplan: synth
 	$(ORFS) floorplan
 
-# through detailed placement, with timing at the slow and fast corners
+# through detailed placement and its setup repair, with timing at the slow and fast corners
 place: synth
 	$(ORFS) place
 	$(MAKE) --no-print-directory $(REPORTS)/place_timing_slow.rpt $(REPORTS)/place_timing_fast.rpt \
-	  $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	  $(REPORTS)/place_cells.txt $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+
+$(REPORTS)/place_cells.txt: $(RESULTS)/3_place.odb
+	LIDAR_ODB=$< LIDAR_REPORT=$@ $(OPENROAD) -log $(LOGS)/3_8_count_cells.log flow/report/count_cells.tcl </dev/null
 
 $(REPORTS)/place_timing_%.rpt: $(RESULTS)/3_place.odb
 	LIDAR_CORNER=$* LIDAR_ODB=$< LIDAR_REPORT=$@ \
@@ -70,13 +72,14 @@ check-floorplan: place
 
 # The bad case must fail, and for its two planted faults.
 check-floorplan-bad:
+	@mkdir -p $(FLOW_WORK)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan/rotated_macro.def \
-	    --config tests/cases/floorplan/rotated_macro.mk > build/flow/check_floorplan_bad.log 2>&1; then \
-	  cat build/flow/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; \
+	    --config tests/cases/floorplan/rotated_macro.mk > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
+	  cat $(FLOW_WORK)/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
-	@cat build/flow/check_floorplan_bad.log
-	@grep -q "u_acc1.*R90" build/flow/check_floorplan_bad.log || { echo "the rotated macro was not reported"; exit 1; }
-	@grep -q "lbl_valid.*west of ret_" build/flow/check_floorplan_bad.log || { echo "the pin order was not reported"; exit 1; }
+	@cat $(FLOW_WORK)/check_floorplan_bad.log
+	@grep -q "u_acc1.*R90" $(FLOW_WORK)/check_floorplan_bad.log || { echo "the rotated macro was not reported"; exit 1; }
+	@grep -q "lbl_valid.*west of ret_" $(FLOW_WORK)/check_floorplan_bad.log || { echo "the pin order was not reported"; exit 1; }
 	@echo "check_floorplan failed on the bad floorplan for both planted faults"
 
 # CI: the README's test command

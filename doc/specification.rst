@@ -9,7 +9,10 @@ programmed number of columns. A 32-bit label word goes out for every accepted
 return, so a receiver can tag each point with its object.
 
 The block runs at 118 MHz (8.47 ns) on IHP SG13G2, takes one return per cycle,
-holds eight kit SRAMs and is hardened flat as one level. This document is the
+holds eight kit SRAMs and is hardened flat as one level. With NEIGHBOR_DIRS 2 it
+synthesizes to 47,525 logic cells and 4,037 buffers (run r04). The plan's
+estimate of 32,000 cells is corrected to that figure: NEIGHBOR_DIRS 2 is its
+smallest setting, and every larger one adds cells. This document is the
 reference for the RTL, the reference model (``model/``) and the testbench.
 The port-level contract, with the outcome of every collision, is in the
 lidar_seg interface document.

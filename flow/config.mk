@@ -33,7 +33,10 @@ export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/floorplan/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/floorplan/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
-export LIDAR_LANE_CHANNEL = 140
+# The east channel holds two accumulator lanes, which reach 64% of its rows
+# (halos off) by placement at 140 um, so it is 180 um. The west lane fills 20%.
+export LIDAR_WEST_CHANNEL = 140
+export LIDAR_EAST_CHANNEL = 180
 export LIDAR_MACRO_HALO = 10
 export LIDAR_SOUTH_GAP_MIN = 30
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
@@ -45,6 +48,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/checks/power_grid.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place/gain_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl

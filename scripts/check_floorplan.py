@@ -160,7 +160,8 @@ def near(value, target):
 
 
 def check_macros(boxes, core, settings, check):
-    channel = float(settings["LIDAR_LANE_CHANNEL"])
+    west_channel = float(settings["LIDAR_WEST_CHANNEL"])
+    east_channel = float(settings["LIDAR_EAST_CHANNEL"])
     gap_min = float(settings["LIDAR_SOUTH_GAP_MIN"])
     core_x1, core_y1, core_x2, core_y2 = core
     if len(boxes) != len(MACROS):
@@ -175,13 +176,15 @@ def check_macros(boxes, core, settings, check):
 
     # west stack
     expect("u_prev0", "MX", x=core_x1, y=core_y1, where="at the south-west corner")
-    expect("u_prev1", "R0", x=core_x1, y=boxes["u_prev0"]["y2"] + channel, where=f"{channel:g} um above u_prev0")
+    expect("u_prev1", "R0", x=core_x1, y=boxes["u_prev0"]["y2"] + west_channel,
+           where=f"{west_channel:g} um above u_prev0")
     expect("u_elev", "MX", x=core_x1, where="on the west edge")
     check.require(boxes["u_elev"]["y1"] >= boxes["u_prev1"]["y2"] - 0.01, "u_elev above u_prev1",
                   "u_elev is not above u_prev1")
     # east stack
     expect("u_acc0", "MX", x2=core_x2, y=core_y1, where="at the south-east corner")
-    expect("u_acc1", "R0", x2=core_x2, y=boxes["u_acc0"]["y2"] + channel, where=f"{channel:g} um above u_acc0")
+    expect("u_acc1", "R0", x2=core_x2, y=boxes["u_acc0"]["y2"] + east_channel,
+           where=f"{east_channel:g} um above u_acc0")
     expect("u_acc2", "MX", x2=core_x2, where="on the east edge")
     check.require(boxes["u_acc2"]["y1"] >= boxes["u_acc1"]["y2"] - 0.01, "u_acc2 above u_acc1",
                   "u_acc2 is not above u_acc1")
@@ -194,7 +197,7 @@ def check_macros(boxes, core, settings, check):
         gaps = [first["x1"] - west_edge, second["x1"] - first["x2"], east_edge - second["x2"]]
     else:
         expect("u_parent0", "MX", y=core_y1, where="on the south edge")
-        expect("u_parent1", "R0", y=first["y2"] + channel, where=f"{channel:g} um above u_parent0")
+        expect("u_parent1", "R0", y=first["y2"] + west_channel, where=f"{west_channel:g} um above u_parent0")
         gaps = [min(first["x1"], second["x1"]) - west_edge, east_edge - max(first["x2"], second["x2"])]
     check.require(min(gaps) >= gap_min - 0.01, f"south gaps {', '.join(f'{gap:.1f}' for gap in gaps)} um",
                   f"south gaps {', '.join(f'{gap:.1f}' for gap in gaps)} um, below {gap_min:g} um")
@@ -212,7 +215,8 @@ def check_macros(boxes, core, settings, check):
 
 def check_keepouts(layout, sizes, boxes, settings, check):
     halo = float(settings["LIDAR_MACRO_HALO"])
-    channel = float(settings["LIDAR_LANE_CHANNEL"])
+    channels = {"west lane channel": float(settings["LIDAR_WEST_CHANNEL"]),
+                "east lane channel": float(settings["LIDAR_EAST_CHANNEL"])}
     fences = {
         "west lane channel": ((boxes["u_prev0"]["x1"], boxes["u_prev0"]["y2"], boxes["u_prev0"]["x2"],
                                boxes["u_prev1"]["y1"]), ("u_prev_lane/", "u_prev0/", "u_prev1/")),
@@ -254,6 +258,7 @@ def check_keepouts(layout, sizes, boxes, settings, check):
     check.require(not intruders, "no other cell in the lane channels",
                   f"{len(intruders)} other cells in the lane channels, first {intruders[:3]}")
     for label, ((fx1, fy1, fx2, fy2), _) in fences.items():
+        channel = channels[label]
         check.require(abs((fy2 - fy1) - channel) <= POSITION_UM, f"{label} {fy2 - fy1:.1f} um",
                       f"{label} is {fy2 - fy1:.1f} um, not {channel:g}")
 

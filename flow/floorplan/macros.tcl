@@ -7,7 +7,8 @@ set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
-set channel $::env(LIDAR_LANE_CHANNEL)
+set west_channel $::env(LIDAR_WEST_CHANNEL)
+set east_channel $::env(LIDAR_EAST_CHANNEL)
 set south_gap_min $::env(LIDAR_SOUTH_GAP_MIN)
 
 # macros by wrapper
@@ -54,21 +55,24 @@ lassign [::macro_size u_prev0] stack_width stack_height
 set elev_height [lindex [::macro_size u_elev] 1]
 lassign [::macro_size u_parent0] parent_width parent_height
 set east_x [expr {$core_width - $stack_width}]
-set upper_y [expr {$stack_height + $channel}]
-set top_y [expr {$upper_y + $stack_height}]
-if {$top_y + $elev_height > $core_height} {
-  utl::error FLW 932 "the macro stacks need [expr {$top_y + $elev_height}] um of a [format %.0f $core_height] um core"
+set west_upper_y [expr {$stack_height + $west_channel}]
+set east_upper_y [expr {$stack_height + $east_channel}]
+set west_top_y [expr {$west_upper_y + $stack_height}]
+set east_top_y [expr {$east_upper_y + $stack_height}]
+set stacks_height [expr {max($west_top_y + $elev_height, $east_top_y + $stack_height)}]
+if {$stacks_height > $core_height} {
+  utl::error FLW 932 "the macro stacks need $stacks_height um of a [format %.0f $core_height] um core"
 }
 
 # west stack: previous column and elevation table, pins toward the lane channel and the north band
 ::place_macro_at u_prev0 0.0 0.0 MX
-::place_macro_at u_prev1 0.0 $upper_y R0
-::place_macro_at u_elev 0.0 $top_y MX
+::place_macro_at u_prev1 0.0 $west_upper_y R0
+::place_macro_at u_elev 0.0 $west_top_y MX
 
 # east stack: accumulators, pins toward the lane channel and the north band
 ::place_macro_at u_acc0 $east_x 0.0 MX
-::place_macro_at u_acc1 $east_x $upper_y R0
-::place_macro_at u_acc2 $east_x $top_y MX
+::place_macro_at u_acc1 $east_x $east_upper_y R0
+::place_macro_at u_acc2 $east_x $east_top_y MX
 
 # parent copies between the stacks, side by side when the south row fits
 set span [expr {$east_x - $stack_width}]
@@ -87,10 +91,10 @@ if {$side_gap >= $south_gap_min} {
   # The core is too narrow for both: copy 1 stands above copy 0, facing it across a channel.
   set x [expr {$stack_width + ($span - $parent_width) / 2.0}]
   ::place_macro_at u_parent0 $x 0.0 MX
-  ::place_macro_at u_parent1 $x [expr {$parent_height + $channel}] R0
+  ::place_macro_at u_parent1 $x [expr {$parent_height + $west_channel}] R0
   set side_gap [expr {($span - $parent_width) / 2.0}]
   set parent_layout "stacked, side gaps of [format %.1f $side_gap] um"
-  set stack_top [expr {2.0 * $parent_height + $channel}]
+  set stack_top [expr {2.0 * $parent_height + $west_channel}]
   lappend blockages [list $stack_width 0.0 $x $stack_top]
   lappend blockages [list [expr {$x + $parent_width}] 0.0 $east_x $stack_top]
 } else {
@@ -154,8 +158,8 @@ proc ::fence {name x1 y1 x2 y2 patterns} {
 
 # Each fence also takes the glue and tie cells of the two macros that face its
 # channel, since they sit at those macros' pins.
-::fence west_lanes 0.0 $stack_height $stack_width $upper_y {u_prev_lane/ u_prev0/ u_prev1/}
-::fence east_lanes $east_x $stack_height $core_width $upper_y {u_acc_lane0/ u_acc_lane1/ u_acc0/ u_acc1/}
+::fence west_lanes 0.0 $stack_height $stack_width $west_upper_y {u_prev_lane/ u_prev0/ u_prev1/}
+::fence east_lanes $east_x $stack_height $core_width $east_upper_y {u_acc_lane0/ u_acc_lane1/ u_acc0/ u_acc1/}
 
 # Tie cells were set down beside the macro pins before the macros moved here, so
 # they are released for global placement to put them anew.

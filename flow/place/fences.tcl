@@ -6,6 +6,9 @@
 # its reach there. Before every legalization in this session, each such repeater
 # or tie cell is handed to the fence, whose reach here includes the macros that
 # face it. Logic cells are moved out instead, by evict_from_fences.
+# A member left over a macro is moved onto the fence's nearer edge, so that the
+# legalizer starts it inside its region. Gain buffering leaves a few hundred
+# there, on the macro buses.
 proc ::is_repeater {master} {
   return [regexp {^sg13g2_(buf_|inv_|dlygate|tie)} [$master getName]]
 }
@@ -38,27 +41,40 @@ proc ::fence_upkeep {} {
           set y2 [expr {max($y2, [$macro yMax])}]
         }
       }
-      lappend fences [list $x1 $y1 $x2 $y2 [lindex $groups 0]]
+      lappend fences [list $x1 $y1 $x2 $y2 [lindex $groups 0] [$box yMin] [$box yMax]]
     }
   }
   set added 0
+  set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![::is_repeater [$inst getMaster]] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+    if {![::is_repeater [$inst getMaster]] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
       continue
     }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach fence $fences {
-      lassign $fence x1 y1 x2 y2 group
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      lassign $fence x1 y1 x2 y2 group bottom top
+      if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} {
+        continue
+      }
+      if {[$inst getGroup] eq "NULL"} {
         $group addInst $inst
         incr added
+      } elseif {[$inst getGroup] ne $group} {
         break
       }
+      if {[$box yMin] < $bottom} {
+        $inst setLocation [$box xMin] $bottom
+        incr moved
+      } elseif {[$box yMax] > $top} {
+        $inst setLocation [$box xMin] [expr {$top - [$box getDY]}]
+        incr moved
+      }
+      break
     }
   }
-  puts "fences: $added repeaters inside a fence or over its macros handed to it"
+  puts "fences: $added repeaters inside a fence or over its macros handed to it, $moved moved off the macros"
 }
 
 # The global placer keeps fence members in, but lets other cells drift into an

@@ -1,10 +1,10 @@
-# Cell count after synthesis, buffers apart
+# Cell count of a database, buffers apart
 
 source $::env(LIDAR_GRADE_TCL)
 foreach lib $::grade(liberty,slow) {
   read_liberty $lib
 }
-read_db $::env(LIDAR_RESULTS)/1_synth.odb
+read_db $::env(LIDAR_ODB)
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set kinds {macro flop latch clock_gate buffer inverter tie logic}
@@ -52,7 +52,7 @@ foreach kind {flop latch clock_gate inverter logic} {
   set logic_area [expr {$logic_area + $area($kind)}]
 }
 
-set report [open $::env(LIDAR_REPORTS)/synth_cells.txt w]
+set report [open $::env(LIDAR_REPORT) w]
 foreach out [list stdout $report] {
   puts $out [format "%-12s %8s %12s" kind cells "area um2"]
   foreach kind $kinds {

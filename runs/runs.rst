@@ -1,0 +1,27 @@
+lidar_seg runs
+==============
+
+Every deciding run, newest last. Timing is func mode at slow_1p08V_125C
+(setup) and fast_1p32V_m40C (hold), one corner a session, with scan flops,
+clock gates, 5% OCV, 4% aging on late cell delays at the slow corner and the
+specified uncertainty; placement parasitics and ideal clocks before the clock
+tree. Area is cells, buffers and macros over the core.
+
+===== ==================== ============== ============== ============== ========== ===== ============
+run   stage reached        WNS (ns)       TNS (ns)       hold WNS (ns)  overflow   DRC   utilization
+===== ==================== ============== ============== ============== ========== ===== ============
+r01   synthesis            --             --             --             --         --    52.25% plan
+r02   detailed placement   -6.506         -4,377.9       -0.233         --         --    58%
+r03   placement, repaired  -0.062         -0.476         -0.218         0 (trial)  --    59%
+r04   placement, repaired  -0.061         -0.158         -0.187         --         --    57%
+===== ==================== ============== ============== ============== ========== ===== ============
+
+Records: r01 first synthesis, r02 first placement, r03 timing repair at
+placement, r04 placement of the reworked RTL. The overflow of r03 comes from
+a trial global route of its placement without the clock tree. No run has
+reached routing, so no DRC count exists yet.
+
+Testbench figures (``signoff run signoff/lidar_seg.toml --only
+lock,design,bench``) on the final RTL: returns_per_cycle 0.998,
+label_latency_cycles 12, every one of the eleven runs passing. Mutants: 28 of
+30 in the general draw and 20 of 20 in the control draw.
