@@ -25,3 +25,9 @@ Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,
 label_latency_cycles 12, every one of the eleven runs passing. Mutants: 28 of
 30 in the general draw and 20 of 20 in the control draw.
+
+CI (``bash .ci/run`` in a fresh clone with an empty HOME and build folder,
+NUM_CORES 8): model tests 1 s, sign-off bench with coverage and mutants
+144 s, flow through global placement with its checks 200 s, the floorplan
+check's bad case 0 s, early sign-off on the global placement 24 s; the run
+ended ``5 passed, 0 failed``.
