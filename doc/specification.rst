@@ -658,7 +658,7 @@ u_prev0     MX     south-west corner, pins up into the west lane channel
 u_prev1     R0     above the 140 um west lane channel, pins down into it
 u_elev      MX     on top of u_prev1, pins up toward the ingest logic
 u_acc0      MX     south-east corner, pins up into the east lane channel
-u_acc1      R0     above the 140 um east lane channel, pins down into it
+u_acc1      R0     above the 180 um east lane channel, pins down into it
 u_acc2      MX     on top of u_acc1, pins up toward the north band
 u_parent0/1 MX     side by side on the south edge between the stacks, 81 um apart,
                    with the union-find logic directly above
