@@ -20,7 +20,7 @@ OPENROAD := LIDAR_GRADE_TCL=$(GRADE)/grade.tcl openroad -threads $(NUM_CORES) -n
 # Yosys's abc hangs with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: grade synth floorplan place ci-flow early check-floorplan check-floorplan-bad
+.PHONY: grade synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-bad
 
 # grade setup
 grade: $(GRADE)/grade.mk $(GRADE)/grade.tcl
@@ -54,6 +54,21 @@ $(REPORTS)/place_timing_%.rpt: $(RESULTS)/3_place.odb
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	LIDAR_ODB=$< LIDAR_DEF=$@ $(OPENROAD) -log $(LOGS)/$*_def.log flow/report/write_def.tcl </dev/null
+
+# clock trees, with the hold and setup repair against the built tree
+cts: place
+	$(ORFS) cts
+
+# global and detailed routing
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+# fill, final database, GDS and the layout picture
+final: route
+	$(ORFS) finish
 
 # The flow in CI stops after global placement, which runs the flow's own checks.
 ci-flow: grade

@@ -48,7 +48,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/checks/power_grid.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place/gain_buffers.tcl
+# The stock step coefficient of 1.05 diverged (GPL-0307) on this netlist
+export MAX_PLACE_STEP_COEF = 1.0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl

@@ -30,7 +30,9 @@ CHIP_LAYER = "TopMetal2"
 CHAINS = {"clk": 8, "ring_clk": 1}
 
 # buffers, inverters, delay and tie cells may serve a lane from inside or outside its channel
-REPEATER = re.compile(r"sg13g2_(buf_|inv_|dlygate|tie)")
+REPEATER = re.compile(r"sg13g2_(buf_|inv_|dlygate|tie|antenna)")
+# fill cells have no logic, so halos and channels do not apply to them
+FILL = re.compile(r"sg13g2_(fill|decap)")
 
 # tolerances
 UTILIZATION_POINTS = 1.0
@@ -227,7 +229,7 @@ def check_keepouts(layout, sizes, boxes, settings, check):
     lane_cells = {label: 0 for label in fences}
     for name, component in layout.components.items():
         master = component["master"]
-        if master.startswith("RM_IHPSG13_") or not component["placed"] or master not in sizes:
+        if master.startswith("RM_IHPSG13_") or not component["placed"] or master not in sizes or FILL.match(master):
             continue
         width, height = sizes[master]
         x1, y1 = component["x"], component["y"]

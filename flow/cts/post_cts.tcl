@@ -7,7 +7,16 @@ set ::clock_tree_built 1
 read_sdc $::env(LIDAR_SDC_FILE)
 estimate_parasitics -placement
 report_clock_properties
-repair_timing_helper
+
+# Setup is repaired in the functional view with scan_en held low, as after
+# placement. Hold is repaired with it free, so that shift paths get their
+# buffers too.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+source $::env(LIDAR_FLOW_DIR)/cts/trunk_rules.tcl

@@ -3,14 +3,13 @@
 # Repair and clock buffers join no group, and the detailed placer refuses a
 # non-member inside an exclusive fence (DPL-0036). It also cannot move a cell
 # left over one of the two macros beside a fence, because no free row lies within
-# its reach there. Before every legalization in this session, each such repeater
-# or tie cell is handed to the fence, whose reach here includes the macros that
+# its reach there. Before every legalization in this session, each such repeater,
+# tie cell or antenna diode is handed to the fence, whose reach here includes the macros that
 # face it. Logic cells are moved out instead, by evict_from_fences.
 # A member left over a macro is moved onto the fence's nearer edge, so that the
-# legalizer starts it inside its region. Gain buffering leaves a few hundred
-# there, on the macro buses.
+# legalizer starts it inside its region.
 proc ::is_repeater {master} {
-  return [regexp {^sg13g2_(buf_|inv_|dlygate|tie)} [$master getName]]
+  return [regexp {^sg13g2_(buf_|inv_|dlygate|tie|antenna)} [$master getName]]
 }
 
 proc ::fence_upkeep {} {

@@ -1,4 +1,4 @@
-# Timing of the placed design at one corner
+# Timing of the placed design at one corner, with the clock tree once it is built
 
 # One corner a session, as sign-off reads it: the SDC takes the aging derate from
 # the corner's role, and scan_en is held by case analysis.
@@ -11,14 +11,22 @@ read_db $::env(LIDAR_ODB)
 set ::env(SIGNOFF_ROLE) $::grade(role,$corner)
 set ::env(SIGNOFF_MODE) func
 unset -nocomplain ::env(LIDAR_SCAN_EN_FREE)
+set built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc flow/sdc/func.sdc
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
+set clocks [expr {$built ? "built clock tree" : "ideal clocks"}]
 
 set check [expr {$corner eq "fast" ? "min" : "max"}]
 set report [open $::env(LIDAR_REPORT) w]
 foreach out [list stdout $report] {
-  puts $out "corner $corner, role $::grade(role,$corner), mode func, placement parasitics, ideal clocks"
+  puts $out "corner $corner, role $::grade(role,$corner), mode func, placement parasitics, $clocks"
 }
 close $report
 
