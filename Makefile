@@ -20,7 +20,7 @@ OPENROAD := LIDAR_GRADE_TCL=$(GRADE)/grade.tcl openroad -threads $(NUM_CORES) -n
 # Yosys's abc hangs with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: grade synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-bad
+.PHONY: grade synth floorplan place cts grt route final picture check-final signoff ci-flow early check-floorplan check-floorplan-bad
 
 # grade setup
 grade: $(GRADE)/grade.mk $(GRADE)/grade.tcl
@@ -69,6 +69,26 @@ route: grt
 # fill, final database, GDS and the layout picture
 final: route
 	$(ORFS) finish
+
+# layout picture of a database
+$(REPORTS)/%.png: $(RESULTS)/%.odb
+	LIDAR_ODB=$< LIDAR_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -gui -no_splash -exit \
+	  flow/report/picture.tcl > $(LOGS)/$*_picture.log 2>&1
+
+picture: final
+	$(MAKE) --no-print-directory $(REPORTS)/6_final.png
+
+# floorplan, pin and scan targets on the final layout
+check-final: final
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def \
+	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
+
+# From a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff: picture
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
+
+-include scripts/checks/sim.mk scripts/checks/layout.mk
 
 # The flow in CI stops after global placement, which runs the flow's own checks.
 ci-flow: grade

@@ -639,12 +639,14 @@ since the address and data side has several nanoseconds to spare.
 Floorplan
 ---------
 
-The outline follows from the first full-size synthesis (run r01): 603,117
+The RTL is frozen at commit 4a40dba. Its synthesis (run r04) gives 661,403
 um2 of standard cells, counted without the synthesis buffers, and 893,358 um2
-of macros. At 52% utilization and 1.5:1 this gives a core of 2,087.5 by
-1,372.1 um (52.25% once snapped to whole sites and rows) and, with 20 um
-margins, a die of 2,127.8 by 1,417.5 um. The plan's estimate of 2,050 by
-1,370 um assumed 560,000 um2 of cells.
+of macros. At 52% utilization and 1.5:1 this gives a core of 2,127.36 by
+1,398.60 um (52.26% once snapped to whole sites and rows) and, with 20 um
+margins, a die of 2,167.68 by 1,443.96 um. That die is the area target from
+the freeze on. A later RTL change needs a reason from a report, a review or
+a failing test. The first full-size synthesis (run r01) had 603,117 um2 of
+cells, and the plan's estimate of 2,050 by 1,370 um assumed 560,000 um2.
 
 The macros stand in two stacks against the west and east edges, with the
 parent pair on the south edge between them. The kit's macros have their
@@ -676,6 +678,13 @@ east ``ret_*``, ``lbl_*`` and ``obj_*``, each group centred over the logic
 it serves. ``clk``, ``rst_n``, the ring and the test ports sit on the west
 edge above the west stack at a 5.04 um pitch, with ``clk`` and ``ring_clk``
 on Metal5 so that their trunks start on a trunk layer.
+
+Both clocks enter on Metal5 and are buffered by a tree of sg13g2_buf_16 with
+at most eight sinks a buffer. Every trunk net, from the port to the inputs of
+the last buffer level, has a rule of double width and spacing (0.40 um and
+0.42 um) on Metal4 and Metal5 and is routed on those two layers only. Leaf
+nets, from the last buffers to registers, clock gates and SRAMs, are routed as
+signals.
 
 The grid has Metal1 rails, TopMetal1 straps (2.2 um wide, 75.6 um pitch)
 over the whole core and Metal5 straps (2.0 um wide, 30 um pitch) over the

@@ -67,5 +67,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
+# Repair at global route placed a hold buffer over an SRAM next to the east
+# fence that the legalizer could not place (DPL-0036, run r05). Timing is
+# repaired after the tree and, after routing, by the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 # decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,6 +1,8 @@
 # lidar_seg sign-off configuration: the implementation's side
 include = "signoff/lidar_seg.limits.toml"
 design = "design.json"
+# 55,000 instances and eight SRAMs read flat: every tool gets four times its time
+patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lidar_seg/base/1_2_yosys.v"

@@ -1,0 +1,38 @@
+#!/bin/bash
+# make signoff: the sign-off command on the final layout, then the project's own checks
+cd "$(dirname "$0")/.."
+jobs=${NUM_CORES:-8}
+mkdir -p build/checks
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "build/checks/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
+  fi
+  tail -n 15 "build/checks/$name.log"
+}
+
+step signoff signoff run signoff/lidar_seg.toml -j "$jobs" --out build/signoff
+step targets make --no-print-directory check-final
+step scan_shift make --no-print-directory scan-shift
+step xcheck make --no-print-directory xcheck
+step trunk_report make --no-print-directory trunk-report
+step clock_slew make --no-print-directory clock-slew
+step port_clocks make --no-print-directory port-clocks
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
