@@ -31,6 +31,12 @@ step trunk_report make --no-print-directory trunk-report
 step clock_slew make --no-print-directory clock-slew
 step port_clocks make --no-print-directory port-clocks
 
+# each own check fails on its planted fault
+step scan_shift_bad make --no-print-directory scan-shift-bad
+step xcheck_bad make --no-print-directory xcheck-bad
+step trunk_report_bad make --no-print-directory trunk-report-bad
+step clock_slew_bad make --no-print-directory clock-slew-bad
+
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

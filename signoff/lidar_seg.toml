@@ -27,6 +27,18 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# return beat fields that the block ignores
+[[allow]]
+what = "unread_input"
+names = ["ret_data[16]", "ret_data[17]", "ret_data[18]", "ret_data[19]", "ret_data[20]", "ret_data[21]", "ret_data[22]", "ret_data[23]", "ret_data[46]", "ret_data[47]", "ret_data[48]", "ret_data[49]", "ret_data[50]", "ret_data[51]", "ret_data[52]", "ret_data[53]", "ret_data[54]", "ret_data[55]", "ret_data[56]", "ret_data[57]", "ret_data[58]", "ret_data[59]", "ret_data[60]", "ret_data[61]", "ret_data[62]", "ret_data[63]"]
+reason = "intensity (bits 23:16) and the reserved bits 63:46 of a return beat are ignored, as the return beat format says"
+
+# object record bits that neither record kind uses
+[[allow]]
+what = "constant_output"
+names = ["obj_data[106]", "obj_data[107]", "obj_data[108]", "obj_data[109]", "obj_data[110]", "obj_data[111]", "obj_data[112]", "obj_data[113]", "obj_data[114]", "obj_data[115]", "obj_data[116]", "obj_data[117]", "obj_data[118]", "obj_data[119]", "obj_data[120]", "obj_data[121]", "obj_data[122]", "obj_data[123]", "obj_data[124]", "obj_data[125]"]
+reason = "bits 125:106 are unused in both object record kinds and are zero, as the object record format says"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

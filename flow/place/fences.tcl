@@ -116,8 +116,8 @@ if {[info commands ::detailed_placement_unfenced] eq ""} {
   }
 }
 
-# Every group member must lie inside its region, and no other cell inside an
-# exclusive one.
+# Every group member must lie inside its region, and no other cell but fill
+# inside an exclusive one.
 proc ::check_fences {} {
   set block [ord::get_db_block]
   set problems {}
@@ -142,7 +142,8 @@ proc ::check_fences {} {
       continue
     }
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" ||
+          [regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} {
         continue
       }
       set cell [$inst getBBox]
