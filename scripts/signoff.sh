@@ -36,6 +36,7 @@ step scan_shift_bad make --no-print-directory scan-shift-bad
 step xcheck_bad make --no-print-directory xcheck-bad
 step trunk_report_bad make --no-print-directory trunk-report-bad
 step clock_slew_bad make --no-print-directory clock-slew-bad
+step port_clocks_bad make --no-print-directory port-clocks-bad
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

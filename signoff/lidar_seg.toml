@@ -4,10 +4,13 @@ design = "design.json"
 # 55,000 instances and eight SRAMs read flat: every tool gets four times its time
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/lidar_seg/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lidar_seg/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lidar_seg/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/lidar_seg/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/lidar_seg/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/lidar_seg/$variant/6_final.gds"
 
 # modes; both SDCs read build/grade/grade.tcl, which 'make grade' writes
 [[mode]]
