@@ -696,7 +696,13 @@ module lidar_seg_tb;
   endtask
 
   // Core-side monitor
-  always @(posedge clk) begin
+  // Outputs count only once the first power-on reset has been released. A
+  // gate-level run starts from random or all-ones registers, which may offer
+  // words before the reset synchronizer has acted.
+  bit started;
+  initial started = 1'b0;
+
+  always @(posedge clk) if (started) begin
     cycle++;
     if (ret_valid) valid_run++;
 
@@ -1061,6 +1067,7 @@ module lidar_seg_tb;
     repeat (6) @(negedge ring_clk);
     checks_on = 1'b1;
     ring_checks_on = 1'b1;
+    started = 1'b1;
     rst_n = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
