@@ -17,4 +17,6 @@ foreach region [[ord::get_db_block] getRegions] {
   }
 }
 puts "fences: $released lane cells moved from their groups to their regions"
-check_placement -verbose
+
+# the stock check, since the fence check above wants the groups
+::check_placement_grouped -verbose

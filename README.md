@@ -8,35 +8,42 @@ descriptor once it has been quiet for T columns. A label word goes out for
 every return. The block takes one return per cycle at 118 MHz on IHP SG13G2,
 holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
-![placed lidar_seg](runs/img/placed.png)
+![routed lidar_seg](runs/img/routed.png)
 
-**Status: not signed off.** The RTL, testbench and constraints are complete
-and the design is placed at full size with slow-corner setup within 0.07 ns.
-Clock trees, routing, GDS and the whole sign-off run are the next stage of
-work. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 4a40dba. The block is
+routed to GDS at full size (run r06), and the whole sign-off run and the
+project's own checks have been made on that layout. Setup at the slow corner
+misses by 0.757 ns, some slews and one clock pin are over their limits, the
+trunks leave Metal4/5 in places, a power-up reset order fault was found by the
+four-state simulation, and one supply short remains. Every open item is listed
+with its figure in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (see the run table there) on the RTL
-of commit 4a40dba and later commits that touched no RTL.
+Figures come from the runs in `runs/` on the RTL of commit 4a40dba (no RTL
+commit since). Run r06 is the routed database of commit 5685b1f's flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup (placed, ideal clocks) | 8.47 ns; trial netlist within 0.42 ns | WNS -0.061 ns, TNS -0.158 ns | r04 |
-| hold at the fast corner | met after the clock tree | -0.187 ns before hold repair (SRAM inputs) | r04 |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS -0.757 ns, 298 endpoints, TNS -69.5 ns | r06 |
+| hold, all corners and modes | at least 0 | -0.050 ns (slow), -0.010 ns (fast), -0.180 ns (scan_shift, rst_n) | r06 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells and 4,037 buffers at NEIGHBOR_DIRS 2 | r04 |
-| outline | 1.5:1, 52% at the first floorplan | 2,127.4 x 1,398.6 um core (1.501), 52.26% | r04 |
-| scan | 8 chains in clk, 1 in ring_clk | 8 of 740 to 746 flops, 1 of 115 | r04 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 passed, 0 failed | r04 |
-| constraints | every limit of the specification | signoff --early: lock, sdc, constrained, exceptions pass | CI |
-| coverage | 90% of lines and branches | 99.4% lines, 98.3% branches | CI |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI |
-| transition 1.0 ns data, 0.4 ns clock | after routing | not measured yet | -- |
-| clock trunks on Metal4/5 at double width | trunk report | no clock tree yet | -- |
-| static IR drop | 2.5% per rail | not measured yet | -- |
-| DRC, LVS | clean | no GDS yet | -- |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart | r04 |
+| outline (area target from the freeze) | 1.5:1, 52% at the first floorplan | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um, 52.26% | r04, r06 |
+| utilization after routing | | 62% (cells, buffers, diodes and macros) | r06 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; one supply short found by sign-off | r05, r06 |
+| transition 1.0 ns data | at every corner | 437 pins over at slow (worst 1.976 ns) | r06 |
+| clock transition 0.4 ns | every clock-tree pin | worst 0.208 ns (slow), 0.181 ns (fast) | r06, clock-slew |
+| clock trunks on Metal4/5 at double width | trunk report | all 729 trunk nets on the double-width rule; 393 have wire on Metal2/3 | r06, trunk-report |
+| static IR drop | 2.5% per rail | passes sign-off's ir check | r06 |
+| power | | passes sign-off's power check on the workload | r06 |
+| scan | 8 chains in clk, 1 in ring_clk | 7 of 746, 1 of 740, 1 of 115 flops; shift simulation passes | r06, scan-shift |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 passed, 0 failed on the final DEF | r06 |
+| equivalence, crossings, antennas, grid | clean | pass | r06 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.3% branches at r04) | CI, r06 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r06 |
+| DRC, LVS | clean | see r06 | r06 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -80,5 +87,22 @@ bad-input case, and `signoff run --early` on the placed database. It ends
 with a line `N passed, N failed`.
 
 Other targets: `make synth`, `make place` (through detailed placement with
-timing reports at the slow and fast corners), `make early`,
-`make check-floorplan`.
+timing reports at the slow and fast corners), `make cts`, `make grt`,
+`make route`, `make final` (fill, final database and GDS), `make picture`,
+`make early`, `make check-floorplan` and `make check-final`.
+
+## Sign-off command
+
+    make signoff
+
+rebuilds from a clean checkout to GDS (about 45 minutes on 8 threads),
+runs `signoff run signoff/lidar_seg.toml` on the final database and GDS, and
+then the project's own checks: the floorplan and pin targets on the final
+DEF, a scan shift simulation through every chain (`make scan-shift`), a
+four-state Icarus simulation in which every control output must be known
+after reset (`make xcheck`), the clock trunk report (`make trunk-report`),
+the slew at every clock-tree pin at each corner and mode (`make clock-slew`,
+limit 0.4 ns) and the insertion delay at the port registers
+(`make port-clocks`, a report). Each own check has a `-bad` target that plants
+a fault and passes only if the check fails on it. These checks also need
+Icarus Verilog (`iverilog`, `vvp`).
