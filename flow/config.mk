@@ -73,6 +73,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# the fence-aware placement check, since fill lands in the lane channels too
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/place/fences.tcl
-export POST_FILLCELL_TCL = $(FLOW_DIR)/route/release_groups.tcl
+# the lane fences are checked and dissolved before fill (see the script)
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route/release_groups.tcl

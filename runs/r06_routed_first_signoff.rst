@@ -58,8 +58,10 @@ gatesim     fail   0 of 22: the bench read a label word before the reset had act
 =========== ====== =====================================================================================================
 
 Each pass above was a pending row, which the run asked to remove, so the
-verdict line was FAIL. DRC, LVS and rtl had not ended when this record was
-written.
+verdict line was FAIL. rtl passed as well (compared with scan_en and
+test_mode at 0). LVS passed 11 of 12 items and found one short, VDD with VSS
+at u_acc0 (1818.72, 255.15) um, at an SRAM supply pin; the SRAMs are black
+boxes to it. The kit's DRC deck had not ended when this record was written.
 
 Causes and fixes
 ----------------
@@ -69,9 +71,14 @@ Causes and fixes
   monitor took it. The monitor now starts at the first reset release. Run
   again (``--only bench,gatesim``): 22 of 22.
 * structure: bits 125:106 of the object stream are zero in both record
-  kinds, so they are listed under [[allow]].
-* placement: the final database keeps the lane regions and moves their
-  members out of the groups after fill (flow/route/release_groups.tcl).
+  kinds, so they are listed under [[allow]]. Run again on the same netlist
+  (``--only placement,structure``): pass.
+* placement: the stock check reads the fence members as misplaced whether
+  they sit in a group or in the region alone. The fences are checked and
+  dissolved just before fill (flow/route/release_groups.tcl), since nothing
+  is placed after routing. Fill and the final stage run again on the same
+  routed database (flow variant rel, ``signoff run --only placement -D
+  variant=rel``): pass, with no region or group left in the DEF.
 * slack: the worst setup paths run through the union-find's control
   registers, which lost 0.73 ns between the tree (WNS +0.001 ns with
   placement parasitics) and the extracted layout. No ECO has been run yet.

@@ -1,22 +1,24 @@
-# Lane cells from their groups to their regions
+# Lane fences dissolved before fill
 
-# Every cell is placed for good once fill is in. check_placement in this
-# OpenROAD reports each group member as misplaced (DPL-0008) even inside its
-# region, so the final database keeps the regions and their members without
-# the groups, which it reads correctly.
+# Every logic cell is placed for good once routing is done, and check_placement in this
+# OpenROAD reads each fence member as misplaced (DPL-0008), in a group or in
+# its region alone. So the fences are checked once more here, then their
+# groups and regions are removed, and fill and the final database go without.
 source $::env(LIDAR_FLOW_DIR)/place/fences.tcl
 ::check_fences
+set block [ord::get_db_block]
 set released 0
-foreach region [[ord::get_db_block] getRegions] {
+foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       $group removeInst $inst
-      $region addInst $inst
       incr released
     }
+    odb::dbGroup_destroy $group
   }
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
 }
-puts "fences: $released lane cells moved from their groups to their regions"
-
-# the stock check, since the fence check above wants the groups
-::check_placement_grouped -verbose
+puts "fences: $released lane cells released, [llength [$block getRegions]] regions left"
