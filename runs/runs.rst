@@ -25,7 +25,8 @@ overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and
 all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
-the kit deck's result is in its record.
+the kit deck's result is in its record. Layout pictures:
+``img/placed.png`` (r04, placement) and ``img/routed.png`` (r06).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,

@@ -15,7 +15,7 @@ routed to GDS at full size (run r06), and the whole sign-off run and the
 project's own checks have been made on that layout. Setup at the slow corner
 misses by 0.757 ns, some slews and one clock pin are over their limits, the
 trunks leave Metal4/5 in places, a power-up reset order fault was found by the
-four-state simulation, and one supply short remains. Every open item is listed
+four-state simulation, and two supply shorts remain. Every open item is listed
 with its figure in `signoff/pending`.
 
 ## Targets and results
@@ -43,7 +43,8 @@ commit since). Run r06 is the routed database of commit 5685b1f's flow.
 | equivalence, crossings, antennas, grid | clean | pass | r06 |
 | coverage | 90% of lines and branches | pass (99.4% lines, 98.3% branches at r04) | CI, r06 |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r06 |
-| DRC, LVS | clean | see r06 | r06 |
+| LVS | clean | one VDD-VSS short at an SRAM supply pin (u_acc0) | r06 |
+| DRC (kit deck) | clean | see r06 | r06 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -95,7 +96,7 @@ timing reports at the slow and fast corners), `make cts`, `make grt`,
 
     make signoff
 
-rebuilds from a clean checkout to GDS (about 45 minutes on 8 threads),
+rebuilds from a clean checkout to GDS (about an hour on 8 threads, run r06),
 runs `signoff run signoff/lidar_seg.toml` on the final database and GDS, and
 then the project's own checks: the floorplan and pin targets on the final
 DEF, a scan shift simulation through every chain (`make scan-shift`), a
