@@ -61,7 +61,15 @@ Each pass above was a pending row, which the run asked to remove, so the
 verdict line was FAIL. rtl passed as well (compared with scan_en and
 test_mode at 0). LVS passed 11 of 12 items and found one short, VDD with VSS
 at u_acc0 (1818.72, 255.15) um, at an SRAM supply pin; the SRAMs are black
-boxes to it. The kit's DRC deck had not ended when this record was written.
+boxes to it.
+
+The kit's DRC deck found 2,058 M2.b, 5 M4.b, 4 M4.a and 143 NW.b1
+violations, every one of them on the two lines where stacked SRAMs abut
+(y 602 um in the west stack, u_elev on u_prev1, and y 642 um in the east
+stack, u_acc2 on u_acc1). The routing short at (30.383, 602.220) um lies on
+the same line. The stacks need a gap between their macros, a floorplan
+change for the next pass. Two of the deck's extra rule sets had not ended
+when this record was written.
 
 Causes and fixes
 ----------------
