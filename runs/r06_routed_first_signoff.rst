@@ -60,7 +60,8 @@ gatesim     fail   0 of 22: the bench read a label word before the reset had act
 Each pass above was a pending row, which the run asked to remove, so the
 verdict line was FAIL. rtl passed as well (compared with scan_en and
 test_mode at 0). LVS passed 11 of 12 items and found one short, VDD with VSS
-at u_acc0 (1818.72, 255.15) um, at an SRAM supply pin; the SRAMs are black
+at the tie cell u_acc0/u_macro_10 (1818.72, 255.15) um, in the east lane
+channel next to u_acc0; the SRAMs are black
 boxes to it.
 
 The kit's DRC deck found 2,058 M2.b, 5 M4.b, 4 M4.a and 143 NW.b1

@@ -43,7 +43,7 @@ commit since). Run r06 is the routed database of commit 5685b1f's flow.
 | equivalence, crossings, antennas, grid | clean | pass | r06 |
 | coverage | 90% of lines and branches | pass (99.4% lines, 98.3% branches at r04) | CI, r06 |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r06 |
-| LVS | clean | one VDD-VSS short at an SRAM supply pin (u_acc0) | r06 |
+| LVS | clean | one VDD-VSS short at a tie cell beside u_acc0 | r06 |
 | DRC (kit deck) | clean | 2,210 violations, all where stacked SRAMs abut | r06 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
