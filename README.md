@@ -12,7 +12,8 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 **Status: not signed off.** The RTL is frozen at commit 4a40dba. The block is
 routed to GDS at full size (run r06), and the whole sign-off run and the
-project's own checks have been made on that layout. Setup at the slow corner
+project's own checks have been made on that layout (two of the DRC deck's
+extra rule sets had not ended when the run was stopped). Setup at the slow corner
 misses by 0.757 ns, some slews and one clock pin are over their limits, the
 trunks leave Metal4/5 in places, a power-up reset order fault was found by the
 four-state simulation, and two supply shorts remain. Every open item is listed
