@@ -455,12 +455,20 @@ synchronizers are bypassed.
 ============ ============================ =====================================================
 reset        minimum low time             first legal access after release
 ============ ============================ =====================================================
-rst_n        4 ``clk`` cycles             the first cycle with ``ret_ready`` high; the clear
+rst_n        20 ``clk`` cycles (169 ns)   the first cycle with ``ret_ready`` high; the clear
                                           of the tables takes 512 cycles after the internal
                                           release, and ingest also needs the enable bit
 ring_rst_n   4 ``ring_clk`` cycles        ``ring_shift``, ``ring_capture`` or ``ring_update``
                                           at the fourth rising ``ring_clk`` edge after release
 ============ ============================ =====================================================
+
+The core's minimum covers a ring reset that falls with it: the ring's
+synchronizer takes up to four ``ring_clk`` cycles (160 ns) to clear the
+ring's update request, and a core that left reset sooner would sample a
+request that the ring had not yet cleared, at power-up a random one, and
+apply the ring update registers, which no reset clears. At power-up both
+resets are low together. (The first pass specified 4 ``clk`` cycles; the
+four-state reset check of run r06 showed the random update.)
 
 A core reset alone clears the pipeline, the bitmaps, the queues, the core
 settings (back to the defaults below) and any update that the core has

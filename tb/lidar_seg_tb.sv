@@ -15,6 +15,9 @@ module lidar_seg_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_PHASE_NS  = 3.3;
   localparam int  CLEAR_CYCLES   = 512;
+  // minimum reset lengths of the specification (Clocks, resets and modes)
+  localparam int  CORE_RESET_CYCLES = 20;
+  localparam int  RING_RESET_CYCLES = 4;
   localparam int  LATENCY_LIMIT  = 14;
   localparam int  QUIET_CYCLES   = 64;
   localparam int  STALL_LIMIT    = 60000;
@@ -1284,7 +1287,7 @@ module lidar_seg_tb;
     ring_locked = 1'b1;
     repeat (40) ring_step(1'($urandom_range(1)), $urandom_range(3) == 0, 1'b0, 1'($urandom_range(1)));
     ring_release();
-    ring_reset_pulse(4);
+    ring_reset_pulse(RING_RESET_CYCLES);
     ring_locked = 1'b0;
   endtask
 
@@ -1391,7 +1394,7 @@ module lidar_seg_tb;
       end
       begin
         #(update_time + offset * clk_period_ns - $realtime);
-        core_reset_pulse(4);
+        core_reset_pulse(CORE_RESET_CYCLES);
       end
     join
     ring_send(make_frame(TARGET_CONTROL, 4'd0, 8'd0, 32'd5));
@@ -1446,7 +1449,7 @@ module lidar_seg_tb;
     run_script(0);
     skip_elevation = 1'b0;
     random_state(3000);
-    core_reset_held(4);
+    core_reset_held(CORE_RESET_CYCLES);
 
     // Checked replay, with a ring reset alone in its traffic
     $display("reset: checked replay with a ring reset alone in traffic (cycle %0d)", cycle);
@@ -1464,8 +1467,8 @@ module lidar_seg_tb;
     $display("reset: both resets together from a random state (cycle %0d)", cycle);
     random_state(3000);
     fork
-      core_reset_held(4);
-      ring_reset_pulse(4);
+      core_reset_held(CORE_RESET_CYCLES);
+      ring_reset_pulse(RING_RESET_CYCLES);
     join
     skip_elevation = 1'b1;
     run_segment(restart_pc + 1);

@@ -6,7 +6,9 @@ module xcheck_tb;
   localparam real CLK_PERIOD_NS  = 8.47;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_PHASE_NS  = 3.3;
-  localparam int  RESET_CYCLES   = 4;
+  // minimum reset lengths of the specification (Clocks, resets and modes)
+  localparam int  CORE_RESET_CYCLES = 20;
+  localparam int  RING_RESET_CYCLES = 4;
   localparam int  CLEAR_CYCLES   = 512;
   localparam int  ENABLE_WAIT    = 400;
   localparam int  READY_CYCLES   = 200;
@@ -120,7 +122,7 @@ module xcheck_tb;
   // +core_after_ring the core leaves reset only after the ring has.
   initial begin
     if ($test$plusargs("core_after_ring")) wait (ring_live);
-    repeat (RESET_CYCLES) @(posedge clk);
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     if (ret_ready !== 1'b0 || lbl_valid !== 1'b0 || obj_valid !== 1'b0)
       fault($sformatf("ret_ready %b, lbl_valid %b, obj_valid %b at the end of core reset",
@@ -130,7 +132,7 @@ module xcheck_tb;
   end
 
   initial begin
-    repeat (RESET_CYCLES) @(posedge ring_clk);
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     @(negedge ring_clk);
     if (ring_sout !== 1'b0) fault($sformatf("ring_sout %b at the end of ring reset", ring_sout));
     ring_rst_n = 1'b1;
