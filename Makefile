@@ -11,16 +11,24 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lidar_seg/$(FLOW_VARIANT)
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lidar_seg/$(FLOW_VARIANT)
 LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lidar_seg/$(FLOW_VARIANT)
 GRADE := $(PROJECT)/build/grade
+# The ECO stage's own variant holds the final layout.
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lidar_seg/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lidar_seg/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lidar_seg/$(ECO_VARIANT)
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES)
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES)
 OPENROAD := LIDAR_GRADE_TCL=$(GRADE)/grade.tcl openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
 # Yosys's abc hangs with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: grade synth floorplan place cts grt route final picture check-final signoff ci-flow early check-floorplan check-floorplan-bad
+.PHONY: grade synth floorplan place cts grt route final eco picture check-final signoff ci-flow early check-floorplan check-floorplan-bad
 
 # grade setup
 grade: $(GRADE)/grade.mk $(GRADE)/grade.tcl
@@ -70,18 +78,46 @@ route: grt
 final: route
 	$(ORFS) finish
 
+# ECO on the routed database (flow/eco/eco.tcl), then the stock final report and GDS
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# sign-off's parasitics of the base layout, which the ECO repairs against
+ECO_PARASITICS := $(PROJECT)/build/eco_parasitics
+
+$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(ECO_PARASITICS)
+	test -s $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco/eco.tcl $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_in.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	LIDAR_ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+
 # layout picture of a database
 $(REPORTS)/%.png: $(RESULTS)/%.odb
 	LIDAR_ODB=$< LIDAR_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -gui -no_splash -exit \
 	  flow/report/picture.tcl > $(LOGS)/$*_picture.log 2>&1
 
-picture: final
-	$(MAKE) --no-print-directory $(REPORTS)/6_final.png
+$(ECO_REPORTS)/%.png: $(ECO_RESULTS)/%.odb
+	LIDAR_ODB=$< LIDAR_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -gui -no_splash -exit \
+	  flow/report/picture.tcl > $(ECO_LOGS)/$*_picture.log 2>&1
+
+picture: eco
+	$(MAKE) --no-print-directory $(ECO_REPORTS)/6_final.png
 
 # floorplan, pin and scan targets on the final layout
-check-final: final
-	$(MAKE) --no-print-directory $(RESULTS)/6_final.def
-	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def \
+check-final: eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def \
 	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
 # From a clean checkout to GDS, then the sign-off command and the project's own checks

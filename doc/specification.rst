@@ -666,17 +666,24 @@ macro       orient place
 =========== ====== ======================================================================
 u_prev0     MX     south-west corner, pins up into the west lane channel
 u_prev1     R0     above the 140 um west lane channel, pins down into it
-u_elev      MX     on top of u_prev1, pins up toward the ingest logic
+u_elev      MX     5.04 um above u_prev1, pins up toward the ingest logic
 u_acc0      MX     south-east corner, pins up into the east lane channel
 u_acc1      R0     above the 180 um east lane channel, pins down into it
-u_acc2      MX     on top of u_acc1, pins up toward the north band
+u_acc2      MX     5.04 um above u_acc1, pins up toward the north band
 u_parent0/1 MX     side by side on the south edge between the stacks, 81 um apart,
                    with the union-find logic directly above
 =========== ====== ======================================================================
 
+The top macro of each stack stands 5.04 um clear of the one below it. Abutted,
+as first placed, their edge shapes broke Metal2, Metal4 and NWell spacing
+along both lines and shorted VDD to VSS on Metal4 (run r06). The gap holds no
+rows.
+
 Each lane channel is an exclusive fence for its lane: ``u_prev_lane`` in the
 west channel and ``u_acc_lane0`` and ``u_acc_lane1`` in the east channel,
-with the repair buffers that land on their nets. The rows between the south
+with the repair buffers that land on their nets. The fences hold through
+placement, the tree and its repairs; they are checked and dissolved before
+global routing, whose antenna diodes sit beside the gates they guard. The rows between the south
 macros are removed, so no cell is placed in the narrow gaps. Every other cell
 is placed in the north band and the centre. Only MX and R0 are used, so the
 macros' Metal4 supply pins stay upright under the Metal5 straps.
@@ -690,9 +697,11 @@ on Metal5 so that their trunks start on a trunk layer.
 Both clocks enter on Metal5 and are buffered by a tree of sg13g2_buf_16 with
 at most eight sinks a buffer. Every trunk net, from the port to the inputs of
 the last buffer level, has a rule of double width and spacing (0.40 um and
-0.42 um) on Metal4 and Metal5 and is routed on those two layers only. Leaf
-nets, from the last buffers to registers, clock gates and SRAMs, are routed as
-signals.
+0.42 um) on Metal4 and Metal5 and is routed on those two layers only, save
+the via stack at each pin. Before detailed routing, each trunk net's guides
+below Metal4 are cut back to its pins, so that the router climbs to Metal4 at
+the pin. Leaf nets, from the last buffers to registers, clock gates and SRAMs,
+are routed as signals.
 
 The grid has Metal1 rails, TopMetal1 straps (2.2 um wide, 75.6 um pitch)
 over the whole core and Metal5 straps (2.0 um wide, 30 um pitch) over the
@@ -708,7 +717,9 @@ floorplan, and the chains are stitched by location after global placement:
 eight chains in ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``, about 720
 flops each) and one in ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``,
 about 115 flops). No chain crosses a clock domain or starts or ends on a
-synchronizer. Clock gates are sg13g2_slgcp_1 behind ``lidar_cg``, with SCE
+synchronizer. Scan ports that the RTL leaves without a load or a driver get
+a port buffer when the chains are stitched, like every other port. Clock
+gates are sg13g2_slgcp_1 behind ``lidar_cg``, with SCE
 tied to ``scan_en`` so that every gated register shifts. In scan shift,
 ``test_mode`` bypasses the reset synchronizers.
 

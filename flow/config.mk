@@ -39,6 +39,7 @@ export LIDAR_WEST_CHANNEL = 140
 export LIDAR_EAST_CHANNEL = 180
 export LIDAR_MACRO_HALO = 10
 export LIDAR_SOUTH_GAP_MIN = 30
+export LIDAR_STACK_GAP = 5.04
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/hooks/post_macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/floorplan/rows.tcl
@@ -58,20 +59,34 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place/fences.tcl
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# SRAM clock pins run this far ahead of their clock's mean register arrival
+# after the tree (flow/cts/sram_clock_advance.tcl); the architecture allows
+# about 0.5 ns.
+export LIDAR_SRAM_ADVANCE = 0.4
 export PRE_CTS_TCL = $(FLOW_DIR)/place/fences.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired after the tree against placement parasitics. Run r06 met
+# it there (+0.001 ns) and missed it by 0.757 ns at sign-off after routing, on
+# long wires driven by small fanout buffers, so the repair aims 0.5 ns higher.
+export SETUP_SLACK_MARGIN = 0.5
 
 # routing and fill
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
+# trunk nets' guides below Metal4 cut back to their pins (see the script)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/trunk_guides.tcl
 # Repair at global route placed a hold buffer over an SRAM next to the east
 # fence that the legalizer could not place (DPL-0036, run r05). Timing is
 # repaired after the tree and, after routing, by the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 # decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# the lane fences are checked and dissolved before fill (see the script)
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/route/release_groups.tcl
+# the lane fences are checked and dissolved before global routing (see its hook)
+
+# ECO on the routed database (flow/eco/eco.tcl), against sign-off's own
+# parasitics of the base layout. Nets that the ECO adds or reroutes have none
+# until they are routed, so setup is repaired with a margin.
+export LIDAR_ECO_SETUP_MARGIN = 0.1

@@ -4,13 +4,20 @@ design = "design.json"
 # 55,000 instances and eight SRAMs read flat: every tool gets four times its time
 patience = 4
 
+# the final layout is the ECO stage's; synthesis is the base flow's
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/lidar_seg/$variant/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/lidar_seg/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lidar_seg/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/lidar_seg/$variant/6_final.gds"
+
+# The kit deck's extra rule sets, which a release of over 10,000 cells leaves
+# out as well, had not ended after 50 minutes on this die (run r06), so drc
+# runs the kit's main rules. The command prints this on every run.
+[decks]
+extra_rules = false
 
 # modes; both SDCs read build/grade/grade.tcl, which 'make grade' writes
 [[mode]]

@@ -10,6 +10,7 @@ set core_height [expr {double([$core dy]) / $dbu}]
 set west_channel $::env(LIDAR_WEST_CHANNEL)
 set east_channel $::env(LIDAR_EAST_CHANNEL)
 set south_gap_min $::env(LIDAR_SOUTH_GAP_MIN)
+set stack_gap $::env(LIDAR_STACK_GAP)
 
 # macros by wrapper
 set ::macros {}
@@ -57,8 +58,11 @@ lassign [::macro_size u_parent0] parent_width parent_height
 set east_x [expr {$core_width - $stack_width}]
 set west_upper_y [expr {$stack_height + $west_channel}]
 set east_upper_y [expr {$stack_height + $east_channel}]
-set west_top_y [expr {$west_upper_y + $stack_height}]
-set east_top_y [expr {$east_upper_y + $stack_height}]
+# The top macro of each stack stands a gap above the one below: abutted, their
+# edge shapes broke Metal2, Metal4 and NWell spacing and shorted their Metal4
+# supply pins (run r06).
+set west_top_y [expr {$west_upper_y + $stack_height + $stack_gap}]
+set east_top_y [expr {$east_upper_y + $stack_height + $stack_gap}]
 set stacks_height [expr {max($west_top_y + $elev_height, $east_top_y + $stack_height)}]
 if {$stacks_height > $core_height} {
   utl::error FLW 932 "the macro stacks need $stacks_height um of a [format %.0f $core_height] um core"

@@ -9,3 +9,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 source $::env(LIDAR_FLOW_DIR)/place/fences.tcl
 source $::env(LIDAR_FLOW_DIR)/route/macro_antennas.tcl
+
+# The fences have served placement and the tree. Antenna repair at global
+# routing sets diodes beside the gates they guard, and its legalizer could not
+# place five of them beside lane cells while the exclusive regions stood
+# (DPL-0036, run r07), so the fences are checked and dissolved here.
+source $::env(LIDAR_FLOW_DIR)/route/release_groups.tcl

@@ -172,3 +172,48 @@ dict for {clock count} $chains_by_clock {
   }
 }
 close $report
+
+# Scan ports without a load or driver in the RTL missed the flow's port
+# buffering, which runs before this step (run r06: scan_in[1] to [7] and three
+# scan_out ports). Each gets a buffer like the others', set down at its pin.
+proc ::buffer_scan_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set direction [$bterm getIoType]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match {sg13g2_buf_*} $master] && [llength [$net getITerms]] == 1} {
+      return 0
+    }
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  regsub -all {[][]} $port _ clean
+  set buffer [odb::dbInst_create $block $master "scan_port_${clean}"]
+  set port_net [odb::dbNet_create $block "scan_port_${clean}_net"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {$direction eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: port buffer for $port"
+  return 1
+}
+set buffered 0
+for {set chain_index 0} {$chain_index < 9} {incr chain_index} {
+  incr buffered [::buffer_scan_port "scan_in\[$chain_index\]"]
+  incr buffered [::buffer_scan_port "scan_out\[$chain_index\]"]
+}
+puts "scan: $buffered scan ports given a port buffer"

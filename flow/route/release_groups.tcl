@@ -1,9 +1,12 @@
-# Lane fences dissolved before fill
+# Lane fences dissolved before global routing
 
-# Every logic cell is placed for good once routing is done, and check_placement in this
+# Every logic cell is placed for good once the tree and its repairs are legal.
+# The legalizer could not place antenna diodes beside lane cells while the
+# exclusive regions stood (DPL-0036, run r07), and check_placement in this
 # OpenROAD reads each fence member as misplaced (DPL-0008), in a group or in
 # its region alone. So the fences are checked once more here, then their
-# groups and regions are removed, and fill and the final database go without.
+# groups and regions are removed, and routing, fill and the final database go
+# without.
 source $::env(LIDAR_FLOW_DIR)/place/fences.tcl
 ::check_fences
 set block [ord::get_db_block]

@@ -107,8 +107,12 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[8]}]
 # synchronizer input unconstrained without one.
 set_input_delay {*}$clk_edge 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-# rst_n has no hold relation to clk, see the bound above
-set_false_path -hold -from [get_ports rst_n]
+# rst_n has no hold relation to clk, see the bound above. The flow keeps the
+# check, since scan_shift times rst_n as a port of clk with no minimum delay
+# (its hold at u_rst_core/stage1 failed by 0.18 ns in run r06).
+if {![info exists ::env(LIDAR_SCAN_EN_FREE)]} {
+  set_false_path -hold -from [get_ports rst_n]
+}
 
 # crossings between clk and ring_clk
 # The clocks are asynchronous. Every crossing goes through a request and acknowledge

@@ -1,0 +1,151 @@
+# ECO on the routed database
+#
+# The base flow ends with setup, hold and slew misses that only the routed
+# wires show (run r06). This stage repairs them on the final database of the
+# base flow with parasitics extracted from its wires, places the new and
+# resized cells with every other cell locked, routes the changed nets again
+# globally and then every signal net in detail along the guides. It writes 6_1_fill.odb of the ECO variant, from which the stock
+# final report and GDS steps go on.
+#
+# In: eco_in.odb and eco_in.sdc of the ECO variant (copies of the base flow's
+# 6_final.odb and 6_final.sdc). Hold is repaired with scan_en free, setup with
+# it held low, as after the tree.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+set ::clock_tree_built 1
+read_sdc $::env(LIDAR_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set ::eco_log [open $::env(REPORTS_DIR)/eco.txt w]
+proc ::eco_note {text} {
+  puts "eco: $text"
+  puts $::eco_log $text
+  flush $::eco_log
+}
+
+# the flow's extraction of the present wires, one set for every corner
+define_process_corner -ext_model_index 0 X
+proc ::eco_extract {tag} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_$tag.spef
+  read_spef $::env(RESULTS_DIR)/eco_$tag.spef
+}
+
+proc ::eco_figures {tag} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  ::eco_note [format "%-8s setup %.3f ns (TNS %.1f ns, scan_en 0), hold %.3f ns, %d slew and %d capacitance violations" \
+    $tag [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold] $slews $caps]
+}
+
+# Cell masters and places, to find what the repairs touch
+proc ::eco_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Repairs read sign-off's own parasitics of the base layout (slow with max RC,
+# fast with min RC), made by the sign-off command's parasitics item. The
+# flow's extraction read r06's worst setup path 0.36 ns better than sign-off.
+set spef_dir $::env(LIDAR_ECO_SPEF_DIR)
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  set spef [file join $spef_dir $name.spef]
+  if {![file exists $spef]} {
+    utl::error FLW 990 "no parasitics for the $corner corner at $spef"
+  }
+  read_spef -corner $corner $spef
+}
+::eco_figures before
+
+set cells_before [::eco_cells]
+
+remove_fillers
+global_route -start_incremental
+
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move: the rest is locked for the legalizer.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# cells that the repairs added, resized or moved
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] ne $now} {
+    incr changed
+  }
+}
+::eco_note [format "repair: %d cells added, %d cells resized or moved" $added $changed]
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# The detailed router stops on some of its own wires when it reads them back
+# (DRT-1010, non-orthogonal patches at SRAM pins and die-edge pins), so every
+# signal wire is drawn afresh along the guides: the base flow's for untouched
+# nets, the incremental global route's for the rest.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+::eco_note "routing: wires of $cleared signal nets cleared for detailed routing"
+
+# detailed routing of the changed nets, with the stock flow's arguments
+set route_args {}
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# figures after routing, from the flow's extraction (sign-off reads its own)
+::eco_extract after
+::eco_figures after
+close $::eco_log
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
