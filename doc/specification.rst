@@ -644,6 +644,13 @@ leaves about 0.5 ns for the wire and the setup of the capture register. The
 SRAM clock pins may be clocked up to 0.5 ns ahead of their capture registers,
 since the address and data side has several nanoseconds to spare.
 
+The flow uses 0.4 ns of that. After the tree, the delay buffers that the
+tree builder put ahead of each SRAM clock pin are removed, one at a time from
+the pin up, until the pin's arrival is at least 0.4 ns earlier than the mean
+register arrival of its clock at the slow corner. A pin hung directly on a
+leaf buffer has nothing to remove and stays where the tree put it
+(``u_prev1``). Hold on the SRAM inputs is then repaired at every corner.
+
 Floorplan
 ---------
 
