@@ -78,6 +78,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 # trunk nets' guides below Metal4 cut back to their pins (see the script)
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/trunk_guides.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl
 # Repair at global route placed a hold buffer over an SRAM next to the east
 # fence that the legalizer could not place (DPL-0036, run r05). Timing is
 # repaired after the tree and, after routing, by the ECO stage.

@@ -200,6 +200,12 @@ proc ::buffer_scan_port {port} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $port_net
   }
+  # the port's own net keeps the port's name, or the netlist writer ties
+  # the buffer's far side to the port
+  set name [$net getName]
+  $net rename "scan_port_${clean}_swap"
+  $port_net rename $name
+  $net rename "scan_port_${clean}_net"
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
   set core [$block getCoreArea]
