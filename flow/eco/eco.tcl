@@ -3,9 +3,9 @@
 # The base flow ends with setup, hold and slew misses that only the routed
 # wires show (run r06). This stage repairs them on the final database of the
 # base flow with parasitics extracted from its wires, places the new and
-# resized cells with every other cell locked, routes the changed nets again
-# globally and then every signal net in detail along the guides. It writes 6_1_fill.odb of the ECO variant, from which the stock
-# final report and GDS steps go on.
+# resized cells with every other cell locked, and routes the changed nets
+# again, globally and in detail. It writes 6_1_fill.odb of the ECO variant,
+# from which the stock final report and GDS steps go on.
 #
 # In: eco_in.odb and eco_in.sdc of the ECO variant (copies of the base flow's
 # 6_final.odb and 6_final.sdc). Hold is repaired with scan_en free, setup with
@@ -110,13 +110,39 @@ foreach inst [$block getInsts] {
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# The detailed router stops on some of its own wires when it reads them back
-# (DRT-1010, non-orthogonal patches at SRAM pins and die-edge pins), so every
-# signal wire is drawn afresh along the guides: the base flow's for untouched
-# nets, the incremental global route's for the rest.
+# Wires are cleared only where they must be drawn again: on every net of an
+# added, resized or moved cell, and on every net that reaches an SRAM pin or
+# a port, where the detailed router stops on its own earlier patches when it
+# reads them back (DRT-1010, seen on run r06). Clearing every signal wire
+# instead (run r07, first try) took 45 minutes of detailed routing. Power and
+# clock trunk nets keep their wires.
+set redraw {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set touched [expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now}]
+  if {!$touched && ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set redraw [$net getName] $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    dict set redraw [$net getName] $net
+  }
+}
 set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+dict for {name net} $redraw {
+  if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
@@ -142,6 +168,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+source $::env(LIDAR_FLOW_DIR)/eco/port_nets.tcl
+::eco_note "port nets: [::swap_port_net_names $block] renamed"
 
 # figures after routing, from the flow's extraction (sign-off reads its own)
 ::eco_extract after
