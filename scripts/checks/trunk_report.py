@@ -106,6 +106,15 @@ def faults_of(net):
     if not net.wired:
         faults.append("no routed wire")
         return faults
+    # A connected net has about as much wire as the gaps between its pins;
+    # centre lines stop short of the pin boxes, hence the 10% slack. This
+    # catches a trunk left with vias only (the ECO of run r07).
+    if net.pins:
+        span = (max(0.0, max(box[0] for _, box in net.pins) - min(box[2] for _, box in net.pins))
+                + max(0.0, max(box[1] for _, box in net.pins) - min(box[3] for _, box in net.pins)))
+        wire = sum(net.length.values())
+        if wire + ACCESS_UM < 0.9 * span:
+            faults.append(f"{wire:.2f} um of wire for pins {span:.2f} um apart, so the net is open")
     if net.narrow > 0:
         faults.append(f"{net.narrow:.2f} um on Metal4/Metal5 below double width")
     for layer, length, why in net.stray:
