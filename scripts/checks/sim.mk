@@ -1,6 +1,6 @@
 # Gate-level simulation checks
 
-NETLIST ?= build/flow/results/ihp-sg13g2/lidar_seg/$(ECO_VARIANT)/6_final.v
+NETLIST ?= $(RESULTS)/6_final.v
 CHECKS_OUT ?= build/checks
 XCHECK_FLAGS ?=
 
