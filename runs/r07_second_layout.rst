@@ -111,9 +111,12 @@ of it (``clk`` 10.9 um of 1,172 um). The report passed those nets, since it
 judged only the layers and widths of the wire there was. It now fails a
 trunk net whose wire is shorter than 90% of the gaps between its pins: on
 the ECO layout it finds 679 such nets, on the base layout none. The cause of
-the lost wires was not found. Where in the stage they went (incremental
-global routing or the detailed router's reading of wires with a non-default
-rule) was not read; the database before detailed routing was not saved. Both "after" figures come from the
+the lost wires was not found. A probe on the stage's input (load,
+remove_fillers, global_route -start_incremental and -end_incremental, no
+repair) kept all 681 trunk nets' 45,486 wire items, and the input has guides
+on 60,652 of 60,852 signal nets, the trunks included. So the wires went in
+detailed routing or in the legalization of the repaired cells; which was not
+read, since the database before detailed routing was not saved. Both "after" figures come from the
 flow's extraction of a layout with open trunks, so they say nothing about
 the repair. The sign-off run on the ECO layout was stopped once the trunks
 were seen open.
