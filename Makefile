@@ -89,7 +89,8 @@ $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb $(RESU
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(ECO_PARASITICS)
 	test -s $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco/eco.tcl $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco/eco.tcl flow/eco/lane_cells.tcl flow/eco/port_nets.tcl \
+  flow/route/trunk_guides.tcl $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_in.sdc

@@ -78,6 +78,10 @@ repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# lane cells that the base flow's last legalization left outside their channel
+source $::env(LIDAR_FLOW_DIR)/eco/lane_cells.tcl
+::eco_note "lane cells: [::return_lane_cells $block] moved into their channels"
+
 # Only new and resized cells move: the rest is locked for the legalizer.
 set locked {}
 foreach inst [$block getInsts] {
@@ -114,8 +118,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # added, resized or moved cell, and on every net that reaches an SRAM pin or
 # a port, where the detailed router stops on its own earlier patches when it
 # reads them back (DRT-1010, seen on run r06). Clearing every signal wire
-# instead (run r07, first try) took 45 minutes of detailed routing. Power and
-# clock trunk nets keep their wires.
+# instead (run r07, first try) took 45 minutes of detailed routing. Power nets
+# keep their wires.
 set redraw {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -149,6 +153,66 @@ dict for {name net} $redraw {
 }
 ::eco_note "routing: wires of $cleared signal nets cleared for detailed routing"
 
+# Clock trunk nets (the clock_trunk rule) are routed again whole, from the
+# trunk guides, as in the base flow's detailed routing. The r07 ECO kept their
+# wires and wrote them open; the cause was the extraction at the end of the
+# stage (see there), not the router, but whether the router keeps trunk wires
+# that it reads back was not tried again. Routed again, they came out at
+# 100,439 um against the base layout's 100,246 um (run r08, first try).
+proc ::eco_trunk_wire {block} {
+  set nets 0
+  set open 0
+  set length 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    incr nets
+    set wire [$net getWire]
+    set um 0.0
+    if {$wire ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set shape [odb::dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        set start [$path cget -point]
+        while {[$paths getNextShape $shape]} {
+          set end [$shape cget -point]
+          if {![[$shape cget -shape] isVia]} {
+            set um [expr {$um + (abs([$end getX] - [$start getX]) + abs([$end getY] - [$start getY])) / double([$block getDbUnitsPerMicron])}]
+          }
+          set start $end
+        }
+      }
+    }
+    set length [expr {$length + $um}]
+    if {$um == 0.0} {
+      incr open
+    }
+  }
+  return [list $nets $open $length]
+}
+lassign [::eco_trunk_wire $block] trunk_nets trunk_open trunk_um
+set trunk_um_base $trunk_um
+::eco_note [format "trunks before routing: %d nets, %d without wire, %.0f um of wire" $trunk_nets $trunk_open $trunk_um]
+set trunk_cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    utl::error FLW 991 "trunk net [$net getName] has no routing guide"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_cleared
+  }
+}
+source $::env(LIDAR_FLOW_DIR)/route/trunk_guides.tcl
+::eco_note "routing: wires of $trunk_cleared trunk nets cleared, trunk guides applied again"
+write_db $::env(RESULTS_DIR)/eco_pre_route.odb
+
 # detailed routing of the changed nets, with the stock flow's arguments
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
@@ -165,6 +229,12 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+lassign [::eco_trunk_wire $block] trunk_nets trunk_open trunk_um
+::eco_note [format "trunks after routing: %d nets, %d without wire, %.0f um of wire" $trunk_nets $trunk_open $trunk_um]
+if {$trunk_open > 0 || $trunk_um < 0.8 * $trunk_um_base} {
+  utl::error FLW 992 "trunks lost their wires in detailed routing"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -172,9 +242,13 @@ check_placement
 source $::env(LIDAR_FLOW_DIR)/eco/port_nets.tcl
 ::eco_note "port nets: [::swap_port_net_names $block] renamed"
 
-# figures after routing, from the flow's extraction (sign-off reads its own)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Figures after routing, from the flow's extraction (sign-off reads its own).
+# The database is written first: extract_parasitics in this OpenROAD cuts the
+# wires of the trunk nets in memory (a probe on the base layout: 100,246 um
+# of trunk wire before it, 30,944 um after), and the r07 ECO, which extracted
+# before writing, wrote its trunks open.
 ::eco_extract after
 ::eco_figures after
 close $::eco_log
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
