@@ -57,6 +57,14 @@ proc ::eco_cells {} {
 # Repairs read sign-off's own parasitics of the base layout (slow with max RC,
 # fast with min RC), made by the sign-off command's parasitics item. The
 # flow's extraction read r06's worst setup path 0.36 ns better than sign-off.
+# Placement estimates are made first, so that a net that the repairs add or
+# change gets an estimate of its wire: with the parasitics read alone, new
+# nets had none (EST-0027), and in run r08's first layout a fanout buffer
+# that repair_design sized as sg13g2_buf_1 drove 0.247 pF once routed
+# (1.3 ns, setup -0.883 ns by the flow's extraction). Every net of the
+# parasitics files takes their values over the estimate (a probe on the
+# base layout: setup +0.217 ns with estimates alone, -0.361 ns with both).
+estimate_parasitics -placement
 set spef_dir $::env(LIDAR_ECO_SPEF_DIR)
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   set spef [file join $spef_dir $name.spef]
