@@ -57,14 +57,13 @@ proc ::eco_cells {} {
 # Repairs read sign-off's own parasitics of the base layout (slow with max RC,
 # fast with min RC), made by the sign-off command's parasitics item. The
 # flow's extraction read r06's worst setup path 0.36 ns better than sign-off.
-# Placement estimates are made first, so that a net that the repairs add or
-# change gets an estimate of its wire: with the parasitics read alone, new
-# nets had none (EST-0027), and in run r08's first layout a fanout buffer
-# that repair_design sized as sg13g2_buf_1 drove 0.247 pF once routed
-# (1.3 ns, setup -0.883 ns by the flow's extraction). Every net of the
-# parasitics files takes their values over the estimate (a probe on the
-# base layout: setup +0.217 ns with estimates alone, -0.361 ns with both).
-estimate_parasitics -placement
+# Nets that the repairs add have no parasitics here (EST-0027), and the
+# estimator refuses placement estimates beside parasitics read from files
+# (EST-0104, "inconsistent parasitics state"). In run r08's first layout a
+# fanout buffer that repair_design sized as sg13g2_buf_1 then drove 0.247 pF
+# once routed (1.3 ns; sign-off read setup -1.318 ns through it). So the
+# repairs run twice: after the first, each new net gets a wire load from its
+# placed pins (see ::eco_wire_loads), and the second repairs against it.
 set spef_dir $::env(LIDAR_ECO_SPEF_DIR)
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   set spef [file join $spef_dir $name.spef]
@@ -80,29 +79,88 @@ set cells_before [::eco_cells]
 remove_fillers
 global_route -start_incremental
 
-repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Wire load of a new net: its pins' half-perimeter times the flow's signal
+# wire capacitance (setRC.tcl, 0.173 fF/um) and sign-off's max-RC factor at
+# the slow corner (1.12), set on the net as SDC wire capacitance. Nets read
+# from the parasitics files keep those.
+proc ::eco_wire_loads {nets_before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set total 0.0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $nets_before $name] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set hpwl [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    set cap [expr {$hpwl * 1.73072e-4 * 1.12}]
+    # the repairs name their nets plainly (u_uf/net123), so the name needs
+    # no escape beyond the hierarchy divider
+    set found [get_nets -quiet $name]
+    if {[llength $found] != 1} {
+      set found [get_nets -quiet [string map {/ \\/} $name]]
+    }
+    if {[llength $found] != 1} {
+      utl::error FLW 995 "new net $name: not found for its wire load"
+    }
+    set_load $cap $found
+    incr count
+    set total [expr {$total + $cap}]
+  }
+  ::eco_note [format "wire loads: %d new nets, %.3f pF in all" $count $total]
+}
 
-# lane cells that the base flow's last legalization left outside their channel
-source $::env(LIDAR_FLOW_DIR)/eco/lane_cells.tcl
-::eco_note "lane cells: [::return_lane_cells $block] moved into their channels"
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
 
 # Only new and resized cells move: the rest is locked for the legalizer.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc ::eco_legalize {cells_before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+foreach pass {1 2} {
+  repair_design -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+  if {$pass == 1} {
+    # lane cells that the base flow's last legalization left outside their channel
+    source $::env(LIDAR_FLOW_DIR)/eco/lane_cells.tcl
+    ::eco_note "lane cells: [::return_lane_cells $block] moved into their channels"
+  }
+  ::eco_legalize $cells_before
+  ::eco_wire_loads $nets_before
+  ::eco_figures "pass $pass"
 }
 check_placement -verbose
 
