@@ -121,6 +121,7 @@ proc ::eco_wire_loads {nets_before} {
     set total [expr {$total + $cap}]
   }
   ::eco_note [format "wire loads: %d new nets, %.3f pF in all" $count $total]
+  return $count
 }
 
 set nets_before {}
@@ -146,7 +147,12 @@ proc ::eco_legalize {cells_before} {
   }
 }
 
-foreach pass {1 2} {
+# Passes go on until one adds no net (four at most): the nets of each pass
+# are bare until the next one sees their loads (run r08, second try: setup
+# -1.191 ns after the first pass, -0.642 ns after the second with its 8 new
+# nets loaded).
+set loaded 0
+foreach pass {1 2 3 4} {
   repair_design -verbose
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -159,8 +165,12 @@ foreach pass {1 2} {
     ::eco_note "lane cells: [::return_lane_cells $block] moved into their channels"
   }
   ::eco_legalize $cells_before
-  ::eco_wire_loads $nets_before
+  set new_nets [::eco_wire_loads $nets_before]
   ::eco_figures "pass $pass"
+  if {$new_nets == $loaded} {
+    break
+  }
+  set loaded $new_nets
 }
 check_placement -verbose
 
