@@ -112,15 +112,17 @@ $(ECO_REPORTS)/%.png: $(ECO_RESULTS)/%.odb
 	LIDAR_ODB=$< LIDAR_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -gui -no_splash -exit \
 	  flow/report/picture.tcl > $(ECO_LOGS)/$*_picture.log 2>&1
 
-# The final layout is the base flow's: the ECO stage opened the clock trunk
-# nets in run r07, so sign-off and the own checks don't read its layout.
-picture: final
-	$(MAKE) --no-print-directory $(REPORTS)/6_final.png
+$(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
+	LIDAR_ODB=$< LIDAR_DEF=$@ $(OPENROAD) -log $(ECO_LOGS)/$*_def.log flow/report/write_def.tcl </dev/null
+
+# The final layout is the ECO stage's: sign-off, the picture and the own checks read it.
+picture: eco
+	$(MAKE) --no-print-directory $(ECO_REPORTS)/6_final.png
 
 # floorplan, pin and scan targets on the final layout
-check-final: final
-	$(MAKE) --no-print-directory $(RESULTS)/6_final.def
-	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def \
+check-final: eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def \
 	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
 # From a clean checkout to GDS, then the sign-off command and the project's own checks

@@ -1,6 +1,6 @@
 # Layout checks on the routed database
 
-ODB ?= $(RESULTS)/6_final.odb
+ODB ?= $(ECO_RESULTS)/6_final.odb
 # placement runs on an unrouted database, for trying the checks before routing
 PARASITICS ?= extracted
 

@@ -1,6 +1,6 @@
 # Gate-level simulation checks
 
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(ECO_RESULTS)/6_final.v
 CHECKS_OUT ?= build/checks
 XCHECK_FLAGS ?=
 
