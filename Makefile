@@ -85,7 +85,9 @@ eco: final
 # sign-off's parasitics of the base layout, which the ECO repairs against
 ECO_PARASITICS := $(PROJECT)/build/eco_parasitics
 
-$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+# The stock finish step merges the GDS again on every call, so the GDS is an
+# order-only input here: a new date alone would run the ECO stage again.
+$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb | $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(ECO_PARASITICS)
 	test -s $@
 

@@ -95,17 +95,19 @@ timing reports at the slow and fast corners), `make cts`, `make grt`,
 `make route`, `make final` (fill, final database and GDS), `make picture`,
 `make early`, `make check-floorplan` and `make check-final`. `make eco` runs
 the ECO stage on the routed database (flow/eco/eco.tcl, in the flow variant
-`eco`): repairs against sign-off's parasitics of the base layout, then
-legalization of the changed cells and detailed routing of the changed nets.
-In run r07 it left the clock trunk nets open, so nothing reads its layout
-until that is found.
+`eco`): repairs against sign-off's parasitics of the base layout, in passes
+that load each new net with a wire estimate, lane cells back into their
+channels, legalization of the changed cells only, and detailed routing of
+the changed nets and of the clock trunks. Its layout is the final one: the
+picture, sign-off and the own checks read it.
 
 ## Sign-off command
 
     make signoff
 
-rebuilds from a clean checkout to GDS (about two hours on 8 threads, run r07),
-runs `signoff run signoff/lidar_seg.toml` on the final database and GDS, and
+rebuilds from a clean checkout to GDS and through the ECO stage (about two
+and a half hours on 8 threads, run r08), runs `signoff run
+signoff/lidar_seg.toml` on the final database and GDS, and
 then the project's own checks: the floorplan and pin targets on the final
 DEF, a scan shift simulation through every chain (`make scan-shift`), a
 four-state Icarus simulation in which every control output must be known
@@ -122,4 +124,6 @@ die in run r06, and the kit's release of a block over 10,000 cells leaves them
 out as well. The command prints this on every run; the main rule set runs in
 full. The trunk report also fails a trunk net whose wire is shorter than 90%
 of the gaps between its pins, which it first missed on the ECO layout of run
-r07 (trunk nets left with vias only).
+r07 (trunk nets left with vias only). The ECO stage writes its database
+before its own extraction, since extract_parasitics in this OpenROAD cuts
+the wires of nets with a non-default rule in memory (run r08).
