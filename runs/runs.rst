@@ -17,19 +17,23 @@ r04   placement, repaired  -0.061         -0.158         -0.187         --      
 r05   clock tree, GRT      -0.094         -0.227         +0.054         0          --    62%
 r06   routed, GDS          -0.757         -69.5          -0.180         0          0     62%
 r07   routed, GDS          -0.262         -0.753         -0.034         0          0     62%
+r08   ECO, routed, GDS     +0.044         0              +0.066         0          0     62%
 ===== ==================== ============== ============== ============== ========== ===== ============
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
 placement, r04 placement of the reworked RTL, r05 clock trees and global
 routing, r06 the routed database, GDS and the first whole sign-off run,
 r07 the second layout (stack gap, trunk guides, SRAM clock advance) and the
-first ECO stage, whose layout was not used. The
+first ECO stage, whose layout was not used, r08 the ECO stage that keeps the
+trunks and the whole flow rebuilt from a clean checkout (its figures are
+sign-off's on the ECO layout; the ECO itself repairs against sign-off's
+parasitics of the base layout). The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and
 all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
-``img/placed.png`` (r04, placement) and ``img/routed.png`` (r07).
+``img/placed.png`` (r04, placement) and ``img/routed.png`` (r08, ECO layout).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,

@@ -11,43 +11,42 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 ![routed lidar_seg](runs/img/routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 4a40dba. The block is
-routed to GDS at full size (run r07), and the whole sign-off run and the
-project's own checks have been made on that layout. Slow-corner setup misses
-by 0.262 ns on 11 endpoints, hold by 0.034 ns on two SRAM data inputs, 357
-pins are over the 1.0 ns data slew limit, and 234 of the 681 clock trunk nets
-have short pieces of wire on Metal2/3 near their pins. The scripted ECO stage
-on the routed database opened the clock trunks in r07, so the signed layout
-is the base flow's, without the ECO. Every open item is listed with its
-figure in `signoff/pending`.
+routed to GDS at full size and rebuilt from a clean checkout through the ECO
+stage (run r08); the whole sign-off run and the project's own checks have
+been made on that layout. Setup and hold are met at every corner in both
+modes (slow setup +0.044 ns, hold +0.066 ns at fast). Still open: 28 pins are
+over the 1.0 ns data slew limit at the slow corner, and 274 of the 681 clock
+trunk nets have short pieces of wire on Metal2/3 near their pins, one of them
+wholly. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` on the RTL of commit 4a40dba (no RTL
-commit since). Run r07 is the routed database of commit 4e92935's flow, its
-final report written again with the port net names of the committed flow.
+commit since). Run r08 is `make signoff` in a clean clone: the base flow,
+the ECO stage of commit abdcf4d, sign-off and the own checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS -0.262 ns, 11 endpoints, 0.753 ns in all | r07 |
-| hold, all corners and modes | at least 0 | -0.034 ns at slow (func and scan_shift), 2 SRAM data inputs of u_prev1; met at typical and fast | r07 |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.044 ns (u_uf/s11_state[3] to u_uf/cand_error[1]) | r08 |
+| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.142 ns at slow, both modes | r08 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart | r04, r07 |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,320 placed cells in all | r04, r08 |
 | outline (area target from the freeze) | 1.5:1, 52% at the first floorplan | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um, 52.26% | r04, r06 |
-| utilization after routing | | 62% (cells, buffers, diodes and macros) | r07 |
-| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean | r07 |
-| transition 1.0 ns data | at every corner | 357 pins over at slow (worst 1.958 ns), 2 at typical | r07 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass | r07 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 234 have wire on Metal2/3 off their pins (3.2 mm, 0.5 mm of it pin access) | r07, trunk-report |
-| static IR drop | 2.5% per rail | passes sign-off's ir check | r07 |
-| power | | passes sign-off's power check on the workload | r07 |
-| scan | 8 chains in clk, 1 in ring_clk | 7 of 746, 1 of 740, 1 of 115 flops | r07 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | see runs/r07 | r07 |
-| equivalence, crossings, antennas, grid, structure | clean | pass | r07 |
-| coverage | 90% of lines and branches | pass (99.4% lines, 98.3% branches at r04) | CI, r07 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r07 |
-| LVS | clean | pass (the SRAMs are black boxes) | r07 |
-| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r07 |
+| utilization after routing | | 62.2% (cells, buffers, diodes and macros) | r08 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,517,900 um | r08 |
+| transition 1.0 ns data | at every corner | 28 pins over at slow (worst 1.592 ns); typical and fast pass | r08 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (127 ps worst at typical); clock-slew check passes | r08 |
+| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 274 have wire on Metal2/3 off their pins (3.2 mm, 0.7 mm of it pin access), clknet_7_12_0_clk_regs wholly | r08, trunk-report |
+| static IR drop | 2.5% per rail | 0.124% (1.49 mV) on VDD, 0.123% on VSS | r08 |
+| power | | 58.8 mW on the workload at typical (clock 27.6 mW) | r08 |
+| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r08 |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r08 |
+| equivalence, crossings, antennas, grid, structure | clean | pass | r08 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r08 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r08 |
+| LVS | clean | pass (the SRAMs are black boxes) | r08 |
+| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r08 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
