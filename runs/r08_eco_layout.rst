@@ -168,3 +168,25 @@ size        pass   47,525 logic cells; 63,320 placed cells; 62.2% utilization
 
 Against r07: setup from -0.262 ns to +0.044 ns, hold from -0.034 ns to
 +0.066 ns, slew misses at slow from 357 to 28, at typical from 2 to 0.
+
+Of the 28 slew misses, the worst six (1.59 ns) are wire11306 and its loads,
+a buffer that the ECO's repair_design added; fanout11211, also the ECO's,
+reaches 1.02 ns. Their nets were loaded from the pins' half-perimeter,
+without resistance or detours. The rest lie between 1.00 and 1.17 ns,
+among them the obj_data[8] output and a scan-enable net. These would be
+seen by a second ECO round against the ECO layout's own parasitics, which
+was not run.
+
+The own checks in the same ``make signoff``: check_floorplan.py 146 of 146
+(the lane cell is back in its channel); scan-shift passes (9 chains, 7 of
+746, 740 and 115 flops); xcheck passes (1,934 core and 410 ring cycles);
+clock-slew passes (0.156 ns worst at slow, 0.121 ns at fast); port-clocks
+reports clk 1.870 to 2.042 ns at slow; trunk-report fails, 274 of 681 trunk
+nets (1,112 um on Metal2, 2,075 um on Metal3, 721 um of it pin access),
+clknet_7_12_0_clk_regs still wholly on Metal2/3. Every -bad target failed
+on its planted fault. ``make signoff`` ended ``10 passed, 2 failed``
+(signoff, on the stale slack row, and trunk_report) in 34 min.
+
+With the slack row removed, ``signoff run signoff/lidar_seg.toml --only
+slack,electrical,record`` on the same layout gave slack PASS (42 of 42),
+electrical and record open.
