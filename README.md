@@ -104,8 +104,9 @@ picture, sign-off and the own checks read it.
 
     make signoff
 
-rebuilds from a clean checkout to GDS and through the ECO stage (about two
-and a half hours on 8 threads, run r08), runs `signoff run
+rebuilds from a clean checkout to GDS and through the ECO stage (in run r08,
+with other runs on the machine: 117 min of base flow on 8 threads and 76 min
+of ECO stage on 7), runs `signoff run
 signoff/lidar_seg.toml` on the final database and GDS, and
 then the project's own checks: the floorplan and pin targets on the final
 DEF, a scan shift simulation through every chain (`make scan-shift`), a
