@@ -90,3 +90,9 @@ min = 0.8
 [[goal]]
 figure = "bench_label_latency_cycles"
 max = 14
+
+# outline at RTL freeze: 52% starting utilization at 1.5:1 gave a core of
+# 2,127.36 x 1,398.60 um and a die of 2,167.68 x 1,443.96 um (3,130,043 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3131000
