@@ -78,32 +78,44 @@ route: grt
 final: route
 	$(ORFS) finish
 
-# ECO on the routed database (flow/eco/eco.tcl), then the stock final report and GDS
+# ECO rounds on the routed database (flow/eco/eco.tcl), each followed by the
+# stock final report and GDS. The first round repairs the base layout against
+# sign-off's parasitics of it, the second repairs the first round's layout
+# against its own, since the nets that a round adds carry only an estimate
+# (run r08: 28 slew pins over the limit, on such nets).
+ECO_FIRST := eco1
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-# sign-off's parasitics of the base layout, which the ECO repairs against
-ECO_PARASITICS := $(PROJECT)/build/eco_parasitics
+variant_results = $(FLOW_WORK)/results/ihp-sg13g2/lidar_seg/$(1)
+variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(1) DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES)
 
-# The stock finish step merges the GDS again on every call, so the GDS is an
-# order-only input here: a new date alone would run the ECO stage again.
-$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb | $(RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(ECO_PARASITICS)
-	test -s $@
+# $(call eco_round,IN,OUT): sign-off's parasitics of the layout of variant IN,
+# then the ECO round that writes variant OUT. The stock finish step merges the
+# GDS again on every call, so IN's GDS is an order-only input: a new date alone
+# would run the round again.
+define eco_round
+$(PROJECT)/build/eco_parasitics/$(1)/parasitics/slow_1p08V_125C.spef: $(call variant_results,$(1))/6_final.odb | $(call variant_results,$(1))/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(1) -j $(NUM_CORES) --out $(PROJECT)/build/eco_parasitics/$(1)
+	test -s $$@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco/eco.tcl flow/eco/lane_cells.tcl flow/eco/port_nets.tcl \
-  flow/route/trunk_guides.tcl $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_in.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_in.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	LIDAR_ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -s $@
+$(call variant_results,$(2))/6_1_fill.odb: $(call variant_results,$(1))/6_final.odb flow/eco/eco.tcl flow/eco/lane_cells.tcl \
+  flow/eco/port_nets.tcl flow/route/trunk_guides.tcl $(PROJECT)/build/eco_parasitics/$(1)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(call variant_results,$(2)) $(FLOW_WORK)/logs/ihp-sg13g2/lidar_seg/$(2) $(FLOW_WORK)/reports/ihp-sg13g2/lidar_seg/$(2)
+	cp $(call variant_results,$(1))/6_final.odb $(call variant_results,$(2))/eco_in.odb
+	for name in eco_in 5_route 6_1_fill; do cp $(call variant_results,$(1))/6_final.sdc $(call variant_results,$(2))/$$$$name.sdc; done
+	LIDAR_ECO_SPEF_DIR=$(PROJECT)/build/eco_parasitics/$(1)/parasitics \
+	  $(call variant_orfs,$(2)) run RUN_SCRIPT=$(PROJECT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $$@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report
-	$(ECO_ORFS) do-gds
+$(call variant_results,$(2))/6_final.odb $(call variant_results,$(2))/6_final.gds &: $(call variant_results,$(2))/6_1_fill.odb
+	$(call variant_orfs,$(2)) do-6_final.sdc do-6_report
+	$(call variant_orfs,$(2)) do-gds
+endef
+$(eval $(call eco_round,$(FLOW_VARIANT),$(ECO_FIRST)))
+$(eval $(call eco_round,$(ECO_FIRST),$(ECO_VARIANT)))
 
 # layout picture of a database
 $(REPORTS)/%.png: $(RESULTS)/%.odb
@@ -131,7 +143,7 @@ check-final: eco
 signoff: picture
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
--include scripts/checks/sim.mk scripts/checks/layout.mk
+-include scripts/checks/sim.mk scripts/checks/layout.mk scripts/handoff.mk
 
 # The flow in CI stops after global placement, which runs the flow's own checks.
 ci-flow: grade
