@@ -23,7 +23,10 @@ step() {
   tail -n 15 "build/checks/$name.log"
 }
 
+# sign-off holds the committed views to the ones built here
+step handoff make --no-print-directory handoff
 step signoff signoff run signoff/lidar_seg.toml -j "$jobs" --out build/signoff
+step handoff_read make --no-print-directory handoff-read
 step targets make --no-print-directory check-final
 step scan_shift make --no-print-directory scan-shift
 step xcheck make --no-print-directory xcheck

@@ -87,3 +87,12 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets directly"
+
+# hand-off text views, built by make handoff and committed by make views
+[[rebuilt]]
+committed = "views/lidar_seg.lef"
+built = "build/handoff/lidar_seg.lef"
+
+[[rebuilt]]
+committed = "views/lidar_seg_*.lib"
+built = "build/handoff/liberty/lidar_seg_*.lib"

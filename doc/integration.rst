@@ -1,0 +1,349 @@
+lidar_seg integration notes
+===========================
+
+lidar_seg is hardened flat as one block of 2,167.68 by 1,443.96 um. The
+three streams enter and leave on the north edge, the clocks, resets, ring and
+test ports on the west edge, and the supplies are the block's TopMetal1
+straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
+grid, and TopMetal2 belongs to the chip. The figures below are of the layout
+of run r08 unless another run is named. That layout is not signed off, and
+the open items are listed at the end, each with what it means for the chip.
+
+The port behaviour, transfer rules and collision outcomes are in the lidar_seg
+interface document. The reset lengths, ring frame and status word are in the
+lidar_seg specification (sections Resets and Configuration ring). This page
+adds what the chip needs in order to place, clock, power and time the block.
+
+Pins
+----
+
+Positions are pin centres in um from the block's lower left corner. The
+north pins are 0.2 by 1.0 um on Metal4 at a 2.88 um pitch, centred at
+y = 1,443.46. The west pins are 1.0 by 0.2 um on Metal3 at a 5.04 um pitch,
+centred at x = 0.5, apart from ``clk`` and ``ring_clk``, which are 2.0 by
+0.8 um on Metal5 so that their trunks start on a trunk layer. Bus bits run
+from bit 0 at the first position to the top bit at the last.
+
+================ ===== ========= ===== ===========================================
+port             dir   layer     edge  position
+================ ===== ========= ===== ===========================================
+ret_valid        in    Metal4    north x 267.84
+ret_ready        out   Metal4    north x 270.72
+ret_data[63:0]   in    Metal4    north x 273.60 to 455.04
+lbl_valid        out   Metal4    north x 1,036.32
+lbl_ready        in    Metal4    north x 1,039.20
+lbl_data[31:0]   out   Metal4    north x 1,042.08 to 1,131.36
+obj_valid        out   Metal4    north x 1,620.48
+obj_ready        in    Metal4    north x 1,623.36
+obj_data[127:0]  out   Metal4    north x 1,626.24 to 1,992.00
+clk              in    Metal5    west  y 766.08
+rst_n            in    Metal3    west  y 771.12
+ring_clk         in    Metal5    west  y 776.16
+ring_rst_n       in    Metal3    west  y 781.20
+ring_sin         in    Metal3    west  y 786.24
+ring_sout        out   Metal3    west  y 791.28
+ring_shift       in    Metal3    west  y 796.32
+ring_capture     in    Metal3    west  y 801.36
+ring_update      in    Metal3    west  y 806.40
+test_mode        in    Metal3    west  y 811.44
+scan_en          in    Metal3    west  y 816.48
+scan_in[8:0]     in    Metal3    west  y 821.52 to 861.84
+scan_out[8:0]    out   Metal3    west  y 866.88 to 907.20
+VDD              inout TopMetal1 core  28 straps, left edges x 70.46 to 2,111.66
+VSS              inout TopMetal1 core  28 straps, left edges x 32.66 to 2,073.86
+================ ===== ========= ===== ===========================================
+
+The block ignores ``ret_data[23:16]`` and ``ret_data[63:46]``, so the chip
+may tie them off, and it drives ``obj_data[125:106]`` at 0. Every other port
+is registered at the pin.
+
+Clocks
+------
+
+``clk`` runs at 8.47 ns in functional mode and ``ring_clk`` at 40 ns,
+asynchronous to it. In scan shift both run at 40 ns from the tester. Each
+clock is buffered inside the block by its own tree from the pin, so the chip
+sees one clock pin per clock and an insertion delay behind it.
+
+The port budgets below count from the mean clock arrival at the block's port
+registers. The chip tree must therefore reach the ``clk`` pin earlier than
+the neighbours' registers by that mean, so that the block's port registers
+and the registers of the front end, the label receiver and the perception
+processor see the same edge. The same holds for ``ring_clk`` and the other
+members of the ring. The table gives the insertion delay at the port
+registers from the port-clocks report and sign-off's mean at the same
+registers, both of run r08, and the whole tree's range as the timing models
+carry it (the clock pin's minimum and maximum clock tree path, built by
+``make handoff`` on the r08 layout).
+
+======== ======= ================================ ================ ===================
+clock    corner  port registers, port-clocks      sign-off mean    whole tree, model
+======== ======= ================================ ================ ===================
+clk      slow    213, 1.870 to 2.042 (mean 1.899) 1.965            1.466 to 2.235
+clk      typical not run                          1.252            0.945 to 1.466
+clk      fast    213, 0.865 to 0.938 (mean 0.880) 0.882            0.663 to 1.020
+ring_clk slow    53, 0.876 to 0.954 (mean 0.904)  0.901            0.807 to 1.020
+ring_clk typical not run                          0.569            0.518 to 0.664
+ring_clk fast    53, 0.384 to 0.424 (mean 0.400)  0.390            0.352 to 0.456
+======== ======= ================================ ================ ===================
+
+All figures are in ns. The two means differ by 0.066 ns at the slow corner.
+The port-clocks report reads the kit's cell library, which the grade script
+selects, and counts 213 port registers, while sign-off reads the flow
+platform's copy of an earlier release of that library and counts 212. The
+spread at the port registers is inside the block's own timing, since sign-
+off times every register at its own arrival, and only the mean has to be
+balanced. Skew that the chip tree leaves between the block pin and a
+neighbour comes out of that neighbour's budget.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each passes a
+three-stage synchronizer in its own domain for both edges, so both clocks
+must run while a reset is low, and ``test_mode`` must be 0, because it
+bypasses the synchronizers.
+
+============ ============================ =====================================================
+reset        minimum low time             first legal access after release
+============ ============================ =====================================================
+rst_n        20 ``clk`` cycles (169 ns)   the first cycle with ``ret_ready`` high, once the
+                                          tables have been cleared (512 cycles) and the enable
+                                          bit has been written
+ring_rst_n   4 ``ring_clk`` cycles        ``ring_shift``, ``ring_capture`` or ``ring_update``
+             (160 ns)                     at the fourth rising ``ring_clk`` edge
+============ ============================ =====================================================
+
+At power-up both resets are held low together for at least the core's
+minimum, which also covers the ring's. After that either reset may be pulsed
+alone, and the two may be released in either order. In functional mode
+``rst_n`` is timed as a path of at most one ``clk`` period from the pin with
+no hold check, so the chip may drive it from any clock, and in scan shift it
+is a ``clk`` input with the 16 ns budget. ``ring_rst_n`` is timed like the
+other ring inputs.
+
+Port budgets
+------------
+
+The block assumes the neighbour budgets below, with the minimum delay of
+every port at 0 (hold is checked against a neighbour that switches right at
+the edge). Inputs are assumed to be driven by sg13g2_buf_4 and the clocks by
+sg13g2_buf_8. Outputs are timed into 30 fF, the object stream into 60 fF.
+
+============================ =========== ====================================================
+ports                        budget      the neighbour's share
+============================ =========== ====================================================
+``ret_valid``, ``ret_data``  3.4 ns      the front end's clock to output and wire to the pins
+``ret_ready``                3.4 ns      the front end's wire and setup after the pin
+``lbl_valid``, ``lbl_data``  3.8 ns      the label receiver's wire and setup
+``lbl_ready``                3.8 ns      the label receiver's clock to output and wire
+``obj_valid``, ``obj_data``  4.2 ns      the perception processor's wire and setup, 60 fF
+``obj_ready``                4.2 ns      the perception processor's clock to output and wire
+``ring_*``                   16 ns of 40 the ring neighbours, in both modes
+``scan_*``                   40%         3.388 ns of ``clk`` (``scan_en`` and chains 0 to 7)
+                                         or 16 ns of ``ring_clk`` (chain 8) in functional
+                                         mode, 16 ns in scan shift
+other ports in scan shift    16 ns of 40 the tester
+============================ =========== ====================================================
+
+For chip timing the Liberty models replace these budgets. They give the
+block's side as setup and hold arcs on every input against its clock pin and
+as clock to output tables on every output. ``scan_en`` and ``test_mode`` are
+held at 0 in the models and carry no arcs.
+
+Scan
+----
+
+The block has nine chains. Shift runs in the scan shift mode: ``test_mode``
+and ``scan_en`` are 1 for the whole shift and both clocks run at 40 ns.
+``test_mode`` bypasses the reset synchronizers, so the tester controls both
+resets directly, and ``scan_en`` opens every clock gate, so every gated
+register shifts. No chain crosses a clock domain. In functional mode both
+pins are 0.
+
+======== ============== =============== ======== ==========
+chains   in             out             clock    flops
+======== ============== =============== ======== ==========
+0 to 6   scan_in[6:0]   scan_out[6:0]   clk      746 each
+7        scan_in[7]     scan_out[7]     clk      740
+8        scan_in[8]     scan_out[8]     ring_clk 115
+======== ============== =============== ======== ==========
+
+The lengths are those of the scan-shift simulation of run r08, which passed
+through all nine chains (6,077 scan flops). Only shift is timed. A capture
+cycle, with ``scan_en`` at 0 and ``test_mode`` at 1, is in neither of the
+two timed modes, and its timing is not covered by the block's sign-off.
+
+Configuration ring
+------------------
+
+The ring is a 48-bit shift register on ``ring_clk``. A frame is shifted in
+with 48 cycles of ``ring_shift``, bit 47 first, and sent to the core by one
+cycle of ``ring_update``. The status word is read by one cycle of
+``ring_capture`` and 48 cycles of ``ring_shift``, bit 47 first on
+``ring_sout``. The frame holds the target in bits 47:44, the index in 43:40,
+the row in 39:32 and the data in 31:0. A frame of target 0 opens no
+handshake, so frames meant for other members of the ring pass through.
+
+After reset the block is disabled. It is programmed in this order:
+
+#. Release both resets. The ring takes frames from the fourth ``ring_clk``
+   edge after its release.
+#. Write the 256 elevation rows (target 5, row k, cosine in bits 15:0 and
+   sine in bits 31:16). Elevation writes are refused while the block is
+   enabled.
+#. Write the timeout (target 2, T in bits 9:0), then the ground settings of
+   each head (target 3, index = head, t in bits 15:0 and H in bits 31:16),
+   then the beam-angle constants of directions 0 and 1 (target 4, index =
+   direction, K1 in bits 15:0 and K2 in bits 31:16).
+#. Write the control frame with the enable bit set (target 1, data 1).
+#. Read the status word and check that ``busy``, ``dropped`` and ``refused``
+   are 0 and ``enabled`` is 1. Ingest starts once ``clearing`` is 0 as well.
+
+A frame takes 49 ``ring_clk`` cycles, and ``busy`` is high for 8 edges
+after an update, so frames sent back to back are never dropped. The
+elevation table therefore loads in 256 x 49 x 40 ns = 502 us. For example,
+the reference workload's ground setting for head 0 (t = 2303, H = 500) is the
+frame 0x3000_01F4_08FF, and the enable frame is 0x1000_0000_0001. Every
+control frame rewrites the enable bit, so a frame that clears the sticky
+bits (data bit 2) must also carry the enable bit to keep the block running.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps: 28 for VDD and 28 for VSS,
+each 2.2 um wide and running north to south from y = 22.46 to 1,421.50 um
+(VSS to 1,421.91 um), at a 75.6 um pitch per net with VDD and VSS 37.8 um
+apart. The chip connects them with horizontal TopMetal2 straps that cross
+the block and drop TopVia2 onto every strap they cross. The lidar_seg
+architecture (section Floorplan) plans one chip strap every 150 um.
+
+The static IR drop of run r08 is 0.124% (1.49 mV) on VDD and 0.123% on VSS,
+at 1.2 V and typical conditions with the workload's power. Sign-off fed that
+analysis along the whole length of every TopMetal1 pin, so the figure
+assumes an ideal supply on each strap and no particular TopMetal2 pitch. By
+hand estimate, with chip straps every 150 um the drop along a TopMetal1
+strap between two crossings adds about 0.03 mV (1.75 mA per strap, spread
+evenly, 0.0095 ohm per um). Since the drops of the two levels add, the chip's
+grid must stay within 2.376% on VDD and 2.377% on VSS at the block's pins
+for the sum to meet the specification's 2.5% per rail.
+
+Power on the reference workload at typical conditions (1.2 V, 25 C), from
+sign-off's power analysis of run r08:
+
+================ =========
+part             mW
+================ =========
+clock network    27.6
+registers        22.2
+combinational    5.8
+SRAMs            3.2
+total            58.8
+of which leakage 0.016
+================ =========
+
+Only typical conditions were analysed.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The abstract obstructs Metal1 to Metal5 over the whole outline, so the chip
+routes nothing through the block on those layers and reaches the signal
+pins from outside the outline, on Metal4 at the north edge and on Metal3 or
+Metal5 at the west edge. It asks for no halo. The 230 north pins at 2.88 um
+and the 29 west pins at 5.04 um need free routing at the edge, so the chip
+should keep its own cells and blockages clear of the two pin rows.
+
+TopMetal2 is free over the whole block, for the chip's supply straps and
+for its own signals. TopMetal1 over the block carries the block's supply
+straps and nothing else, and the abstract leaves it open between them. The
+chip must not route its own wires on TopMetal1 over the block, since the
+block's grid owns that layer.
+
+Views
+-----
+
+``make handoff`` builds every view from the final layout into
+``build/handoff``, and ``make views`` copies the text views into ``views/``,
+where they are committed. The GDS, netlists and SPEF are never committed.
+``make handoff-read`` reads the committed abstract in OpenROAD and each
+timing model in OpenSTA, prints what was read (pins, layers, obstructions,
+arcs) and fails if a view does not load. Sign-off holds the committed views
+to the ones just built.
+
+The built views lie in ``build/handoff``, and the committed ones in
+``views/``.
+
+============ =================================== =====================================
+view         file                                contents
+============ =================================== =====================================
+GDS          ``lidar_seg.gds``                   the final layout, top cell lidar_seg,
+                                                 as sign-off reads it
+LEF          ``views/lidar_seg.lef``             abstract at the outline, 259 signal
+                                                 and 2 supply pins
+Liberty      ``views/lidar_seg_<corner>.lib``    functional mode at slow, typ and
+                                                 fast, 268 arc sets each, the aging
+                                                 derate at slow
+netlist      ``netlist/lidar_seg.v``,            flat Verilog without and with supply
+             ``netlist/lidar_seg.pg.v``          pins
+SPEF         ``spef/lidar_seg_<corner>.spef``    sign-off's extraction at each corner
+SDC          ``sdc/func.sdc``,                   the constraints as committed, and each
+             ``sdc/scan_shift.sdc``,             as the timer read it at every corner
+             ``sdc/effective/``
+grade setup  ``grade/``                          grade.py and the grade.tcl and grade.mk
+                                                 that it writes
+trunk report ``trunk_report.txt``                measured from the routed database,
+                                                 with its verdict line
+============ =================================== =====================================
+
+The netlists, the SPEF and the timing models all come from sign-off's flat
+export of the layout, so their names agree. When sign-off's last run is
+older than the layout, ``make handoff`` runs sign-off's parasitics check on
+its own and takes them from there. Sign-off extracts once and scales the
+capacitance of each corner in the SPEF header (1.12 at slow, 0.88 at fast).
+
+Each timing model is written by OpenSTA's ``write_timing_model`` in an
+OpenROAD session of its own, with that corner's libraries and sign-off's
+functional constraints. The constraints set their derates from the corner's
+role, so the aging derate stays on the slow model alone. The clock pins
+carry the insertion delay as clock tree paths, and every port arc counts
+from the clock pin. The models are built over the kit's libraries, as the
+grade script selects them, while sign-off times the block over the flow
+platform's copy of an earlier release of the cell library. On the r08 layout
+at slow, the worst internal setup path reads -0.092 ns over the kit's
+release and +0.044 ns over the platform's, as at sign-off, and a slow model
+built over the platform's copy differs from the committed one by at most
+0.083 ns on a setup arc (``lbl_ready``), 0.047 ns on a hold arc, 0.033 ns on
+an output and 0.019 ns on the clock tree paths.
+
+On the r08 layout with sign-off's parasitics at hand, ``make handoff`` took
+8 min on 4 threads and ``make handoff-read`` under a second.
+
+Open items
+----------
+
+The block is not signed off. Each miss stands in ``signoff/pending`` with
+its figure, all from run r08.
+
+================== ================================== =========================================
+item               figure                             meaning for the chip
+================== ================================== =========================================
+slew               28 pins over 1.0 ns at slow, worst ``obj_data[8]`` leaves at 1.17 ns into
+                   1.592 ns inside the block, and     60 fF at slow. The slow model's output
+                   ``obj_data[8]`` at 1.172 ns;       table gives only 0.39 ns there, so the
+                   typical and fast pass              chip must take the receiving register's
+                                                      input slew from this list. The other 27
+                                                      pins are inside the block, and timing
+                                                      is met with their slews.
+trunk report       274 of 681 trunk nets have wire    nothing at the boundary. The insertion
+                   on Metal2 or Metal3 beyond their   delays above include these wires.
+                   pin access, clknet_7_12_0_clk_regs
+                   wholly
+sign-off record    no record yet                      none
+================== ================================== =========================================
+
+Not run on this layout: the kit deck's extra DRC rule sets (the main rule set
+passes), LVS inside the SRAMs (they are black boxes), equivalence in scan
+mode (it compares with ``scan_en`` and ``test_mode`` at 0), a timed capture
+mode, power at the slow and fast corners, and the port-clocks report at
+typical.
