@@ -79,10 +79,23 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 # trunk nets' guides below Metal4 cut back to their pins (see the script)
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/trunk_guides.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl
-# Repair at global route placed a hold buffer over an SRAM next to the east
-# fence that the legalizer could not place (DPL-0036, run r05). Timing is
-# repaired after the tree and, after routing, by the ECO stage.
+# The stock repair at global route stays off, since it times setup with
+# scan_en free. flow/route/repair.tcl repairs on global-route parasitics
+# instead (the fences that stopped the legalizer in run r05 are gone by then).
+# On the r08 base layout the global-route estimate put 49 of sign-off's 387
+# slow-corner slew pins over 1.0 ns and 313 over 0.6 ns, and long nets (over
+# 0.1 pF) carried 1.20 times the estimated wire capacitance once extracted.
+# On sign-off's 40 worst setup endpoints the estimate read 0.29 ns better
+# (median) and 0.48 ns at the 90th percentile, hence the setup margin of 0.5.
+# The stock antenna repair runs ahead of the hook, and repair_design then
+# stopped on its diodes and jumpers (EST-0104, run r09), so the hook repairs
+# antennas itself after the timing repairs.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/repair.tcl
+export LIDAR_GRT_SLEW_MARGIN = 40
+export LIDAR_GRT_CAP_MARGIN = 20
+export LIDAR_GRT_TNS_PERCENT = 10
 # decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # the lane fences are checked and dissolved before global routing (see its hook)
