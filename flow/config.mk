@@ -85,8 +85,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl
 # On the r08 base layout the global-route estimate put 49 of sign-off's 387
 # slow-corner slew pins over 1.0 ns and 313 over 0.6 ns, and long nets (over
 # 0.1 pF) carried 1.20 times the estimated wire capacitance once extracted.
-# On sign-off's 40 worst setup endpoints the estimate read 0.29 ns better
-# (median) and 0.48 ns at the 90th percentile, hence the setup margin of 0.5.
+# With the hook's Metal5 capacitance, sign-off's parasitics read the 40 worst
+# setup endpoints 0.15 ns worse than the estimate (median) and 0.22 ns at the
+# 90th percentile (0.29 and 0.48 ns with the platform's), hence a setup margin
+# of 0.25 ns here. The margin after the tree stays at 0.5 ns.
 # The stock antenna repair runs ahead of the hook, and repair_design then
 # stopped on its diodes and jumpers (EST-0104, run r09), so the hook repairs
 # antennas itself after the timing repairs.
@@ -95,6 +97,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/repair.tcl
 export LIDAR_GRT_SLEW_MARGIN = 40
 export LIDAR_GRT_CAP_MARGIN = 20
+export LIDAR_GRT_SETUP_MARGIN = 0.25
 export LIDAR_GRT_TNS_PERCENT = 10
 # decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

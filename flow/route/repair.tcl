@@ -13,6 +13,14 @@ proc ::grt_figures {tag} {
     $tag $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Metal5 signal wires on this block run between the macro grid's Metal5
+# straps and under the TopMetal1 straps. Sign-off's slow-corner extraction of
+# the r08 base layout gave 0.18 fF/um on Metal5 (least squares over 26,722
+# routed nets) against the platform's 0.086, and nets routed mostly on Metal5
+# carried 2.0 times the estimated capacitance, while those on Metal2 to Metal4
+# agreed within 16% (run r09).
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.80E-04
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -26,7 +34,7 @@ estimate_parasitics -global_routing
 ::grt_figures "after repair_design"
 
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(LIDAR_GRT_TNS_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(LIDAR_GRT_SETUP_MARGIN) -repair_tns $::env(LIDAR_GRT_TNS_PERCENT) -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
