@@ -6,8 +6,11 @@ three streams enter and leave on the north edge, the clocks, resets, ring and
 test ports on the west edge, and the supplies are the block's TopMetal1
 straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
 grid, and TopMetal2 belongs to the chip. The figures below are of the layout
-of run r08 unless another run is named. That layout is not signed off, and
-the open items are listed at the end, each with what it means for the chip.
+of run r08 unless another run is named. The committed views are built from
+the layout of run r09, whose insertion delays at the port registers differ
+from r08's by at most 0.004 ns (port-clocks report). Neither layout is signed
+off, and the open items are listed at the end, each with what it means for
+the chip.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg
 interface document. The reset lengths, ring frame and status word are in the
@@ -323,19 +326,15 @@ Open items
 ----------
 
 The block is not signed off. Each miss stands in ``signoff/pending`` with
-its figure, all from run r08.
+its figure, all from run r09.
 
 ================== ================================== =========================================
 item               figure                             meaning for the chip
 ================== ================================== =========================================
-slew               28 pins over 1.0 ns at slow, worst ``obj_data[8]`` leaves at 1.17 ns into
-                   1.592 ns inside the block, and     60 fF at slow. The slow model's output
-                   ``obj_data[8]`` at 1.172 ns;       table gives only 0.39 ns there, so the
-                   typical and fast pass              chip must take the receiving register's
-                                                      input slew from this list. The other 27
-                                                      pins are inside the block, and timing
-                                                      is met with their slews.
-trunk report       274 of 681 trunk nets have wire    nothing at the boundary. The insertion
+slew               6 pins of one net inside the       none at the boundary. Timing inside the
+                   block over 1.0 ns at slow, worst   block is met with these slews. The ports
+                   1.518 ns; typical and fast pass    are within the limit at every corner.
+trunk report       279 of 681 trunk nets have wire    nothing at the boundary. The insertion
                    on Metal2 or Metal3 beyond their   delays above include these wires.
                    pin access, clknet_7_12_0_clk_regs
                    wholly

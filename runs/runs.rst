@@ -20,6 +20,7 @@ r05   clock tree, GRT      -0.094         -0.227         +0.054         0       
 r06   routed, GDS          -0.757         -69.5          -0.180         0          0     62%          1,852,009
 r07   routed, GDS          -0.262         -0.753         -0.034         0          0     62%          1,849,178
 r08   ECO, routed, GDS     +0.044         0              +0.066         0          0     62%          1,851,858
+r09   ECO x2, routed, GDS  +0.045         0              +0.066         0          0     62.4%        1,855,623
 ===== ==================== ============== ============== ============== ========== ===== ============ ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -29,13 +30,15 @@ r07 the second layout (stack gap, trunk guides, SRAM clock advance) and the
 first ECO stage, whose layout was not used, r08 the ECO stage that keeps the
 trunks and the whole flow rebuilt from a clean checkout (its figures are
 sign-off's on the ECO layout; the ECO itself repairs against sign-off's
-parasitics of the base layout). The
+parasitics of the base layout), r09 the repair on global-route parasitics,
+the Metal5 capacitance found, two ECO rounds, the hand-off views and the
+trunk-first trials (on r08's databases up to the tree). The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and
 all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
-``img/placed.png`` (r04, placement) and ``img/routed.png`` (r08, ECO layout).
+``img/placed.png`` (r04, placement) and ``img/routed.png`` (r09, second ECO round).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,

@@ -11,42 +11,48 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 ![routed lidar_seg](runs/img/routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 4a40dba. The block is
-routed to GDS at full size and rebuilt from a clean checkout through the ECO
-stage (run r08); the whole sign-off run and the project's own checks have
-been made on that layout. Setup and hold are met at every corner in both
-modes (slow setup +0.044 ns, hold +0.066 ns at fast). Still open: 28 pins are
-over the 1.0 ns data slew limit at the slow corner, and 274 of the 681 clock
-trunk nets have short pieces of wire on Metal2/3 near their pins, one of them
-wholly. Every open item is listed with its figure in `signoff/pending`.
+routed to GDS at full size; the latest layout (run r09, flow of commit
+d333890) repairs on global-route parasitics before detailed routing and then
+runs two ECO rounds against sign-off's own parasitics. Sign-off on it ends
+OPEN with 29 items passed: setup and hold are met at every corner in both
+modes (slow setup +0.045 ns, hold +0.066 ns at fast), and the committed
+hand-off views equal the rebuilt ones. Still open: 6 pins of one net are
+over the 1.0 ns data slew limit at the slow corner, and 279 of the 681 clock
+trunk nets have short pieces of wire on Metal2/3 near their pins, one of
+them wholly. Every open item is listed with its figure in `signoff/pending`.
+The r09 layout was not built from a clean checkout in one piece: its base
+flow up to the clock tree is r08's, copied, since nothing before global
+routing changed.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` on the RTL of commit 4a40dba (no RTL
-commit since). Run r08 is `make signoff` in a clean clone: the base flow,
-the ECO stage of commit abdcf4d, sign-off and the own checks.
+commit since). Run r09 is `make eco`, `make views` and the sign-off script
+at commit d333890, on r08's clean-checkout databases up to the clock tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.044 ns (u_uf/s11_state[3] to u_uf/cand_error[1]) | r08 |
-| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.142 ns at slow, both modes | r08 |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.045 ns (u_uf/parent0_pin[1] to u_uf/cand_drop[0]) | r09 |
+| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.158 ns at slow, both modes | r09 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,320 placed cells in all | r04, r08 |
-| outline (area target from the freeze) | 1.5:1, 52% at the first floorplan | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um, 52.26% | r04, r06 |
-| utilization after routing | | 62.2% (cells, buffers, diodes and macros) | r08 |
-| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,517,900 um | r08 |
-| transition 1.0 ns data | at every corner | 28 pins over at slow (worst 1.592 ns); typical and fast pass | r08 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (127 ps worst at typical); clock-slew check passes | r08 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 274 have wire on Metal2/3 off their pins (3.2 mm, 0.7 mm of it pin access), clknet_7_12_0_clk_regs wholly | r08, trunk-report |
-| static IR drop | 2.5% per rail | 0.124% (1.49 mV) on VDD, 0.123% on VSS | r08 |
-| power | | 58.8 mW on the workload at typical (clock 27.6 mW) | r08 |
-| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r08 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r08 |
-| equivalence, crossings, antennas, grid, structure | clean | pass | r08 |
-| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r08 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r08 |
-| LVS | clean | pass (the SRAMs are black boxes) | r08 |
-| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r08 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | pass (sign-off's rebuilt item, 4 views) | r09 |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,519 placed cells in all | r04, r09 |
+| outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% | r04, r09 |
+| utilization after routing | | 62.4% (cells, buffers, diodes and macros); cell area 962,265 um2, macros 893,358 um2 | r09 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,522,218 um | r09 |
+| transition 1.0 ns data | at every corner | 6 pins of one net over at slow (worst 1.518 ns); typical and fast pass | r09 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (130 ps worst); clock-slew check passes (0.159 ns at slow) | r09 |
+| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 279 have wire on Metal2/3 off their pins (579 faults), clknet_7_12_0_clk_regs wholly | r09, trunk-report |
+| static IR drop | 2.5% per rail | 0.127% (1.53 mV) | r09 |
+| power | | 58.8 mW on the workload at typical (clock 27.6 mW) | r09 |
+| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r09 |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r09 |
+| equivalence, crossings, antennas, grid, structure | clean | pass | r09 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r09 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r09 |
+| LVS | clean | pass (the SRAMs are black boxes) | r09 |
+| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r09 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -93,23 +99,32 @@ Other targets: `make synth`, `make place` (through detailed placement with
 timing reports at the slow and fast corners), `make cts`, `make grt`,
 `make route`, `make final` (fill, final database and GDS), `make picture`,
 `make early`, `make check-floorplan` and `make check-final`. `make eco` runs
-the ECO stage on the routed database (flow/eco/eco.tcl, in the flow variant
-`eco`): repairs against sign-off's parasitics of the base layout, in passes
-that load each new net with a wire estimate, lane cells back into their
-channels, legalization of the changed cells only, and detailed routing of
-the changed nets and of the clock trunks. Its layout is the final one: the
-picture, sign-off and the own checks read it.
+the ECO stage on the routed database (flow/eco/eco.tcl) in two rounds, the
+flow variants `eco1` and `eco`: each repairs against sign-off's parasitics
+of the layout before it, in passes that load each new net with a wire
+estimate, puts lane cells back into their channels, legalizes the changed
+cells only and routes the changed nets and the clock trunks again. The
+second round's layout is the final one: the picture, sign-off, the hand-off
+views and the own checks read it.
+
+## Hand-off
+
+`make handoff` builds the views of the final layout into `build/handoff`:
+GDS, LEF abstract, Liberty at slow, typical and fast in functional mode,
+netlists with and without supply pins, sign-off's SPEF at each corner, both
+SDCs with the grade files, and the trunk report. `make views` copies the
+LEF and Liberty into `views/`, where they are committed and where sign-off
+holds them to the rebuilt ones, and `make handoff-read` loads them in
+OpenROAD and OpenSTA. `doc/integration.rst` is written for the chip team.
 
 ## Sign-off command
 
     make signoff
 
-rebuilds from a clean checkout to GDS and through the ECO stage (in run r08,
-with other runs on the machine: 117 min of base flow on 8 threads and 76 min
-of ECO stage on 7), runs `signoff run
-signoff/lidar_seg.toml` on the final database and GDS, and
-then the project's own checks: the floorplan and pin targets on the final
-DEF, a scan shift simulation through every chain (`make scan-shift`), a
+rebuilds from a clean checkout to GDS and through both ECO rounds, builds
+the hand-off views, runs `signoff run signoff/lidar_seg.toml` on the final
+database and GDS, and then the project's own checks: the floorplan and pin
+targets on the final DEF, a scan shift simulation through every chain (`make scan-shift`), a
 four-state Icarus simulation in which every control output must be known
 after reset (`make xcheck`), the clock trunk report (`make trunk-report`),
 the slew at every clock-tree pin at each corner and mode (`make clock-slew`,
@@ -117,6 +132,12 @@ limit 0.4 ns) and the insertion delay at the port registers
 (`make port-clocks`, a report). Each own check has a `-bad` target that plants
 a fault and passes only if the check fails on it. These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
+
+Times of run r09 on 10 threads, with trials on the machine beside it:
+global routing with its repair 19 min, detailed routing 61 min, the ECO
+rounds 58 and 28 min with their final reports, sign-off's parasitics of
+each layout about 3 min, hand-off views 8 min, sign-off 21 min. The stages
+up to the clock tree took about 38 min on 8 threads in run r08.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
