@@ -217,6 +217,36 @@ and nothing else was tried on either path. The worst path,
 u_uf/parent0_pin[1] to cand_drop[0] (+0.045 ns), is the union-find's parent
 read into the candidate drop flag.
 
+Far loads: a buffer by script (trial)
+-------------------------------------
+
+After the passes, the ECO stage now reads the slew violators and gives each
+group of load pins within 100 um of each other a sg13g2_buf_4 at the
+group's centre (flow/eco/eco.tcl, "far loads"). It was tried as a second
+round on the round 1 layout (variant ``eco2t`` in the same tree, 8 threads,
+routed, then sign-off's parasitics item)::
+
+    eco: pass 4   setup 0.105 ns (TNS 0.0 ns, scan_en 0), hold 0.050 ns, 6 slew and 0 capacitance violations
+    eco: far loads: 1 nets, 2 buffers
+    eco: far loads setup 0.105 ns (TNS 0.0 ns, scan_en 0), hold 0.050 ns, 3 slew and 0 capacitance violations
+
+=================== ====================== ======================
+sign-off's timing   round 2 (final, r09)   round 2 with far loads
+=================== ====================== ======================
+setup, slow         +0.045 ns              +0.042 ns
+hold, fast          +0.066 ns              +0.066 ns
+slew pins, slow     6, worst 1.518 ns      3, worst 1.406 ns
+=================== ====================== ======================
+
+The lane loads are off the long wire now, but the wire itself is left:
+wire11531, the buffer that this round's repair_design put on the net, drives
+the two new buffers at 1.404 ns from its output, and their inputs see
+1.406 ns. repair_design sized that buffer against the half-perimeter load of
+its new net. The driver side of such a net needs the same treatment (a
+larger buffer or one at the midpoint), which was not tried. The trial layout
+was not signed off as a whole, and the final layout of r09 is the one
+without far loads.
+
 Clock trunks: routed first, then lost to the signal route
 ---------------------------------------------------------
 
@@ -278,5 +308,7 @@ What was not run or did not work
 - The slack figures in the estimate-against-extraction tables come from
   probes with the flow's libraries, not from sign-off.
 - The trunk-first route (t5) ran on r08's databases, not r09's. A trunk-only
-  reroute of the final layout with the signal wires in place (t6) was
-  started and had not finished when this record was written.
+  reroute of the final layout with the signal wires in place (t6, guides of
+  the other nets cleared, Metal4 as lowest layer, 5 threads) had not
+  converged after an hour: 3,237 violations after the first iteration, 527
+  after the third and 380 after the sixth. It was stopped with the session.

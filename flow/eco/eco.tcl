@@ -172,6 +172,62 @@ foreach pass {1 2 3 4} {
   }
   set loaded $new_nets
 }
+
+# Far loads left over the slew limit
+# repair_design leaves the far loads of some long nets over the limit: in
+# run r09 the second round read the own parasitics of wire11522's net, a
+# buffer of the first round, and left s13_label[5] of two lanes at 1.52 ns.
+# Each group of such loads within 100 um of its first load gets a buffer of
+# its own at the group's centre, driven from the net.
+set slew_report $::env(REPORTS_DIR)/eco_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set far_loads {}
+set report [open $slew_report]
+while {[gets $report line] >= 0} {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict set far_loads [[$iterm getNet] getName] [get_full_name $pin] [list $pin $x $y]
+}
+close $report
+set dbu [$block getDbUnitsPerMicron]
+set far_buffers 0
+dict for {net loads} $far_loads {
+  set left [lsort -real -index 2 [dict values $loads]]
+  while {[llength $left] > 0} {
+    lassign [lindex $left 0] first x0 y0
+    set group {}
+    set rest {}
+    foreach load $left {
+      lassign $load pin x y
+      if {abs($x - $x0) + abs($y - $y0) <= 100 * $dbu} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set left $rest
+    set cx [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+    set cy [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]) / $dbu}]
+    incr far_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $cx $cy] -buffer_name eco_far_buffer_$far_buffers -net_name eco_far_net_$far_buffers
+  }
+}
+if {$far_buffers > 0} {
+  ::eco_legalize $cells_before
+  ::eco_wire_loads $nets_before
+}
+::eco_note "far loads: [dict size $far_loads] nets, $far_buffers buffers"
+::eco_figures "far loads"
 check_placement -verbose
 
 # cells that the repairs added, resized or moved
