@@ -72,8 +72,9 @@ the parent table).
 | `flow/` | grade setup, SDC by mode, OpenROAD-flow-scripts configuration and hooks |
 | `scripts/` | the project's own checks (floorplan and scan targets) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures |
+| `views/` | hand-off LEF and Liberty of the final layout, written by `make views` |
 
 ## Tools
 
