@@ -7,9 +7,12 @@ test ports on the west edge, and the supplies are the block's TopMetal1
 straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
 grid, and TopMetal2 belongs to the chip. The figures below are of the layout
 of run r08 unless another run is named. The committed views are built from
-the layout of run r09, whose insertion delays at the port registers differ
-from r08's by at most 0.004 ns (port-clocks report). Neither layout is signed
-off, and the open items are listed at the end, each with what it means for
+the layout of run r10 (``make signoff`` from a clean clone), whose insertion
+delays at the port registers differ from r08's by at most 0.003 ns
+(port-clocks report) and whose sign-off means equal r08's within 0.001 ns;
+its IR drop and power equal r08's to the figures given. One of the
+project's own hand-off checks, the clock trunk report, fails on that
+layout: the open items are listed at the end, each with what it means for
 the chip.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg
@@ -325,20 +328,18 @@ On the r08 layout with sign-off's parasitics at hand, ``make handoff`` took
 Open items
 ----------
 
-The block is not signed off. Each miss stands in ``signoff/pending`` with
-its figure, all from run r09.
+The trunk report fails on the r10 layout, so the block is not handed off as
+closed. The miss stands in ``signoff/pending`` with its figure.
 
 ================== ================================== =========================================
 item               figure                             meaning for the chip
 ================== ================================== =========================================
-slew               6 pins of one net inside the       none at the boundary. Timing inside the
-                   block over 1.0 ns at slow, worst   block is met with these slews. The ports
-                   1.518 ns; typical and fast pass    are within the limit at every corner.
-trunk report       279 of 681 trunk nets have wire    nothing at the boundary. The insertion
-                   on Metal2 or Metal3 beyond their   delays above include these wires.
-                   pin access, clknet_7_12_0_clk_regs
-                   wholly
-sign-off record    no record yet                      none
+trunk report       275 of 681 trunk nets have wire    nothing at the boundary. The insertion
+                   on Metal2 or Metal3 beyond their   delays above include these wires. The
+                   pin access (556 faults, run r10)   flow that routes the trunks first and
+                                                      holds them (run r11) is not yet in a
+                                                      signed-off layout; the views will
+                                                      change with it.
 ================== ================================== =========================================
 
 Not run on this layout: the kit deck's extra DRC rule sets (the main rule set

@@ -21,6 +21,7 @@ r06   routed, GDS          -0.757         -69.5          -0.180         0       
 r07   routed, GDS          -0.262         -0.753         -0.034         0          0     62%          1,849,178
 r08   ECO, routed, GDS     +0.044         0              +0.066         0          0     62%          1,851,858
 r09   ECO x2, routed, GDS  +0.045         0              +0.066         0          0     62.4%        1,855,623
+r10   ECO x2, routed, GDS  +0.088         0              +0.066         0          0     62.5%        1,859,308
 ===== ==================== ============== ============== ============== ========== ===== ============ ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -32,13 +33,16 @@ trunks and the whole flow rebuilt from a clean checkout (its figures are
 sign-off's on the ECO layout; the ECO itself repairs against sign-off's
 parasitics of the base layout), r09 the repair on global-route parasitics,
 the Metal5 capacitance found, two ECO rounds, the hand-off views and the
-trunk-first trials (on r08's databases up to the tree). The
+trunk-first trials (on r08's databases up to the tree), r10 ``make signoff``
+from a clean clone in one piece, r11 the trunks routed first and held
+through detailed routing (trials, and the flow on r10's global-route
+database). The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and
 all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
-``img/placed.png`` (r04, placement) and ``img/routed.png`` (r09, second ECO round).
+``img/placed.png`` (r04, placement) and ``img/routed.png`` (r10, second ECO round).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,

@@ -10,49 +10,52 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 ![routed lidar_seg](runs/img/routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 4a40dba. The block is
-routed to GDS at full size; the latest layout (run r09, flow of commit
-d333890) repairs on global-route parasitics before detailed routing and then
-runs two ECO rounds against sign-off's own parasitics. Sign-off on it ends
-OPEN with 29 items passed: setup and hold are met at every corner in both
-modes (slow setup +0.045 ns, hold +0.066 ns at fast), and the committed
-hand-off views equal the rebuilt ones. Still open: 6 pins of one net are
-over the 1.0 ns data slew limit at the slow corner, and 279 of the 681 clock
-trunk nets have short pieces of wire on Metal2/3 near their pins, one of
-them wholly. Every open item is listed with its figure in `signoff/pending`.
-The r09 layout was not built from a clean checkout in one piece: its base
-flow up to the clock tree is r08's, copied, since nothing before global
-routing changed.
+**Status: not handed off as closed.** The RTL is frozen at commit 4a40dba.
+The block is routed to GDS at full size. Run r10 built it with
+`make signoff` from a clean clone of commit 834439f in one piece (4 h 10 min
+on 12 threads): global routing with a repair on its own parasitics, two ECO
+rounds against sign-off's parasitics, the hand-off views and sign-off. On
+that layout setup and hold are met at every corner in both modes (slow
+setup +0.088 ns, hold +0.066 ns at fast) and no pin is over a slew limit.
+Its run ended FAIL only on a stale pending row (electrical) and on the
+committed views, which were r09's; commit 4070bab holds r10's views and
+drops those rows, and sign-off of that commit on the r10 build is given
+below. Still open is one of the project's own hand-off checks: 275 of the
+681 clock trunk nets have short pieces of wire on Metal2/3 near their pins.
+The flow that routes the trunks first and holds them as fixed wiring
+(commit 208dfac) gives 0 trunk faults on its routed base layout (run r11),
+but has not yet run to a signed-off layout. Every open item is listed with
+its figure in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` on the RTL of commit 4a40dba (no RTL
-commit since). Run r09 is `make eco`, `make views` and the sign-off script
-at commit d333890, on r08's clean-checkout databases up to the clock tree.
+commit since). Run r10 is `make signoff NUM_CORES=12` in a clean clone of
+commit 834439f.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.045 ns (u_uf/parent0_pin[1] to u_uf/cand_drop[0]) | r09 |
-| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.158 ns at slow, both modes | r09 |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.088 ns (u_uf/s11_state[3] to u_uf/cand_error[1]) | r10 |
+| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.159 ns at slow, both modes | r10 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| hand-off views | LEF and Liberty rebuilt equal the committed ones | pass (sign-off's rebuilt item, 4 views) | r09 |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,519 placed cells in all | r04, r09 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of the r10 layout committed after the run (4070bab) | r10 |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,808 placed cells in all | r04, r10 |
 | outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% | r04, r09 |
-| utilization after routing | | 62.4% (cells, buffers, diodes and macros); cell area 962,265 um2, macros 893,358 um2 | r09 |
-| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,522,218 um | r09 |
-| transition 1.0 ns data | at every corner | 6 pins of one net over at slow (worst 1.518 ns); typical and fast pass | r09 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (130 ps worst); clock-slew check passes (0.159 ns at slow) | r09 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 279 have wire on Metal2/3 off their pins (579 faults), clknet_7_12_0_clk_regs wholly | r09, trunk-report |
-| static IR drop | 2.5% per rail | 0.127% (1.53 mV) | r09 |
-| power | | 58.8 mW on the workload at typical (clock 27.6 mW) | r09 |
-| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r09 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r09 |
-| equivalence, crossings, antennas, grid, structure | clean | pass | r09 |
-| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r09 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r09 |
-| LVS | clean | pass (the SRAMs are black boxes) | r09 |
-| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r09 |
+| utilization after routing | | 62.5% (cells, buffers, diodes and macros); cell area 965,950 um2, macros 893,358 um2 | r10 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10 |
+| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10 |
+| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Base layout of the trunk-hold flow: 0 faults | r10, r11 |
+| static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10 |
+| power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10 |
+| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10 |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r10 |
+| equivalence, crossings, antennas, grid, structure | clean | pass | r10 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r10 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r10 |
+| LVS | clean | pass (the SRAMs are black boxes) | r10 |
+| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r10 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -104,7 +107,8 @@ the ECO stage on the routed database (flow/eco/eco.tcl) in two rounds, the
 flow variants `eco1` and `eco`: each repairs against sign-off's parasitics
 of the layout before it, in passes that load each new net with a wire
 estimate, puts lane cells back into their channels, legalizes the changed
-cells only and routes the changed nets and the clock trunks again. The
+cells only and routes the changed nets, with the clock trunks held as
+fixed wiring (only a trunk with a changed pin is routed again). The
 second round's layout is the final one: the picture, sign-off, the hand-off
 views and the own checks read it.
 
@@ -134,11 +138,13 @@ limit 0.4 ns) and the insertion delay at the port registers
 a fault and passes only if the check fails on it. These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
 
-Times of run r09 on 10 threads, with trials on the machine beside it:
-global routing with its repair 19 min, detailed routing 61 min, the ECO
-rounds 58 and 28 min with their final reports, sign-off's parasitics of
-each layout about 3 min, hand-off views 8 min, sign-off 21 min. The stages
-up to the clock tree took about 38 min on 8 threads in run r08.
+Times of run r10 (`make signoff NUM_CORES=12` from a clean clone, trials on
+4 threads beside it): 4 h 10 min in all, of which placement 29 min, the
+clock tree 16 min, global routing with its repair 19 min, detailed routing
+51 min, the ECO rounds 35 and 32 min with 6 to 7 min of final report each,
+hand-off views 7 min, sign-off 22 min and the own checks 21 min. The
+trunk pass of commit 208dfac adds about 12 min to global routing (run r11,
+6 threads).
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
