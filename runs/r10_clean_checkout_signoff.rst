@@ -124,5 +124,19 @@ After the run
 -------------
 
 Commit 4070bab holds the views that this run built and drops the
-electrical and record rows. Sign-off's record run and the sign-off of that
-commit on this build are below.
+electrical and record rows. On this build, in the run's folder:
+
+================================================ ==========================================================
+command, commit                                  verdict
+================================================ ==========================================================
+``signoff run ... --record`` at 4070bab          ``SIGNOFF PASS lidar_seg: 30 passed; not applicable:
+                                                 frozen, levels, faults, record``
+``signoff run`` at 2e25011 (with the record)     ``SIGNOFF PASS lidar_seg: 31 passed; not applicable:
+                                                 frozen, levels, faults``
+================================================ ==========================================================
+
+Both ran on 12 threads beside other runs, about 25 min each. The layout
+is that of 834439f's flow; 4070bab and 2e25011 change only the views, the
+pending list and the record, so a clean build of 2e25011 gives the same
+flow. That clean build was not run. The trunk report, one of the project's
+own checks, still fails on this layout.

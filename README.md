@@ -18,9 +18,10 @@ rounds against sign-off's parasitics, the hand-off views and sign-off. On
 that layout setup and hold are met at every corner in both modes (slow
 setup +0.088 ns, hold +0.066 ns at fast) and no pin is over a slew limit.
 Its run ended FAIL only on a stale pending row (electrical) and on the
-committed views, which were r09's; commit 4070bab holds r10's views and
-drops those rows, and sign-off of that commit on the r10 build is given
-below. Still open is one of the project's own hand-off checks: 275 of the
+committed views, which were r09's. Commit 4070bab holds r10's views and
+drops those rows, and 2e25011 adds sign-off's record of the layout; at
+2e25011 sign-off on the r10 build ends `SIGNOFF PASS lidar_seg: 31 passed;
+not applicable: frozen, levels, faults`. Still open is one of the project's own hand-off checks: 275 of the
 681 clock trunk nets have short pieces of wire on Metal2/3 near their pins.
 The flow that routes the trunks first and holds them as fixed wiring
 (commit 208dfac) gives 0 trunk faults on its routed base layout (run r11),
