@@ -335,11 +335,12 @@ closed. The miss stands in ``signoff/pending`` with its figure.
 item               figure                             meaning for the chip
 ================== ================================== =========================================
 trunk report       275 of 681 trunk nets have wire    nothing at the boundary. The insertion
-                   on Metal2 or Metal3 beyond their   delays above include these wires. The
-                   pin access (556 faults, run r10)   flow that routes the trunks first and
-                                                      holds them (run r11) is not yet in a
-                                                      signed-off layout; the views will
-                                                      change with it.
+                   on Metal2 or Metal3 beyond their   delays above include these wires. A
+                   pin access (556 faults, run r10)   layout that routes the trunks first
+                                                      and holds them (run r11) passed the
+                                                      report but failed sign-off's routing
+                                                      check; a fixed layout will change
+                                                      the views.
 ================== ================================== =========================================
 
 Not run on this layout: the kit deck's extra DRC rule sets (the main rule set

@@ -708,11 +708,9 @@ the last buffer level, has a rule of double width and spacing (0.40 um and
 the via stack at each pin. A pin may have up to 1.0 um of Metal1 to Metal3
 within 1.0 um of it: where the stack cannot land on a free Metal4 track at
 the double spacing, the router may step it over by up to two 0.48 um tracks;
-any other wire below Metal4 is a fault of the trunk report. The trunks are
-routed at the end of global routing, alone and with Metal4 as the lowest
-routing layer, so each pin gets a bare via stack; every later detailed route
-(the signals, antenna repairs, ECO rounds) holds them as fixed wiring and
-routes around them. Leaf nets, from the last buffers to registers, clock
+any other wire below Metal4 is a fault of the trunk report. Before
+detailed routing, each trunk net's guides below Metal4 are cut back to its
+pins, so that the router climbs to Metal4 at the pin. Leaf nets, from the last buffers to registers, clock
 gates and SRAMs, are routed as signals.
 
 The grid has Metal1 rails, TopMetal1 straps (2.2 um wide, 75.6 um pitch)

@@ -53,10 +53,11 @@ one pass                                                                before a
 So with the hold the signal route converged as fast as without it (faster
 in t7), and a held route leaves the trunk wires as they were. t7 ran with
 the first version of the hold, and the whole flow with the final version is
-run r11 below.
+run r11 below. The router's own count of 0 violations turned out not to
+include the held trunks (see the end of this record).
 
-Flow change (commit 208dfac)
-----------------------------
+Flow change (commit 208dfac, reverted in 72bfadf)
+-------------------------------------------------
 
 ================================ =====================================================================
 file                             change
@@ -106,3 +107,39 @@ Trunk wire after the trunk pass: 100,248 um, against r10's 100,246 um
 before its ECO. The trunk report was measured with the trial copy of the
 report (the nets with the clock_trunk rule taken as the trunks; on a full
 layout that gives the same 681 nets as the project's tree walk).
+
+ECO round 2 and sign-off's checks
+---------------------------------
+
+ECO round 2 (sign-off's parasitics of round 1: setup -0.015 ns, hold
++0.047 ns, 22 slew pins; 5 cells added, 6 changed; no trunk cleared) routed
+to 0 router violations with 0 antenna violations. On its layout:
+
+=================================================== ================================================
+check                                               result
+=================================================== ================================================
+``make trunk-report`` (the project's check)         PASS, 681 trunk nets, 0 failed, 0 faults
+sign-off slack                                      pass, setup +0.051 ns, hold +0.066 ns
+sign-off clocks, parasitics, antenna                pass (clock slew 131 ps)
+sign-off electrical                                 9 pins over at slow, worst 1.025 ns
+                                                    (u_obj_out/u_cg_out/u_cell/SCE, the scan enable)
+sign-off routing                                    FAIL, 142 violations: 107 Metal2 spacing,
+                                                    22 Metal3 shorts, 12 Metal4 spacing, 1 Metal3
+                                                    spacing, mostly between clock nets and signals
+=================================================== ================================================
+
+(``signoff run ... --only parasitics,slack,electrical,clocks,routing,antenna``
+on 12 threads: ``SIGNOFF FAIL lidar_seg (not signed off): 4 passed; failed:
+routing; open: electrical``.)
+
+The detailed router reported 0 violations in every pass, so it did not
+hold the other nets to the held trunks' shapes: a special net of clock type,
+with its pins disconnected, is evidently not an obstruction to its checker.
+Some shorts name two leaf nets (``clknet_1_0__leaf_ring_clk`` and
+``clknet_3_3__leaf_u_ring/frame_gclk``), which the hold does not touch; the
+cause of those was not found. The flow was reverted to 834439f's (commit
+72bfadf), whose r10 layout passes sign-off. Next, the hold needs shapes that
+the router keeps clear of (routing obstructions at the trunk shapes, or the
+held nets typed as supply nets), checked by sign-off's routing check on a
+short trial before a whole run. r11 was not a clean-checkout run, and its
+hold, clock-slew, port-clocks and the remaining sign-off checks were not run.

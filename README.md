@@ -23,9 +23,11 @@ drops those rows, and 2e25011 adds sign-off's record of the layout; at
 2e25011 sign-off on the r10 build ends `SIGNOFF PASS lidar_seg: 31 passed;
 not applicable: frozen, levels, faults`. Still open is one of the project's own hand-off checks: 275 of the
 681 clock trunk nets have short pieces of wire on Metal2/3 near their pins.
-The flow that routes the trunks first and holds them as fixed wiring
-(commit 208dfac) gives 0 trunk faults on its routed base layout (run r11),
-but has not yet run to a signed-off layout. Every open item is listed with
+A fourth try routed the trunks first and held them as fixed wiring
+(commit 208dfac, run r11): the trunk report passed with 0 faults, but
+sign-off's routing check found 142 spacing and short violations beside the
+held trunks, so that flow was reverted (72bfadf) and the flow is again
+834439f's. Every open item is listed with
 its figure in `signoff/pending`.
 
 ## Targets and results
@@ -47,7 +49,7 @@ commit 834439f.
 | routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10 |
 | transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10 |
 | clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Base layout of the trunk-hold flow: 0 faults | r10, r11 |
+| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). The reverted trunk-hold flow: 0 faults, routing check failed | r10, r11 |
 | static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10 |
 | power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10 |
 | scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10 |
@@ -108,8 +110,7 @@ the ECO stage on the routed database (flow/eco/eco.tcl) in two rounds, the
 flow variants `eco1` and `eco`: each repairs against sign-off's parasitics
 of the layout before it, in passes that load each new net with a wire
 estimate, puts lane cells back into their channels, legalizes the changed
-cells only and routes the changed nets, with the clock trunks held as
-fixed wiring (only a trunk with a changed pin is routed again). The
+cells only and routes the changed nets and the clock trunks again. The
 second round's layout is the final one: the picture, sign-off, the hand-off
 views and the own checks read it.
 
@@ -143,9 +144,7 @@ Times of run r10 (`make signoff NUM_CORES=12` from a clean clone, trials on
 4 threads beside it): 4 h 10 min in all, of which placement 29 min, the
 clock tree 16 min, global routing with its repair 19 min, detailed routing
 51 min, the ECO rounds 35 and 32 min with 6 to 7 min of final report each,
-hand-off views 7 min, sign-off 22 min and the own checks 21 min. The
-trunk pass of commit 208dfac adds about 12 min to global routing (run r11,
-6 threads).
+hand-off views 7 min, sign-off 22 min and the own checks 21 min.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
