@@ -36,7 +36,7 @@ the Metal5 capacitance found, two ECO rounds, the hand-off views and the
 trunk-first trials (on r08's databases up to the tree), r10 ``make signoff``
 from a clean clone in one piece, r11 the trunks routed first and held
 through detailed routing (trials, and the flow on r10's global-route
-database). The
+database; trunk report passed, sign-off's routing check failed, reverted). The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and
