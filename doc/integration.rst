@@ -7,7 +7,9 @@ test ports on the west edge, and the supplies are the block's TopMetal1
 straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
 grid, and TopMetal2 belongs to the chip. The figures below are of the layout
 of run r08 unless another run is named. The committed views are built from
-the layout of run r10 (``make signoff`` from a clean clone), whose insertion
+the layout of run r10 (``make signoff`` from a clean clone); run r12, which
+made release 1.0 at commit d6600be from a clean clone, rebuilt the same
+layout and the same views byte for byte. r10's insertion
 delays at the port registers differ from r08's by at most 0.003 ns
 (port-clocks report) and whose sign-off means equal r08's within 0.001 ns;
 its IR drop and power equal r08's to the figures given. One of the
@@ -328,8 +330,8 @@ On the r08 layout with sign-off's parasitics at hand, ``make handoff`` took
 Open items
 ----------
 
-The trunk report fails on the r10 layout, so the block is not handed off as
-closed. The miss stands in ``signoff/pending`` with its figure.
+The trunk report fails on the r10 layout and on release 1.0's (r12), so the
+block is not handed off as closed. The miss stands in ``signoff/pending`` with its figure.
 
 ================== ================================== =========================================
 item               figure                             meaning for the chip

@@ -22,6 +22,7 @@ r07   routed, GDS          -0.262         -0.753         -0.034         0       
 r08   ECO, routed, GDS     +0.044         0              +0.066         0          0     62%          1,851,858
 r09   ECO x2, routed, GDS  +0.045         0              +0.066         0          0     62.4%        1,855,623
 r10   ECO x2, routed, GDS  +0.088         0              +0.066         0          0     62.5%        1,859,308
+r12   release 1.0          +0.088         0              +0.066         0          0     62.5%        1,859,308
 ===== ==================== ============== ============== ============== ========== ===== ============ ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -36,7 +37,10 @@ the Metal5 capacitance found, two ECO rounds, the hand-off views and the
 trunk-first trials (on r08's databases up to the tree), r10 ``make signoff``
 from a clean clone in one piece, r11 the trunks routed first and held
 through detailed routing (trials, and the flow on r10's global-route
-database; trunk report passed, sign-off's routing check failed, reverted). The
+database; trunk report passed, sign-off's routing check failed, reverted;
+later trials t8 to t10 on its databases), r12 release 1.0, ``make signoff``
+and ``signoff run --release`` from a clean clone of d6600be, the same layout
+as r10 to the figure. The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and

@@ -10,55 +10,56 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 ![routed lidar_seg](runs/img/routed.png)
 
-**Status: not handed off as closed.** The RTL is frozen at commit 4a40dba.
-The block is routed to GDS at full size. Run r10 built it with
-`make signoff` from a clean clone of commit 834439f in one piece (4 h 10 min
-on 12 threads): global routing with a repair on its own parasitics, two ECO
-rounds against sign-off's parasitics, the hand-off views and sign-off. On
-that layout setup and hold are met at every corner in both modes (slow
-setup +0.088 ns, hold +0.066 ns at fast) and no pin is over a slew limit.
-Its run ended FAIL only on a stale pending row (electrical) and on the
-committed views, which were r09's. Commit 4070bab holds r10's views and
-drops those rows, and 2e25011 adds sign-off's record of the layout; at
-2e25011 sign-off on the r10 build ends `SIGNOFF PASS lidar_seg: 31 passed;
-not applicable: frozen, levels, faults`. Still open is one of the project's own hand-off checks: 275 of the
-681 clock trunk nets have short pieces of wire on Metal2/3 near their pins.
-A fourth try routed the trunks first and held them as fixed wiring
-(commit 208dfac, run r11): the trunk report passed with 0 faults, but
-sign-off's routing check found 142 spacing and short violations beside the
-held trunks, so that flow was reverted (72bfadf) and the flow is again
-834439f's. Every open item is listed with
-its figure in `signoff/pending`.
+**Release 1.0: commit d6600be. Not handed off as closed.** The RTL is
+frozen at commit 4a40dba, and the block is routed to GDS at full size. Run
+r12 built release 1.0 with `make signoff` from a clean clone of d6600be in
+one piece (3 h 46 min on 12 threads): global routing with a repair on its
+own parasitics, two ECO rounds against sign-off's parasitics, the hand-off
+views, sign-off and the project's own checks. Sign-off ended
+`SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`,
+and `signoff run signoff/lidar_seg.toml --release` on the same build ended
+with the same line. Setup and hold are met at every corner in both modes
+(slow setup +0.088 ns, hold +0.066 ns at fast) and no pin is over a slew
+limit. The layout equals r10's to the figure, and the views it built equal
+the committed ones byte for byte.
+
+One of the requirements' hand-off criteria is not met: the project's clock
+trunk report fails, with 275 of the 681 trunk nets carrying short pieces of
+wire on Metal2/3 near their pins (556 faults), after four tries. It stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` on the RTL of commit 4a40dba (no RTL
 commit since). Run r10 is `make signoff NUM_CORES=12` in a clean clone of
-commit 834439f.
+commit 834439f, and run r12, release 1.0, the same at commit d6600be, whose
+flow equals 834439f's: r12's sign-off report gives every r10 figure below
+unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.088 ns (u_uf/s11_state[3] to u_uf/cand_error[1]) | r10 |
-| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.159 ns at slow, both modes | r10 |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.088 ns (u_uf/s11_state[3] to u_uf/cand_error[1]) | r10, r12 |
+| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.159 ns at slow, both modes | r10, r12 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of the r10 layout committed after the run (4070bab) | r10 |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,808 placed cells in all | r04, r10 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of the r10 layout (4070bab); r12 rebuilt them byte for byte | r10, r12 |
+| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r12 |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,808 placed cells in all | r04, r10, r12 |
 | outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% | r04, r09 |
-| utilization after routing | | 62.5% (cells, buffers, diodes and macros); cell area 965,950 um2, macros 893,358 um2 | r10 |
-| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10 |
-| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). The reverted trunk-hold flow: 0 faults, routing check failed | r10, r11 |
-| static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10 |
-| power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10 |
-| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r10 |
-| equivalence, crossings, antennas, grid, structure | clean | pass | r10 |
-| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r10 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r10 |
-| LVS | clean | pass (the SRAMs are black boxes) | r10 |
-| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r10 |
+| utilization after routing | | 62.5% (cells, buffers, diodes and macros); cell area 965,950 um2, macros 893,358 um2 | r10, r12 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10, r12 |
+| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10, r12 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10, r12 |
+| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). The reverted trunk-hold flow: 0 faults, routing check failed | r10, r11, r12 |
+| static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10, r12 |
+| power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10, r12 |
+| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10, r12 |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r10, r12 |
+| equivalence, crossings, antennas, grid, structure | clean | pass | r10, r12 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r10, r12 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r10, r12 |
+| LVS | clean | pass (the SRAMs are black boxes) | r10, r12 |
+| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r10, r12 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -116,6 +117,11 @@ views and the own checks read it.
 
 ## Hand-off
 
+Release 1.0 is commit d6600be, built by run r12 (`runs/r12_release_1_0.rst`:
+`make signoff`, which runs `make handoff`, then `signoff run
+signoff/lidar_seg.toml --release`, both `SIGNOFF PASS`). It is not a closed
+hand-off: the trunk report fails, as above.
+
 `make handoff` builds the views of the final layout into `build/handoff`:
 GDS, LEF abstract, Liberty at slow, typical and fast in functional mode,
 netlists with and without supply pins, sign-off's SPEF at each corner, both
@@ -140,11 +146,12 @@ limit 0.4 ns) and the insertion delay at the port registers
 a fault and passes only if the check fails on it. These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
 
-Times of run r10 (`make signoff NUM_CORES=12` from a clean clone, trials on
-4 threads beside it): 4 h 10 min in all, of which placement 29 min, the
-clock tree 16 min, global routing with its repair 19 min, detailed routing
-51 min, the ECO rounds 35 and 32 min with 6 to 7 min of final report each,
-hand-off views 7 min, sign-off 22 min and the own checks 21 min.
+Times of run r12 (`make signoff NUM_CORES=12` from a clean clone, trials on
+3 threads beside it): 3 h 46 min in all, of which placement 20 min, the
+clock tree 11 min, global routing with its repair 18 min, detailed routing
+52 min, the ECO rounds 29 and 30 min with 6 to 7 min of final report each,
+hand-off views 7 min, sign-off 22 min and the own checks 12 min. Run r10,
+with trials on 4 threads beside it, took 4 h 10 min.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
