@@ -102,7 +102,7 @@ $(PROJECT)/build/eco_parasitics/$(1)/parasitics/slow_1p08V_125C.spef: $(call var
 	test -s $$@
 
 $(call variant_results,$(2))/6_1_fill.odb: $(call variant_results,$(1))/6_final.odb flow/eco/eco.tcl flow/eco/lane_cells.tcl \
-  flow/eco/port_nets.tcl flow/route/trunk_guides.tcl $(PROJECT)/build/eco_parasitics/$(1)/parasitics/slow_1p08V_125C.spef
+  flow/eco/port_nets.tcl flow/route/trunk_guides.tcl flow/route/trunk_hold.tcl $(PROJECT)/build/eco_parasitics/$(1)/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(call variant_results,$(2)) $(FLOW_WORK)/logs/ihp-sg13g2/lidar_seg/$(2) $(FLOW_WORK)/reports/ihp-sg13g2/lidar_seg/$(2)
 	cp $(call variant_results,$(1))/6_final.odb $(call variant_results,$(2))/eco_in.odb
 	for name in eco_in 5_route 6_1_fill; do cp $(call variant_results,$(1))/6_final.sdc $(call variant_results,$(2))/$$$$name.sdc; done

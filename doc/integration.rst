@@ -337,12 +337,13 @@ block is not handed off as closed. The miss stands in ``signoff/pending`` with i
 item               figure                             meaning for the chip
 ================== ================================== =========================================
 trunk report       275 of 681 trunk nets have wire    nothing at the boundary. The insertion
-                   on Metal2 or Metal3 beyond their   delays above include these wires. A
-                   pin access (556 faults, run r10)   layout that routes the trunks first
-                                                      and holds them (run r11) passed the
-                                                      report but failed sign-off's routing
-                                                      check; a fixed layout will change
-                                                      the views.
+                   on Metal2 or Metal3 beyond their   delays above include these wires. The
+                   pin access (556 faults, runs r10   flow after release 1.0 routes the
+                   and r12)                           trunks first and holds them; its
+                                                      signal route passed the report and
+                                                      sign-off's routing check (trial t10)
+                                                      but has not run whole. Its layout
+                                                      will change the views.
 ================== ================================== =========================================
 
 Not run on this layout: the kit deck's extra DRC rule sets (the main rule set

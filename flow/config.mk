@@ -76,8 +76,11 @@ export SETUP_SLACK_MARGIN = 0.5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
-# trunk nets' guides below Metal4 cut back to their pins (see the script)
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/trunk_guides.tcl
+# The clock trunks are routed at the end of global routing (repair.tcl ends
+# with flow/route/trunk_route.tcl) and held as fixed wiring through detailed
+# routing and its antenna repairs.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_detail_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl
 # The stock repair at global route stays off, since it times setup with
 # scan_en free. flow/route/repair.tcl repairs on global-route parasitics

@@ -143,3 +143,56 @@ the router keeps clear of (routing obstructions at the trunk shapes, or the
 held nets typed as supply nets), checked by sign-off's routing check on a
 short trial before a whole run. r11 was not a clean-checkout run, and its
 hold, clock-slew, port-clocks and the remaining sign-off checks were not run.
+
+After r11: the cause, and trials t8 to t10
+------------------------------------------
+
+Sign-off's routing check on r11's routed base layout (before any ECO,
+``--only routing -D variant=base``) already failed with 139 violations:
+107 Metal2 spacing, 1 Metal3 spacing, 11 Metal4 spacing and 20 Metal3
+shorts. Each of the 139 touches a Metal2/3 patch of a trunk's via stack: a
+RECT entry that the router adds to a wire to give a via pad its minimum
+area. The hold copied a trunk's wire with the path iterator, which returns
+segments and vias but no RECT entries, so the router never saw the 6,478
+patches of the 681 trunks. The "leaf" net of the short between
+``clknet_1_0__leaf_ring_clk`` and ``clknet_3_3__leaf_u_ring/frame_gclk``
+carries the clock_trunk rule, so that short is of the same kind.
+
+Three trials ran the signal route on r11's trunk-pass database (r10's
+global route with the trunks routed), each a plain ``detailed_route`` with
+the flow's options on 3 threads, without antenna repair or fill. The trunk
+report is the trial copy named above; sign-off's routing check ran on the
+routed trial database alone (``--only routing``):
+
+===== ============================================ ========= ========== ======================== ============== ==========================
+trial hold                                         route     violations trunk wires              trunk report   sign-off routing
+===== ============================================ ========= ========== ======================== ============== ==========================
+t8    nets left as they are, flagged fixed         98 min    0          226 of 681 nets changed  not measured   not run
+      (``setFixedBump``)
+t9    r11's hold with the patches copied           66 min    0          unchanged, shape for     PASS, 0 faults PASS, 6 of 6 items
+      (21,821 special shapes)                                           shape
+t10   t9 and a routing obstruction round each      71 min    0          unchanged, shape for     PASS, 0 faults PASS, 6 of 6 items
+      held Metal4/5 shape, grown by 0.21 um                             shape
+      (14,479 obstructions)
+===== ============================================ ========= ========== ======================== ============== ==========================
+
+Sign-off notes that its routing check holds nets with a non-default rule to
+the LEF's spacing, not to that rule's, and the router does the same to a
+special net. A trial script measured, on Metal4 and Metal5, the gap between
+every trunk shape (wires, via pads, patches) and every shape of another
+signal net, and counted each pair of nets closer than the rule's 0.42 um:
+
+============================== ========================= =============
+layout                         pairs under 0.42 um        under 0.21 um
+============================== ========================= =============
+r10 base (trunks routed with   4 (all at 0.275 um)        0
+the signals, on their rule)
+t9                             379 (worst 0.275 um)       0
+t10                            0                          0
+============================== ========================= =============
+
+t10's hold is the flow's from the commit after release 1.0: the trunk pass at
+the end of global routing, and the hold, with patches and obstructions,
+around every detailed route, the antenna repairs' and the ECO rounds'
+included. It has not yet run as a whole flow, so its timing, the ECO
+rounds' held routes and its views are not measured.

@@ -64,8 +64,7 @@ Own checks
 ============== =====================================================================
 check          result
 ============== =====================================================================
-targets        check_floorplan 146 passed, 0 failed (final layout), and 146 of 146
-               on the placed design (``make check-floorplan``, after the run)
+targets        check_floorplan 146 passed, 0 failed (final layout)
 scan-shift     pass, all nine chains
 xcheck         pass
 trunk-report   FAIL, 681 trunk nets, 275 failed, 556 faults
@@ -80,7 +79,12 @@ handoff-read   pass: LEF 261 pins (2 inputs on Metal5, 67 inputs and 163 outputs
 -bad targets   each own check failed on its planted fault (5 of 5)
 ============== =====================================================================
 
-``make signoff`` ended ``13 passed, 1 failed`` (the trunk report).
+``make signoff`` ended ``13 passed, 1 failed`` (the trunk report). In the
+same clone afterwards, ``make check-floorplan`` passed 146 of 146 on the
+placed design and ``make early`` ended ``SIGNOFF PARTIAL lidar_seg (not
+signed off): 4 passed; not applicable: placement``, the early run's
+verdict. ``make views`` was not run there: the views that it would copy are
+the committed ones (``cmp`` above).
 
 Views built
 -----------

@@ -253,6 +253,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # instead (run r07, first try) took 45 minutes of detailed routing. Power nets
 # keep their wires.
 set redraw {}
+set touched_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -264,6 +265,9 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL"} {
       dict set redraw [$net getName] $net
+      if {$touched} {
+        dict set touched_nets [$net getName] $net
+      }
     }
   }
 }
@@ -285,12 +289,13 @@ dict for {name net} $redraw {
 }
 ::eco_note "routing: wires of $cleared signal nets cleared for detailed routing"
 
-# Clock trunk nets (the clock_trunk rule) are routed again whole, from the
-# trunk guides, as in the base flow's detailed routing. The r07 ECO kept their
-# wires and wrote them open; the cause was the extraction at the end of the
-# stage (see there), not the router, but whether the router keeps trunk wires
-# that it reads back was not tried again. Routed again, they came out at
-# 100,439 um against the base layout's 100,246 um (run r08, first try).
+# Clock trunk nets (the clock_trunk rule) keep their wires and are held as
+# fixed wiring through the detailed routing (flow/route/trunk_hold.tcl), as in
+# the base flow, whose trunk pass routed them on Metal4 and Metal5 alone. A
+# trunk with a touched pin is cleared and routed again from the trunk guides.
+# Before the hold, the r08 and r09 ECO rounds cleared every trunk and routed
+# it again from its guides, which brought back Metal2/3 wire at the pins
+# (r09: 279 of 681 trunk nets).
 proc ::eco_trunk_wire {block} {
   set nets 0
   set open 0
@@ -329,8 +334,9 @@ lassign [::eco_trunk_wire $block] trunk_nets trunk_open trunk_um
 set trunk_um_base $trunk_um
 ::eco_note [format "trunks before routing: %d nets, %d without wire, %.0f um of wire" $trunk_nets $trunk_open $trunk_um]
 set trunk_cleared 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
+dict for {name net} $touched_nets {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
     continue
   }
   if {[llength [$net getGuides]] == 0} {
@@ -341,8 +347,12 @@ foreach net [$block getNets] {
     incr trunk_cleared
   }
 }
-source $::env(LIDAR_FLOW_DIR)/route/trunk_guides.tcl
-::eco_note "routing: wires of $trunk_cleared trunk nets cleared, trunk guides applied again"
+if {$trunk_cleared > 0} {
+  source $::env(LIDAR_FLOW_DIR)/route/trunk_guides.tcl
+}
+::eco_note "routing: wires of $trunk_cleared trunk nets with a touched pin cleared"
+source $::env(LIDAR_FLOW_DIR)/route/trunk_hold.tcl
+::eco_note "routing: [::trunk_hold $block] trunk nets held as fixed wiring"
 write_db $::env(RESULTS_DIR)/eco_pre_route.odb
 
 # detailed routing of the changed nets, with the stock flow's arguments
@@ -359,6 +369,7 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   detailed_route {*}$route_args
   incr antenna_rounds
 }
+::eco_note "routing: [::trunk_release $block] trunk nets released"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 lassign [::eco_trunk_wire $block] trunk_nets trunk_open trunk_um

@@ -61,6 +61,7 @@ set removed 0
 set added 0
 set bridged 0
 set lifted 0
+set promoted 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
@@ -122,9 +123,40 @@ foreach net [$block getNets] {
       set crossing 1
     }
   }
+
+  # Where the plan crosses a macro, the global route is raised instead: its
+  # upright Metal2 runs go to Metal4 and its crosswise Metal3 runs to Metal5,
+  # which is free over the SRAMs. A Metal2 run over a macro has no place on
+  # Metal4, so such a net keeps the global router's guides. Runs are tested
+  # a margin inside their gcells, since a channel's gcells reach a little
+  # over the macro edge.
+  set raised {}
   if {$crossing} {
-    incr kept
-    continue
+    set new_high {}
+    foreach guide $low {
+      set box [$guide getBox]
+      set inner [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+      set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      switch [[$guide getLayer] getName] {
+        Metal2 {
+          if {[::trunk_crosses_macro $inner $macro_boxes]} {
+            set raised {}
+            break
+          }
+          lappend raised [list $metal4 $box]
+        }
+        Metal3 {
+          lappend raised [list $metal5 $box]
+        }
+      }
+    }
+    if {[llength $raised] == 0} {
+      incr kept
+      puts "trunk guides: [$net getName] left as routed globally"
+      continue
+    }
+    incr promoted
   }
 
   foreach guide $low {
@@ -135,6 +167,11 @@ foreach net [$block getNets] {
     ::trunk_add_guide $net $metal4 $metal5 $box
     ::trunk_add_guide $net $metal5 $metal5 $box
     incr added 2
+  }
+  foreach entry $raised {
+    lassign $entry layer box
+    ::trunk_add_guide $net $layer $metal5 $box
+    incr added
   }
   if {[llength $pin_boxes] > 0 && [llength $new_high] > 0 && [llength $high] == 1 && [lindex $high 0] eq [lindex $new_high 0]} {
     incr lifted
@@ -152,5 +189,5 @@ foreach net [$block getNets] {
 if {$nets == 0} {
   utl::error FLW 980 "no net carries the clock_trunk rule"
 }
-puts [format "trunk guides: %d trunk nets, %d left as routed globally (a lift or bridge would cross a macro); %d lifted whole to Metal4/5, %d pins bridged, %d guides below Metal4 removed, %d added" \
-  $nets $kept $lifted $bridged $removed $added]
+puts [format "trunk guides: %d trunk nets, %d left as routed globally (Metal2 over a macro); %d lifted whole to Metal4/5, %d raised from Metal2/3 around a macro, %d pins bridged, %d guides below Metal4 removed, %d added" \
+  $nets $kept $lifted $promoted $bridged $removed $added]

@@ -1,0 +1,52 @@
+# Trunk routing ahead of the signals
+
+source $::env(LIDAR_FLOW_DIR)/route/trunk_guides.tcl
+
+# The detailed router links a trunk's pins and steps off them on Metal2 and
+# Metal3 whenever that is cheaper than a via stack (run r08: 235 of 681 trunk
+# nets). So the trunk nets are routed first, on their own, with Metal4 as the
+# lowest routing layer, which leaves the router bare via stacks from the
+# Metal1 pins (trunk trial t1: 0 faults, against 223 failed nets with Metal2
+# allowed). The signal nets' guides are set aside for this pass and put back
+# afterwards. The flow's detailed routing then holds these wires as fixed
+# (flow/route/trunk_hold.tcl), since it tore 202 trunks up when it could
+# reroute them (trial t5).
+#
+# This runs at the end of global routing, not before detailed routing. A second
+# detailed_route in the same session as this pass stalled in its first
+# iteration, while the same database routed at the usual pace in a session
+# of its own.
+set block [ord::get_db_block]
+set parked {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  if {[llength $guides] > 0} {
+    lappend parked $net $guides
+    $net clearGuides
+  }
+}
+puts "trunk routing: guides of [expr {[llength $parked] / 2}] other nets set aside"
+
+set_routing_layers -signal Metal4-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt
+puts "trunk routing: [drt::detailed_route_num_drvs] violations left by the trunk pass"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+
+foreach {net guides} $parked {
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested
+    odb::dbGuide_create $net $layer $via_layer $box $congested
+  }
+}
+puts "trunk routing: guides put back"

@@ -28,6 +28,15 @@ trunk report fails, with 275 of the 681 trunk nets carrying short pieces of
 wire on Metal2/3 near their pins (556 faults), after four tries. It stands
 in `signoff/pending` with its figure.
 
+After the release, the cause of the fourth try's failure was found: the
+hold that keeps the trunks fixed through detailed routing did not copy the
+router's patches. The flow at HEAD holds the trunks with their patches and
+with obstructions that keep the rule's spacing. On the fourth try's
+databases this route converged to 0 violations with the trunks unchanged,
+the trunk report passed with 0 faults and sign-off's routing check passed
+(trial t10, in the r11 record). That flow has not yet run as a whole
+`make signoff`, so the views in `views/` are still release 1.0's.
+
 ## Targets and results
 
 Figures come from the runs in `runs/` on the RTL of commit 4a40dba (no RTL
@@ -50,7 +59,7 @@ unchanged.
 | routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10, r12 |
 | transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10, r12 |
 | clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10, r12 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). The reverted trunk-hold flow: 0 faults, routing check failed | r10, r11, r12 |
+| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Held trunks: 0 faults through both ECO rounds, but routing check failed (r11); with patches and spacing obstructions, signal route alone: 0 faults, routing check passes (t10) | r10, r11, r12, t10 |
 | static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10, r12 |
 | power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10, r12 |
 | scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10, r12 |
@@ -111,7 +120,9 @@ the ECO stage on the routed database (flow/eco/eco.tcl) in two rounds, the
 flow variants `eco1` and `eco`: each repairs against sign-off's parasitics
 of the layout before it, in passes that load each new net with a wire
 estimate, puts lane cells back into their channels, legalizes the changed
-cells only and routes the changed nets and the clock trunks again. The
+cells only and routes the changed nets again, with the clock trunks that
+reach a changed cell; the other trunks are held as fixed wiring (release 1.0's
+flow routed every trunk again). The
 second round's layout is the final one: the picture, sign-off, the hand-off
 views and the own checks read it.
 
