@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock trunk report: layers and widths of the routed trunk nets."""
+"""Clock trunk report: layers, widths and spacing of the routed trunk nets."""
 
 import argparse
 import collections
@@ -16,8 +16,10 @@ ACCESS_LAYERS = ("Metal1", "Metal2", "Metal3")
 # count every other lower-layer wire as a fault.
 ACCESS_UM = 1.0
 
-# Half a database unit at 1000 per um, for comparing widths
+# Half a database unit at 1000 per um, for comparing widths and gaps
 TOLERANCE_UM = 0.0005
+
+CLOSEST_SHOWN = 20
 
 
 class Net:
@@ -34,10 +36,11 @@ class Net:
         self.access = collections.Counter()
         self.access_layers = collections.defaultdict(collections.Counter)
         self.stray = []
+        self.gaps = []
 
 
 def read_wires(path):
-    rules, layers, nets = {}, {}, {}
+    rules, layers, nets, measured = {}, {}, {}, {}
     order = []
     with open(path) as table:
         for number, line in enumerate(table, 1):
@@ -72,9 +75,15 @@ def read_wires(path):
                     net.stray.append((layer, length, "off the trunk layers"))
             elif kind == "via":
                 nets[fields[1]].vias += 1
+            elif kind == "gap":
+                if fields[1] not in nets:
+                    raise ValueError(f"{path}:{number}: gap of '{fields[1]}', which is no trunk net")
+                nets[fields[1]].gaps.append((fields[2], fields[3], float(fields[4])))
+            elif kind == "measured":
+                measured[fields[1]] = (int(fields[2]), int(fields[3]))
             else:
                 raise ValueError(f"{path}:{number}: unknown line '{kind}'")
-    return rules, layers, [nets[name] for name in order]
+    return rules, layers, measured, [nets[name] for name in order]
 
 
 def distance(x, y, box):
@@ -99,7 +108,12 @@ def place_access(net, layer, length, ends):
     net.access_layers[pin[0]][layer] += length
 
 
-def faults_of(net):
+def close_gaps(net, rules):
+    return sorted(((gap, other, layer) for other, layer, gap in net.gaps
+                   if gap + TOLERANCE_UM < rules[layer][1]), key=lambda close: close[0])
+
+
+def faults_of(net, rules):
     faults = []
     if net.rule != "clock_trunk":
         faults.append(f"rule {net.rule}, not clock_trunk")
@@ -122,21 +136,29 @@ def faults_of(net):
     for pin, length in sorted(net.access.items()):
         if length > ACCESS_UM + TOLERANCE_UM:
             faults.append(f"{length:.2f} um on Metal1-Metal3 at {pin}, over {ACCESS_UM:.1f} um")
+    for gap, other, layer in close_gaps(net, rules):
+        faults.append(f"{gap:.3f} um from net {other} on {layer}, under the rule's {rules[layer][1]:.3f} um")
     return faults
 
 
-def rule_faults(rules, layers):
+def rule_faults(rules, layers, measured):
     faults = []
     for layer in TRUNK_LAYERS:
         if layer not in rules:
             faults.append(f"clock_trunk has no {layer} entry")
             continue
+        if layer not in measured:
+            faults.append(f"spacing on {layer} was not measured")
         width, spacing = rules[layer]
         default_width, default_spacing = layers[layer]
         if width + TOLERANCE_UM < 2 * default_width or spacing + TOLERANCE_UM < 2 * default_spacing:
             faults.append(f"clock_trunk on {layer} is {width:.3f} um wide at {spacing:.3f} um spacing, "
                           f"under twice {default_width:.3f} and {default_spacing:.3f}")
     return faults
+
+
+def count(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
 
 
 def row(cells, widths, left=1):
@@ -151,13 +173,16 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    rules, layers, nets = read_wires(args.wires)
-    faults = rule_faults(rules, layers)
+    rules, layers, measured, nets = read_wires(args.wires)
+    faults = rule_faults(rules, layers, measured)
     if not nets:
         faults.append("no trunk net found")
     if not layers:
         faults.append("no routing layer in the table")
-    per_net = {net.name: faults_of(net) for net in nets}
+    per_net = {net.name: faults_of(net, rules) for net in nets}
+    close = [(gap, net.name, other, layer) for net in nets for gap, other, layer in close_gaps(net, rules)]
+    close.sort(key=lambda pair: pair[0])
+    close_nets = len({name for _, name, _, _ in close})
 
     lines = [f"Clock trunk report for {args.database}", ""]
     for layer in TRUNK_LAYERS:
@@ -171,8 +196,12 @@ def main():
         "Metal5. Vias and pin shapes are not counted as length. Wiring on Metal1 to",
         f"Metal3 is pin access when it lies within {ACCESS_UM:.1f} um of a pin of the net, and",
         f"each pin may have {ACCESS_UM:.1f} um of it in total (a via stack stepped over by at",
-        "most two tracks). Any other wiring off Metal4 and Metal5 is a fault. Spacing is",
-        "judged by the rule that the net carries and is not measured between wires.",
+        "most two tracks). Any other wiring off Metal4 and Metal5 is a fault. On Metal4",
+        "and Metal5, every shape of a trunk net (segments, via pads and the router's",
+        "patches) is measured edge to edge against every shape there of each other net,",
+        "save the special (supply) nets. A trunk net and another net closer than the",
+        "rule's spacing on a layer are a fault. Between corners the gap is the straight",
+        "line, and shapes that touch or overlap are 0 um apart.",
         "",
     ]
 
@@ -235,6 +264,32 @@ def main():
         lines.append("none")
     lines.append("")
 
+    lines.append("Spacing on Metal4 and Metal5")
+    lines.append("")
+    spacing_widths = [8, 8, 12, 12, 6]
+    lines.append(row(["layer", "rule", "trunk shapes", "other shapes", "close"], spacing_widths))
+    lines.append(row(["-" * width for width in spacing_widths], spacing_widths))
+    for layer in TRUNK_LAYERS:
+        if layer in measured and layer in rules:
+            lines.append(row([layer, f"{rules[layer][1]:.3f}", *measured[layer],
+                              sum(pair[3] == layer for pair in close)], spacing_widths))
+    lines.append("")
+    lines.append(f"{count(len(close), 'pair')} of a trunk net and another net closer than the rule's "
+                 f"spacing, on {count(close_nets, 'trunk net')}.")
+    if close:
+        shown = close[:CLOSEST_SHOWN]
+        lines.append("")
+        lines.append("Closest pairs" if len(close) <= CLOSEST_SHOWN else f"Closest {CLOSEST_SHOWN} pairs")
+        lines.append("")
+        trunk_width = max(len("trunk net"), *(len(name) for _, name, _, _ in shown))
+        other_width = max(len("other net"), *(len(other) for _, _, other, _ in shown))
+        close_widths = [trunk_width, other_width, 6, 6]
+        lines.append(row(["trunk net", "other net", "layer", "gap"], close_widths, 3))
+        lines.append(row(["-" * width for width in close_widths], close_widths, 3))
+        for gap, name, other, layer in shown:
+            lines.append(row([name, other, layer, f"{gap:.3f}"], close_widths, 3))
+    lines.append("")
+
     failed = [(name, fault) for name, found in per_net.items() for fault in found]
     lines.append("Faults")
     lines.append("")
@@ -253,6 +308,7 @@ def main():
         report.write("\n".join(lines) + "\n")
     for fault in (faults + [f"{name}: {fault}" for name, fault in failed])[:20]:
         print(f"fault: {fault}")
+    print(f"spacing: {count(len(close), 'pair')} under the rule, on {count(close_nets, 'trunk net')}")
     print(lines[-1])
     return 0 if verdict == "PASS" else 1
 

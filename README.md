@@ -170,6 +170,9 @@ die in run r06, and the kit's release of a block over 10,000 cells leaves them
 out as well. The command prints this on every run; the main rule set runs in
 full. The trunk report also fails a trunk net whose wire is shorter than 90%
 of the gaps between its pins, which it first missed on the ECO layout of run
-r07 (trunk nets left with vias only). The ECO stage writes its database
-before its own extraction, since extract_parasitics in this OpenROAD cuts
-the wires of nets with a non-default rule in memory (run r08).
+r07 (trunk nets left with vias only). It also measures, on Metal4 and
+Metal5, the gap from every trunk shape (segments, via pads and the router's
+patches) to every shape of the other signal nets, and fails each pair under
+the rule's 0.42 um. The ECO stage writes its database before its own
+extraction, since extract_parasitics in this OpenROAD cuts the wires of nets
+with a non-default rule in memory (run r08).
