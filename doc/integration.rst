@@ -268,6 +268,24 @@ straps and nothing else, and the abstract leaves it open between them. The
 chip must not route its own wires on TopMetal1 over the block, since the
 block's grid owns that layer.
 
+Antenna areas
+-------------
+
+Each signal pin of the abstract states the antenna areas of its net inside
+the block, so that the chip's antenna check sees both sides of a net that
+crosses the edge. An input pin gives the gate area of the cells it feeds and
+an output pin the diffusion area of its driver. ``ret_valid`` and
+``ret_data[42:32]`` have an antenna diode inside and give its diffusion area
+as well. Every pin also gives the block's metal and cut area of the net on
+each layer, and the ignored ``ret_data`` bits give only the metal of the pin
+itself.
+
+OpenROAD's ``check_antennas`` reads the gate and diffusion areas but not the
+metal areas, so a chip checked with it should leave room for the block's
+share. On the release 1.0 layout that share is largest on ``clk``, whose
+472 um2 of metal over 2.90 um2 of gate already make a cumulative ratio of 163
+against the kit's limit of 200.
+
 Views
 -----
 
@@ -276,8 +294,9 @@ Views
 where they are committed. The GDS, netlists and SPEF are never committed.
 ``make handoff-read`` reads the committed abstract in OpenROAD and each
 timing model in OpenSTA, prints what was read (pins, layers, obstructions,
-arcs) and fails if a view does not load. Sign-off holds the committed views
-to the ones just built.
+antenna areas, arcs) and fails if a view does not load or if an input pin
+that the block uses has no gate area. Sign-off holds the committed views to
+the ones just built.
 
 The built views lie in ``build/handoff``, and the committed ones in
 ``views/``.
@@ -288,7 +307,8 @@ view         file                                contents
 GDS          ``lidar_seg.gds``                   the final layout, top cell lidar_seg,
                                                  as sign-off reads it
 LEF          ``views/lidar_seg.lef``             abstract at the outline, 259 signal
-                                                 and 2 supply pins
+                                                 pins with their antenna areas and 2
+                                                 supply pins
 Liberty      ``views/lidar_seg_<corner>.lib``    functional mode at slow, typ and
                                                  fast, 268 arc sets each, the aging
                                                  derate at slow

@@ -26,7 +26,7 @@ HANDOFF_FILES := $(HANDOFF)/lidar_seg.gds $(HANDOFF)/lidar_seg.lef \
   $(HANDOFF)/grade/grade.py $(HANDOFF)/grade/grade.tcl $(HANDOFF)/grade/grade.mk \
   $(HANDOFF)/trunk_report.txt
 
-.PHONY: handoff views handoff-read
+.PHONY: handoff views handoff-read handoff-read-bad
 
 handoff: eco
 	$(MAKE) --no-print-directory $(HANDOFF_FILES)
@@ -43,12 +43,22 @@ $(HANDOFF)/lidar_seg.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
 
 # abstract
-$(HANDOFF)/lidar_seg.lef: $(ECO_RESULTS)/6_final.odb flow/handoff/abstract.tcl flow/handoff/abstract_lef.py
+$(HANDOFF)/lidar_seg.lef: $(ECO_RESULTS)/6_final.odb $(HANDOFF)/lidar_seg_antennas.tsv \
+  flow/handoff/abstract.tcl flow/handoff/abstract_lef.py
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	LIDAR_ODB=$< LIDAR_LEF=$@.raw $(OPENROAD) -log $(HANDOFF)/logs/abstract.log flow/handoff/abstract.tcl </dev/null >/dev/null \
 	  || { tail -n 5 $(HANDOFF)/logs/abstract.log; exit 1; }
-	python3 flow/handoff/abstract_lef.py --raw $@.raw --out $@
+	python3 flow/handoff/abstract_lef.py --raw $@.raw --antennas $(HANDOFF)/lidar_seg_antennas.tsv --out $@
 	rm -f $@.raw
+
+# antenna areas of the abstract's signal pins
+# odb returns a pin's gate and diffusion areas to Python but not to Tcl, so
+# this step runs in OpenROAD's Python.
+$(HANDOFF)/lidar_seg_antennas.tsv: $(ECO_RESULTS)/6_final.odb flow/handoff/antennas.py
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	LIDAR_ODB=$< LIDAR_ANTENNAS=$@ $(OPENROAD) -python -log $(HANDOFF)/logs/antennas.log flow/handoff/antennas.py </dev/null >/dev/null \
+	  || { tail -n 5 $(HANDOFF)/logs/antennas.log; exit 1; }
+	@grep -h "^antennas:" $(HANDOFF)/logs/antennas.log
 
 # sign-off's export and parasitics
 $(HANDOFF_SOURCE): $(ECO_RESULTS)/6_final.odb
@@ -131,3 +141,16 @@ handoff-read:
 	@LIDAR_CORNERS="$(HANDOFF_CORNERS)" LIDAR_VIEWS=$(VIEWS) sta -no_init -no_splash -exit flow/handoff/read_liberty.tcl \
 	  </dev/null > $(HANDOFF)/logs/read_liberty.log 2>&1 || { tail -n 5 $(HANDOFF)/logs/read_liberty.log; exit 1; }
 	@grep -E "^read_liberty:" $(HANDOFF)/logs/read_liberty.log
+
+# The committed abstract with the antenna areas of rst_n taken out must fail to read.
+handoff-read-bad:
+	@mkdir -p $(HANDOFF)/bad
+	awk '/^  PIN rst_n$$/ {pin = 1} pin && /^    ANTENNA/ {next} /^  END rst_n$$/ {pin = 0} {print}' \
+	  $(VIEWS)/lidar_seg.lef > $(HANDOFF)/bad/lidar_seg.lef
+	@if LIDAR_LEF=$(HANDOFF)/bad/lidar_seg.lef $(OPENROAD) flow/handoff/read_lef.tcl </dev/null \
+	    > $(HANDOFF)/bad/read_lef.log 2>&1; then \
+	  echo "read_lef passed an abstract without antenna areas on rst_n"; exit 1; \
+	fi
+	@grep -qF "1 input pins without gate area: rst_n" $(HANDOFF)/bad/read_lef.log \
+	  || { echo "read_lef failed, but not on rst_n alone"; tail -n 5 $(HANDOFF)/bad/read_lef.log; exit 1; }
+	@echo "read_lef failed on the abstract without antenna areas on rst_n"

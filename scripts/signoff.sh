@@ -35,6 +35,7 @@ step clock_slew make --no-print-directory clock-slew
 step port_clocks make --no-print-directory port-clocks
 
 # each own check fails on its planted fault
+step handoff_read_bad make --no-print-directory handoff-read-bad
 step scan_shift_bad make --no-print-directory scan-shift-bad
 step xcheck_bad make --no-print-directory xcheck-bad
 step trunk_report_bad make --no-print-directory trunk-report-bad

@@ -49,6 +49,31 @@ def read_pins(lines):
     return pins
 
 
+def read_antennas(path):
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t") != ["pin", "direction", "gate", "diff", "metal", "cut"]:
+        fail(f"{path} is not an antenna table")
+    antennas = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[0] in antennas:
+            fail(f"{path}: unreadable line: {line}")
+        name, direction, gate, diff, metal, cut = fields
+        statements = []
+        for keyword, areas in (("ANTENNAPARTIALMETALAREA", metal), ("ANTENNAPARTIALCUTAREA", cut)):
+            for entry in areas.split() if areas != "-" else []:
+                layer, _, area = entry.partition(":")
+                statements.append(f"{keyword} {area} LAYER {layer}")
+        for keyword, area in (("ANTENNADIFFAREA", diff), ("ANTENNAGATEAREA", gate)):
+            if area != "-":
+                statements.append(f"{keyword} {area}")
+        for statement in statements:
+            if not re.fullmatch(r"[A-Z]+ \d+\.\d{4}( LAYER \w+)?", statement):
+                fail(f"{path}: {name}: bad value in {statement}")
+        antennas[name] = (direction, statements)
+    return antennas
+
+
 def edge_of(rect, width, height):
     _, x1, y1, x2, y2 = rect
     if abs(y2 - height) < 1e-6:
@@ -65,6 +90,7 @@ def edge_of(rect, width, height):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", required=True, help="LEF from write_abstract_lef")
+    parser.add_argument("--antennas", required=True, help="antenna table from antennas.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -120,9 +146,31 @@ def main():
     if problems:
         fail(f"{len(problems)} pins off their places: " + "; ".join(problems[:10]))
 
+    # antenna areas
+    antennas = read_antennas(args.antennas)
+    signals = {name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    if set(antennas) != signals:
+        strays = sorted(set(antennas) ^ signals)
+        fail(f"{len(strays)} pins in only one of the abstract and the antenna table: {', '.join(strays[:10])}")
+    for name, (direction, statements) in antennas.items():
+        if direction != pins[name]["direction"]:
+            fail(f"{name}: {direction} in the antenna table, {pins[name]['direction']} in the abstract")
+    # Each pin's antenna lines go after its ports, in the order that the LEF
+    # reference gives for a PIN.
+    marked = []
+    ended = []
+    for line in head.splitlines(keepends=True):
+        words = line.split()
+        if len(words) == 2 and words[0] == "END" and words[1] in antennas:
+            marked += [f"    {statement} ;\n" for statement in antennas[words[1]][1]]
+            ended.append(words[1])
+        marked.append(line)
+    if sorted(ended) != sorted(antennas):
+        fail(f"{len(ended)} pin ends found for {len(antennas)} pins with antenna areas")
+
     with open(args.out, "w") as out:
         out.write(GENERATOR + "\n")
-        out.write(head)
+        out.write("".join(marked))
         out.write("  OBS\n" + obstruction + "  END\n")
         out.write(tail)
 
@@ -132,6 +180,11 @@ def main():
     print(f"lef: lidar_seg {width:g} x {height:g} um, {signal} signal pins ({placed})")
     print(f"lef: VDD {counts[('VDD', SUPPLY_LAYER)]} and VSS {counts[('VSS', SUPPLY_LAYER)]} straps on {SUPPLY_LAYER}")
     print(f"lef: obstructions on {', '.join(SIGNAL_LAYERS)} over the outline; none on {SUPPLY_LAYER} or {CHIP_LAYER}")
+    stated = {}
+    for _, statements in antennas.values():
+        for keyword in {statement.split()[0] for statement in statements}:
+            stated[keyword] = stated.get(keyword, 0) + 1
+    print("lef: antenna areas on " + ", ".join(f"{count} pins {keyword}" for keyword, count in sorted(stated.items())))
 
 
 if __name__ == "__main__":
