@@ -309,9 +309,9 @@ GDS          ``lidar_seg.gds``                   the final layout, top cell lida
 LEF          ``views/lidar_seg.lef``             abstract at the outline, 259 signal
                                                  pins with their antenna areas and 2
                                                  supply pins
-Liberty      ``views/lidar_seg_<corner>.lib``    functional mode at slow, typ and
-                                                 fast, 268 arc sets each, the aging
-                                                 derate at slow
+Liberty      ``views/lidar_seg_<corner>.lib``,   functional mode at slow, typ and
+             ``lidar_seg_<corner>_min.lib``      fast, late and early, 268 arc sets
+                                                 each, derates inside
 netlist      ``netlist/lidar_seg.v``,            flat Verilog without and with supply
              ``netlist/lidar_seg.pg.v``          pins
 SPEF         ``spef/lidar_seg_<corner>.spef``    sign-off's extraction at each corner
@@ -330,19 +330,50 @@ older than the layout, ``make handoff`` runs sign-off's parasitics check on
 its own and takes them from there. Sign-off extracts once and scales the
 capacitance of each corner in the SPEF header (1.12 at slow, 0.88 at fast).
 
-Each timing model is written by OpenSTA's ``write_timing_model`` in an
-OpenROAD session of its own, with that corner's libraries and sign-off's
-functional constraints. The constraints set their derates from the corner's
-role, so the aging derate stays on the slow model alone. The clock pins
-carry the insertion delay as clock tree paths, and every port arc counts
-from the clock pin. The models are built over the kit's libraries, as the
-grade script selects them, while sign-off times the block over the flow
-platform's copy of an earlier release of the cell library. On the r08 layout
-at slow, the worst internal setup path reads -0.092 ns over the kit's
-release and +0.044 ns over the platform's, as at sign-off, and a slow model
-built over the platform's copy differs from the committed one by at most
-0.083 ns on a setup arc (``lbl_ready``), 0.047 ns on a hold arc, 0.033 ns on
-an output and 0.019 ns on the clock tree paths.
+Each corner has two timing models. ``lidar_seg_<corner>.lib`` is for late
+paths and setup, and ``lidar_seg_<corner>_min.lib`` for early paths and hold.
+In OpenSTA they are read with ``read_liberty -max`` and ``read_liberty -min``,
+and other timers take them the same way. The two differ only in the clock to
+output tables. The late model gives the latest register's path with the
+corner's late derates, and the early model the earliest with the early
+derates. Both have the same setup and hold arcs and clock tree paths. The
+derates of the corner's role (5% OCV each way, and the aging derate on late
+cells at slow) are inside every arc, so the chip must not derate the
+``lidar_seg`` cell again, for example with ``set_timing_derate -cell_delay``
+on its instance.
+
+The models come from an OpenROAD session for each corner, with that corner's
+libraries, sign-off's parasitics and the functional constraints, minus the
+driving cell on the clock ports, since the chip's own tree drives those pins.
+``write_timing_model`` gives the pins, their capacitances and the set of
+arcs. Its values ignore the derates and differ from the block's flat timing
+by a few tenths of a ns, so every value is measured again by OpenSTA on the
+flat layout and replaced (``flow/handoff/port_arcs.py``):
+
+* clock to output: the arrival at the pin from the clock pin's edge, and its
+  slew, at each load of the table (the parasitics are read again after each
+  change of load, since OpenSTA adds a port's load to its net only when it
+  reads them). The tables hold the block's own wire, so the output pins have
+  no capacitance;
+* setup and hold: from a zero input delay on the pin's clock, with no clock
+  uncertainty and no port budget. Setup is the period less the slack, and
+  hold the negated slack;
+* clock tree paths: the earliest and the latest arrival at a register clock
+  pin of that clock.
+
+On the release 1.0 layout of run r12 at slow (trial t11, this step run by
+hand before the views were rebuilt), the measured values differ from ``write_timing_model``'s by a
+median of +0.15 ns on setup arcs and +0.19 ns on hold arcs, +0.12 ns on late
+and -0.31 ns on early clock to output, and up to +0.19 ns on the clock tree
+paths. The earlier models, which used those values as they came and one
+table for both kinds of path, were optimistic for the chip on setup and on
+hold.
+
+The models are built over the kit's libraries, as the grade script selects
+them, while sign-off times the block over the flow platform's copy of an
+earlier release of the cell library. On the r08 layout at slow, the worst
+internal setup path reads -0.092 ns over the kit's release and +0.044 ns
+over the platform's, as at sign-off.
 
 On the r08 layout with sign-off's parasitics at hand, ``make handoff`` took
 8 min on 4 threads and ``make handoff-read`` under a second.

@@ -18,7 +18,7 @@ HANDOFF_PARASITICS := build/handoff_parasitics
 HANDOFF_SOURCE := $(HANDOFF)/signoff_folder.txt
 
 HANDOFF_FILES := $(HANDOFF)/lidar_seg.gds $(HANDOFF)/lidar_seg.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/lidar_seg_$(corner).lib \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/lidar_seg_$(corner).lib $(HANDOFF)/liberty/lidar_seg_$(corner)_min.lib \
     $(HANDOFF)/spef/lidar_seg_$(corner).spef \
     $(HANDOFF)/sdc/effective/func_$(corner).sdc $(HANDOFF)/sdc/effective/scan_shift_$(corner).sdc) \
   $(HANDOFF)/netlist/lidar_seg.v $(HANDOFF)/netlist/lidar_seg.pg.v \
@@ -29,13 +29,14 @@ HANDOFF_FILES := $(HANDOFF)/lidar_seg.gds $(HANDOFF)/lidar_seg.lef \
 .PHONY: handoff views handoff-read handoff-read-bad
 
 handoff: eco
-	$(MAKE) --no-print-directory $(HANDOFF_FILES)
+	$(MAKE) --no-print-directory -j 3 $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), layout and parasitics from $$(cat $(HANDOFF_SOURCE))"
 
 # committed text views
 views: handoff
 	@mkdir -p $(VIEWS)
-	cp $(HANDOFF)/lidar_seg.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/lidar_seg_$(corner).lib) $(VIEWS)/
+	cp $(HANDOFF)/lidar_seg.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/lidar_seg_$(corner).lib \
+	  $(HANDOFF)/liberty/lidar_seg_$(corner)_min.lib) $(VIEWS)/
 
 # layout
 $(HANDOFF)/lidar_seg.gds: $(ECO_RESULTS)/6_final.gds
@@ -90,13 +91,29 @@ $(HANDOFF)/netlist/lidar_seg.pg.v: $(HANDOFF_SOURCE)
 	@mkdir -p $(@D)
 	cp $$(cat $<)/layout/final.pg.v $@
 
-# timing models in functional mode, and the constraints as sign-off reads them
-$(HANDOFF)/liberty/lidar_seg_%.lib $(HANDOFF)/sdc/effective/func_%.sdc: $(HANDOFF)/spef/lidar_seg_%.spef \
+# timing models in functional mode, late and early
+# A model takes about 12 minutes a corner, most of it in reading the
+# parasitics again for each load of its output tables.
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/lidar_seg_$(corner).lib)
+
+$(HANDOFF_MODELS): $(HANDOFF)/liberty/lidar_seg_%.lib: $(HANDOFF)/spef/lidar_seg_%.spef \
+  flow/handoff/model.tcl flow/handoff/port_arcs.py flow/sdc/func.sdc $(GRADE)/grade.tcl
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	LIDAR_CORNER=$* LIDAR_ODB=$$(cat $(HANDOFF_SOURCE))/layout/final.odb LIDAR_SPEF=$< \
+	  LIDAR_LIBERTY=$@ LIDAR_LIBERTY_MIN=$(HANDOFF)/liberty/lidar_seg_$*_min.lib \
+	  $(OPENROAD) -log $(HANDOFF)/logs/model_$*.log flow/handoff/model.tcl </dev/null >/dev/null \
+	  || { tail -n 5 $(HANDOFF)/logs/model_$*.log; exit 1; }
+	@grep -h "^port_arcs: lidar" $(HANDOFF)/logs/model_$*.log
+
+$(HANDOFF)/liberty/lidar_seg_%_min.lib: $(HANDOFF)/liberty/lidar_seg_%.lib
+	test -f $@
+
+# constraints as sign-off reads them, in each mode
+$(HANDOFF)/sdc/effective/func_%.sdc: $(HANDOFF)/spef/lidar_seg_%.spef \
   flow/handoff/timing.tcl flow/sdc/func.sdc $(GRADE)/grade.tcl
-	@mkdir -p $(HANDOFF)/liberty $(HANDOFF)/sdc/effective $(HANDOFF)/logs
+	@mkdir -p $(@D) $(HANDOFF)/logs
 	LIDAR_CORNER=$* LIDAR_MODE=func LIDAR_ODB=$$(cat $(HANDOFF_SOURCE))/layout/final.odb LIDAR_SPEF=$< \
-	  LIDAR_SDC=$(HANDOFF)/sdc/effective/func_$*.sdc LIDAR_LIBERTY=$(HANDOFF)/liberty/lidar_seg_$*.lib \
-	  $(OPENROAD) -log $(HANDOFF)/logs/timing_func_$*.log flow/handoff/timing.tcl </dev/null >/dev/null \
+	  LIDAR_SDC=$@ $(OPENROAD) -log $(HANDOFF)/logs/timing_func_$*.log flow/handoff/timing.tcl </dev/null >/dev/null \
 	  || { tail -n 5 $(HANDOFF)/logs/timing_func_$*.log; exit 1; }
 	@grep -h "^worst slack" $(HANDOFF)/logs/timing_func_$*.log | sed "s/^/func $*: /"
 

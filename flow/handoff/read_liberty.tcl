@@ -2,10 +2,10 @@
 
 # report_lib_cell crashes on this OpenSTA at the clock tree path arcs, which
 # have no related pin, so the pins and arcs are counted here instead.
-foreach corner $::env(LIDAR_CORNERS) {
-  set file [file join $::env(LIDAR_VIEWS) lidar_seg_$corner.lib]
+foreach view [concat {*}[lmap corner $::env(LIDAR_CORNERS) {list $corner ${corner}_min}]] {
+  set file [file join $::env(LIDAR_VIEWS) lidar_seg_$view.lib]
   read_liberty $file
-  set name lidar_seg_$corner/lidar_seg
+  set name lidar_seg_$view/lidar_seg
   set cell [get_lib_cells -quiet $name]
   if {$cell eq ""} {
     puts "read_liberty: $file holds no cell $name"

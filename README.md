@@ -134,9 +134,10 @@ signoff/lidar_seg.toml --release`, both `SIGNOFF PASS`). It is not a closed
 hand-off: the trunk report fails, as above.
 
 `make handoff` builds the views of the final layout into `build/handoff`:
-GDS, LEF abstract, Liberty at slow, typical and fast in functional mode,
-netlists with and without supply pins, sign-off's SPEF at each corner, both
-SDCs with the grade files, and the trunk report. `make views` copies the
+GDS, LEF abstract with antenna areas, Liberty at slow, typical and fast in
+functional mode (a late and an early model at each), netlists with and
+without supply pins, sign-off's SPEF at each corner, both SDCs with the
+grade files, and the trunk report. `make views` copies the
 LEF and Liberty into `views/`, where they are committed and where sign-off
 holds them to the rebuilt ones, and `make handoff-read` loads them in
 OpenROAD and OpenSTA. `doc/integration.rst` is written for the chip team.
