@@ -68,8 +68,18 @@ cts: place
 	$(ORFS) cts
 
 # global and detailed routing
+# The clock trunks are routed between the two, in a session of their own
+# (flow/route/trunk_pass.tcl), which rewrites the global-route database.
 grt: cts
 	$(ORFS) grt
+	$(MAKE) --no-print-directory $(LOGS)/5_1_trunk.log
+
+$(LOGS)/5_1_trunk.log: $(RESULTS)/5_1_grt.odb flow/route/trunk_pass.tcl flow/route/trunk_route.tcl \
+  flow/route/trunk_guides.tcl
+	LIDAR_ODB=$< LIDAR_FLOW_DIR=$(PROJECT)/flow REPORTS_DIR=$(REPORTS) \
+	  $(OPENROAD) -log $@.tmp flow/route/trunk_pass.tcl </dev/null
+	grep -q "^trunk routing: 0 violations left by the trunk pass" $@.tmp
+	mv $@.tmp $@
 
 route: grt
 	$(ORFS) route

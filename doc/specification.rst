@@ -710,9 +710,9 @@ within 1.0 um of it: where the stack cannot land on a free Metal4 track at
 the double spacing, the router may step it over by up to two 0.48 um tracks;
 any other wire below Metal4 is a fault of the trunk report, and so is any
 shape of another net on Metal4 or Metal5 that comes closer to a trunk's
-shapes than the rule's 0.42 um. The trunks are routed at the end of global
-routing, alone and with Metal4 as the lowest routing layer, so each pin gets
-a bare via stack; every later detailed route (the signals, antenna repairs,
+shapes than the rule's 0.42 um. The trunks are routed between global and
+detailed routing, alone, in a session of their own and with Metal4 as the
+lowest routing layer, so each pin gets a bare via stack; every later detailed route (the signals, antenna repairs,
 ECO rounds) holds them as fixed wiring, with the router's patches and with
 obstructions that keep other nets at the rule's spacing on Metal4 and
 Metal5, and routes around them. Leaf nets, from

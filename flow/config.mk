@@ -76,9 +76,9 @@ export SETUP_SLACK_MARGIN = 0.5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
-# The clock trunks are routed at the end of global routing (repair.tcl ends
-# with flow/route/trunk_route.tcl) and held as fixed wiring through detailed
-# routing and its antenna repairs.
+# The clock trunks are routed after global routing, in a session of their own
+# (the Makefile's grt target runs flow/route/trunk_pass.tcl), and held as
+# fixed wiring through detailed routing and its antenna repairs.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_detail_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl

@@ -48,6 +48,3 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
 
 estimate_parasitics -global_routing
 ::grt_figures after
-
-# the clock trunks, routed ahead of the signals on Metal4 and Metal5
-source $::env(LIDAR_FLOW_DIR)/route/trunk_route.tcl

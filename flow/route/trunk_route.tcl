@@ -12,10 +12,12 @@ source $::env(LIDAR_FLOW_DIR)/route/trunk_guides.tcl
 # (flow/route/trunk_hold.tcl), since it tore 202 trunks up when it could
 # reroute them (trial t5).
 #
-# This runs at the end of global routing, not before detailed routing. A second
-# detailed_route in the same session as this pass stalled in its first
-# iteration, while the same database routed at the usual pace in a session
-# of its own.
+# This runs in a session of its own between global and detailed routing
+# (flow/route/trunk_pass.tcl). A second detailed_route in the same session as
+# this pass stalled in its first iteration. Run at the end of the global
+# routing session instead (run r13), the pass left 408 faults on 222 trunk
+# nets, on Metal2/3 off their pins, where the same pass on the same database
+# in a session of its own left none (trial t12).
 set block [ord::get_db_block]
 set parked {}
 foreach net [$block getNets] {
@@ -37,11 +39,10 @@ foreach net [$block getNets] {
 }
 puts "trunk routing: guides of [expr {[llength $parked] / 2}] other nets set aside"
 
-set_routing_layers -signal Metal4-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt
 puts "trunk routing: [drt::detailed_route_num_drvs] violations left by the trunk pass"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 foreach {net guides} $parked {
   foreach guide $guides {
