@@ -388,13 +388,20 @@ block is not handed off as closed. The miss stands in ``signoff/pending`` with i
 item               figure                             meaning for the chip
 ================== ================================== =========================================
 trunk report       275 of 681 trunk nets have wire    nothing at the boundary. The insertion
-                   on Metal2 or Metal3 beyond their   delays above include these wires. The
-                   pin access (556 faults, runs r10   flow after release 1.0 routes the
-                   and r12)                           trunks first and holds them; its
-                                                      signal route passed the report and
-                                                      sign-off's routing check (trial t10)
-                                                      but has not run whole. Its layout
-                                                      will change the views.
+                   on Metal2 or Metal3 beyond their   delays above include these wires. Run
+                   pin access (556 faults, runs r10   r13 held the trunks through the whole
+                   and r12)                           flow and passed sign-off's routing
+                                                      check, but its trunk pass left 408
+                                                      faults; the pass in a session of its
+                                                      own left none on r13's databases
+                                                      (trials t12, t13) and has not run
+                                                      whole. Its layout will change the
+                                                      views.
+views              release 1.0's views are            the views of release 1.0 use
+                   committed; the scripts since       ``write_timing_model``'s values, which
+                   then build late and early models   are optimistic on setup and hold (see
+                   with measured arcs, and a LEF      Views); the next whole run's views
+                   with antenna areas                 replace them
 ================== ================================== =========================================
 
 Not run on this layout: the kit deck's extra DRC rule sets (the main rule set

@@ -23,6 +23,7 @@ r08   ECO, routed, GDS     +0.044         0              +0.066         0       
 r09   ECO x2, routed, GDS  +0.045         0              +0.066         0          0     62.4%        1,855,623
 r10   ECO x2, routed, GDS  +0.088         0              +0.066         0          0     62.5%        1,859,308
 r12   release 1.0          +0.088         0              +0.066         0          0     62.5%        1,859,308
+r13   ECO x2, routed, GDS  +0.127         0              +0.066         0          0     62.5%        1,859,067
 ===== ==================== ============== ============== ============== ========== ===== ============ ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -40,7 +41,10 @@ through detailed routing (trials, and the flow on r10's global-route
 database; trunk report passed, sign-off's routing check failed, reverted;
 later trials t8 to t10 on its databases), r12 release 1.0, ``make signoff``
 and ``signoff run --release`` from a clean clone of d6600be, the same layout
-as r10 to the figure. The
+as r10 to the figure, r13 the held trunks in a whole ``make signoff`` at
+19f6af2 (routing check passed, trunk report failed on the trunk pass, which
+then moved to a session of its own, trials t12 and t13; sign-off failed on
+the committed views only). The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and

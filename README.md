@@ -28,14 +28,21 @@ trunk report fails, with 275 of the 681 trunk nets carrying short pieces of
 wire on Metal2/3 near their pins (556 faults), after four tries. It stands
 in `signoff/pending` with its figure.
 
-After the release, the cause of the fourth try's failure was found: the
-hold that keeps the trunks fixed through detailed routing did not copy the
-router's patches. The flow at HEAD holds the trunks with their patches and
-with obstructions that keep the rule's spacing. On the fourth try's
-databases this route converged to 0 violations with the trunks unchanged,
-the trunk report passed with 0 faults and sign-off's routing check passed
-(trial t10, in the r11 record). That flow has not yet run as a whole
-`make signoff`, so the views in `views/` are still release 1.0's.
+After the release, run r13 (`runs/r13_trunk_hold_whole_run.rst`) ran the
+trunk hold of the fifth try as a whole `make signoff` from a clean clone of
+19f6af2. The hold kept the trunks unchanged through detailed routing, the
+antenna rounds and both ECO rounds, with no other net within the rule's
+spacing, and sign-off's routing check passed. But the trunk pass itself,
+run at the end of the global-routing session, had left 408 faults on 222
+nets. Run by hand in a session of its own, the same pass left none (trial
+t12), so HEAD runs it that way: `make grt` from r13's clock-tree database
+gave 0 faults (trial t13). r13's sign-off failed on one check only, the
+committed views, which are still release 1.0's. Since r13, `make handoff`
+also writes antenna areas into the LEF and a late and an early timing model
+for each corner with every port arc measured on the flat layout, so the
+committed views no longer match what HEAD builds. They will be replaced
+from the next whole run. Until then sign-off's `rebuilt` check fails at
+HEAD.
 
 ## Targets and results
 
@@ -51,7 +58,7 @@ unchanged.
 | hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.159 ns at slow, both modes | r10, r12 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of the r10 layout (4070bab); r12 rebuilt them byte for byte | r10, r12 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of the r10 layout (4070bab); r12 rebuilt them byte for byte; r13's layout and HEAD's view scripts differ from them (`rebuilt` fails) | r10, r12, r13 |
 | release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r12 |
 | size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,808 placed cells in all | r04, r10, r12 |
 | outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% | r04, r09 |
@@ -59,7 +66,7 @@ unchanged.
 | routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10, r12 |
 | transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10, r12 |
 | clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10, r12 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Held trunks: 0 faults through both ECO rounds, but routing check failed (r11); with patches and spacing obstructions, signal route alone: 0 faults, routing check passes (t10) | r10, r11, r12, t10 |
+| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Held trunks: 0 faults through both ECO rounds, but routing check failed (r11); with patches and spacing obstructions, whole run: routing check passes and the trunks stay as the trunk pass left them, but that pass, in the global-routing session, left 408 faults on 222 nets (r13); the pass in a session of its own: 0 faults (t12, t13) | r10, r11, r12, r13, t13 |
 | static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10, r12 |
 | power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10, r12 |
 | scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10, r12 |
@@ -155,7 +162,8 @@ after reset (`make xcheck`), the clock trunk report (`make trunk-report`),
 the slew at every clock-tree pin at each corner and mode (`make clock-slew`,
 limit 0.4 ns) and the insertion delay at the port registers
 (`make port-clocks`, a report). Each own check has a `-bad` target that plants
-a fault and passes only if the check fails on it. These checks also need
+a fault and passes only if the check fails on it, and so does the reading of
+the abstract's antenna areas (`make handoff-read-bad`). These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
 
 Times of run r12 (`make signoff NUM_CORES=12` from a clean clone, trials on
@@ -163,7 +171,9 @@ Times of run r12 (`make signoff NUM_CORES=12` from a clean clone, trials on
 clock tree 11 min, global routing with its repair 18 min, detailed routing
 52 min, the ECO rounds 29 and 30 min with 6 to 7 min of final report each,
 hand-off views 7 min, sign-off 22 min and the own checks 12 min. Run r10,
-with trials on 4 threads beside it, took 4 h 10 min.
+with trials on 4 threads beside it, took 4 h 10 min, and run r13, with the
+trunk pass and hold, 3 h 50 min. The timing models of HEAD's `make handoff`
+take about 12 min a corner, three corners side by side.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
