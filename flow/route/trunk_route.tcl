@@ -39,10 +39,19 @@ foreach net [$block getNets] {
 }
 puts "trunk routing: guides of [expr {[llength $parked] / 2}] other nets set aside"
 
+# The block stores its routing layers and the later detailed routes read
+# them, so the signal layers go back after the pass. Left at Metal4 (trial
+# t14), the signal route crawled: 10% of its first iteration in 29 minutes.
+set tech [ord::get_db_tech]
+set signal_layers [lmap level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] {
+  [$tech findRoutingLayer $level] getName
+}]
 set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt
 puts "trunk routing: [drt::detailed_route_num_drvs] violations left by the trunk pass"
+set_routing_layers -signal [join $signal_layers -] -clock Metal4-Metal5
+puts "trunk routing: signal layers [join $signal_layers -] again"
 
 foreach {net guides} $parked {
   foreach guide $guides {
