@@ -393,9 +393,10 @@ trunk report       275 of 681 trunk nets have wire    nothing at the boundary. T
                    and r12)                           flow and passed sign-off's routing
                                                       check, but its trunk pass left 408
                                                       faults; the pass in a session of its
-                                                      own left none on r13's databases
-                                                      (trials t12, t13) and has not run
-                                                      whole. Its layout will change the
+                                                      own left none on r13's databases,
+                                                      also after the signal route
+                                                      (trials t12, t13, t14b), and has
+                                                      not run whole. Its layout will change the
                                                       views.
 views              release 1.0's views are            the views of release 1.0 use
                    committed; the scripts since       ``write_timing_model``'s values, which

@@ -130,6 +130,21 @@ the same pin access, and both routers ended with 0 violations.
   The hold then counted 21,821 shapes with 6,478 patches and 14,479
   obstructions, the figures of trial t10.
 
+* Trial t14: ``make route NUM_CORES=6`` on t13's database. The signal
+  route crawled: 10% of its first iteration in 29 min, where r13's took
+  27 s. The pass had set the block's signal layers to Metal4 and Metal5 for
+  itself, the block stores them, and the flow's detailed routes read them
+  from there. Inside the global-routing session the pass had put them back
+  before the database was written; the session of its own dropped that.
+  Commit 8269604 records the layers before the pass and sets them again
+  after it. t14 was stopped.
+* Trial t14b: t13's database with the layers set back as 8269604 does, then
+  ``make route NUM_CORES=12`` (35 min). The held signal route went 12,900,
+  3,003, 2,634, 8 and 0 violations, as r13's did, and two antenna rounds
+  left 0 antenna violations. On that routed base layout the trunk report
+  passed: 681 trunk nets, 0 faults, 0 close pairs. The ECO rounds, sign-off
+  and the views were not run on it.
+
 Not yet run: a whole ``make signoff`` with the pass in its own session.
 
 Views

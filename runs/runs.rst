@@ -9,22 +9,22 @@ tree. Utilization is cells, buffers and macros over the core, and area is
 the flow's design area of the same cells (at synthesis, logic cells and
 macros without buffers), where the run's reports give it.
 
-===== ==================== ============== ============== ============== ========== ===== ============ ==========
-run   stage reached        WNS (ns)       TNS (ns)       hold WNS (ns)  overflow   DRC   utilization area (um2)
-===== ==================== ============== ============== ============== ========== ===== ============ ==========
-r01   synthesis            --             --             --             --         --    52.25% plan  1,496,475
-r02   detailed placement   -6.506         -4,377.9       -0.233         --         --    58%          --
-r03   placement, repaired  -0.062         -0.476         -0.218         0 (trial)  --    59%          --
-r04   placement, repaired  -0.061         -0.158         -0.187         --         --    57%          --
-r05   clock tree, GRT      -0.094         -0.227         +0.054         0          --    62%          1,851,900
-r06   routed, GDS          -0.757         -69.5          -0.180         0          0     62%          1,852,009
-r07   routed, GDS          -0.262         -0.753         -0.034         0          0     62%          1,849,178
-r08   ECO, routed, GDS     +0.044         0              +0.066         0          0     62%          1,851,858
-r09   ECO x2, routed, GDS  +0.045         0              +0.066         0          0     62.4%        1,855,623
-r10   ECO x2, routed, GDS  +0.088         0              +0.066         0          0     62.5%        1,859,308
-r12   release 1.0          +0.088         0              +0.066         0          0     62.5%        1,859,308
-r13   ECO x2, routed, GDS  +0.127         0              +0.066         0          0     62.5%        1,859,067
-===== ==================== ============== ============== ============== ========== ===== ============ ==========
+===== ==================== ============== ============== ============== ========== ===== ============= ==========
+run   stage reached        WNS (ns)       TNS (ns)       hold WNS (ns)  overflow   DRC   utilization   area (um2)
+===== ==================== ============== ============== ============== ========== ===== ============= ==========
+r01   synthesis            --             --             --             --         --    52.25% plan   1,496,475
+r02   detailed placement   -6.506         -4,377.9       -0.233         --         --    58%           --
+r03   placement, repaired  -0.062         -0.476         -0.218         0 (trial)  --    59%           --
+r04   placement, repaired  -0.061         -0.158         -0.187         --         --    57%           --
+r05   clock tree, GRT      -0.094         -0.227         +0.054         0          --    62%           1,851,900
+r06   routed, GDS          -0.757         -69.5          -0.180         0          0     62%           1,852,009
+r07   routed, GDS          -0.262         -0.753         -0.034         0          0     62%           1,849,178
+r08   ECO, routed, GDS     +0.044         0              +0.066         0          0     62%           1,851,858
+r09   ECO x2, routed, GDS  +0.045         0              +0.066         0          0     62.4%         1,855,623
+r10   ECO x2, routed, GDS  +0.088         0              +0.066         0          0     62.5%         1,859,308
+r12   release 1.0          +0.088         0              +0.066         0          0     62.5%         1,859,308
+r13   ECO x2, routed, GDS  +0.127         0              +0.066         0          0     62.5%         1,859,067
+===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
 placement, r04 placement of the reworked RTL, r05 clock trees and global

@@ -35,8 +35,10 @@ antenna rounds and both ECO rounds, with no other net within the rule's
 spacing, and sign-off's routing check passed. But the trunk pass itself,
 run at the end of the global-routing session, had left 408 faults on 222
 nets. Run by hand in a session of its own, the same pass left none (trial
-t12), so HEAD runs it that way: `make grt` from r13's clock-tree database
-gave 0 faults (trial t13). r13's sign-off failed on one check only, the
+t12), so HEAD runs it that way, and puts the signal routing layers back
+after it. From r13's clock-tree database, `make grt` and `make route` at
+HEAD gave a routed base layout whose trunk report passed with 0 faults
+(trials t13 and t14b). r13's sign-off failed on one check only, the
 committed views, which are still release 1.0's. Since r13, `make handoff`
 also writes antenna areas into the LEF and a late and an early timing model
 for each corner with every port arc measured on the flat layout, so the
@@ -66,7 +68,7 @@ unchanged.
 | routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10, r12 |
 | transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10, r12 |
 | clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10, r12 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Held trunks: 0 faults through both ECO rounds, but routing check failed (r11); with patches and spacing obstructions, whole run: routing check passes and the trunks stay as the trunk pass left them, but that pass, in the global-routing session, left 408 faults on 222 nets (r13); the pass in a session of its own: 0 faults (t12, t13) | r10, r11, r12, r13, t13 |
+| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Held trunks: 0 faults through both ECO rounds, but routing check failed (r11); with patches and spacing obstructions, whole run: routing check passes and the trunks stay as the trunk pass left them, but that pass, in the global-routing session, left 408 faults on 222 nets (r13); the pass in a session of its own: 0 faults after the trunk pass and after the held signal route (t12, t13, t14b) | r10, r11, r12, r13, t14b |
 | static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10, r12 |
 | power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10, r12 |
 | scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10, r12 |
