@@ -142,8 +142,11 @@ the same pin access, and both routers ended with 0 violations.
   ``make route NUM_CORES=12`` (35 min). The held signal route went 12,900,
   3,003, 2,634, 8 and 0 violations, as r13's did, and two antenna rounds
   left 0 antenna violations. On that routed base layout the trunk report
-  passed: 681 trunk nets, 0 faults, 0 close pairs. The ECO rounds, sign-off
-  and the views were not run on it.
+  passed: 681 trunk nets, 0 faults, 0 close pairs. ``signoff run --only
+  routing`` on it passed 6 of 6 items (417 s); its note says that it holds
+  nets with a non-default rule to the LEF's spacing, which is why the trunk
+  report measures the rule's. The final report, the ECO rounds, the rest of
+  sign-off and the views were not run on it.
 
 Not yet run: a whole ``make signoff`` with the pass in its own session.
 
