@@ -26,7 +26,9 @@ HANDOFF_FILES := $(HANDOFF)/lidar_seg.gds $(HANDOFF)/lidar_seg.lef \
   $(HANDOFF)/grade/grade.py $(HANDOFF)/grade/grade.tcl $(HANDOFF)/grade/grade.mk \
   $(HANDOFF)/trunk_report.txt
 
-.PHONY: handoff views handoff-read handoff-read-bad
+.PHONY: handoff views handoff-read handoff-read-bad handoff-pair handoff-pair-bad
+# Views that pattern rules make are kept, also when a check alone asked for them.
+.SECONDARY: $(HANDOFF_FILES)
 
 handoff: eco
 	$(MAKE) --no-print-directory -j 3 $(HANDOFF_FILES)
@@ -171,3 +173,56 @@ handoff-read-bad:
 	@grep -qF "1 input pins without gate area: rst_n" $(HANDOFF)/bad/read_lef.log \
 	  || { echo "read_lef failed, but not on rst_n alone"; tail -n 5 $(HANDOFF)/bad/read_lef.log; exit 1; }
 	@echo "read_lef failed on the abstract without antenna areas on rst_n"
+
+# The built models against the flat layout at each corner: every pin's setup
+# and hold slack under one set of port constraints, flat and through the models
+# in a chip netlist, one corner a session on each side.
+PAIR := $(HANDOFF)/pair
+# The tables are measured from an ideal ramp at the pin, while the chip's timer
+# drives the block's input wire from a cell: on the longest input wires
+# (ret_data[33] to [37]) the two differ by up to 0.013 ns of hold at slow.
+PAIR_TOLERANCE := 0.015
+PAIR_ENV = LIDAR_CORNER=$* LIDAR_PAIR_PLAN=$(PAIR)/plan.txt
+
+$(PAIR)/plan.txt: $(HANDOFF)/liberty/lidar_seg_slow.lib $(HANDOFF)/netlist/lidar_seg.v flow/handoff/pair.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/pair.py plan --lib $< --netlist $(HANDOFF)/netlist/lidar_seg.v --plan $@ --wrapper $(PAIR)/chip.v
+
+$(PAIR)/flat_%.tsv: $(HANDOFF)/spef/lidar_seg_%.spef $(PAIR)/plan.txt flow/handoff/pair.tcl flow/sdc/func.sdc $(GRADE)/grade.tcl
+	$(PAIR_ENV) LIDAR_PAIR_SIDE=flat LIDAR_ODB=$$(cat $(HANDOFF_SOURCE))/layout/final.odb LIDAR_SPEF=$< LIDAR_PAIR_OUT=$@.part \
+	  $(OPENROAD) -log $(PAIR)/flat_$*.log flow/handoff/pair.tcl </dev/null >/dev/null || { tail -n 5 $(PAIR)/flat_$*.log; exit 1; }
+	mv $@.part $@
+
+$(PAIR)/model_%.tsv: $(HANDOFF)/liberty/lidar_seg_%.lib $(HANDOFF)/liberty/lidar_seg_%_min.lib $(PAIR)/flat_%.tsv flow/handoff/pair.tcl
+	$(PAIR_ENV) LIDAR_PAIR_SIDE=model LIDAR_LATE=$< LIDAR_EARLY=$(HANDOFF)/liberty/lidar_seg_$*_min.lib \
+	  LIDAR_WRAPPER=$(PAIR)/chip.v LIDAR_PAIR_CLOCKS=$(PAIR)/flat_$*.tsv LIDAR_PAIR_OUT=$@.part LIDAR_GRADE_TCL=$(GRADE)/grade.tcl \
+	  sta -no_init -no_splash -exit flow/handoff/pair.tcl </dev/null > $(PAIR)/model_$*.log 2>&1 || { tail -n 5 $(PAIR)/model_$*.log; exit 1; }
+	mv $@.part $@
+
+handoff-pair: $(foreach corner,$(HANDOFF_CORNERS),$(PAIR)/flat_$(corner).tsv $(PAIR)/model_$(corner).tsv)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  python3 flow/handoff/pair.py compare --flat $(PAIR)/flat_$$corner.tsv --model $(PAIR)/model_$$corner.tsv \
+	    --corner $$corner --tolerance $(PAIR_TOLERANCE) || status=1; \
+	done; exit $$status
+
+# The late slow model with lbl_valid's rising clock to output 0.05 ns later must fail there.
+handoff-pair-bad: $(PAIR)/flat_slow.tsv
+	@mkdir -p $(PAIR)/bad
+	awk '/^    pin\("lbl_valid"\) \{$$/ {pin = 1} pin && /cell_rise/ {rise = 1} \
+	  pin && rise && /values\("/ {n = split($$0, part, "\""); split(part[2], value, ","); text = ""; \
+	    for (i = 1; i <= length(value); i++) text = text (i > 1 ? "," : "") sprintf("%.5f", value[i] + 0.05); \
+	    sub(/values\("[^"]*"/, "values(\"" text "\""); pin = 0; rise = 0; planted = 1} \
+	  {print} END {if (!planted) exit 1}' $(HANDOFF)/liberty/lidar_seg_slow.lib > $(PAIR)/bad/lidar_seg_slow.lib
+	@LIDAR_CORNER=slow LIDAR_PAIR_PLAN=$(PAIR)/plan.txt LIDAR_PAIR_SIDE=model LIDAR_LATE=$(PAIR)/bad/lidar_seg_slow.lib \
+	  LIDAR_EARLY=$(HANDOFF)/liberty/lidar_seg_slow_min.lib LIDAR_WRAPPER=$(PAIR)/chip.v LIDAR_PAIR_CLOCKS=$(PAIR)/flat_slow.tsv \
+	  LIDAR_PAIR_OUT=$(PAIR)/bad/model_slow.tsv LIDAR_GRADE_TCL=$(GRADE)/grade.tcl \
+	  sta -no_init -no_splash -exit flow/handoff/pair.tcl </dev/null > $(PAIR)/bad/model_slow.log 2>&1 \
+	  || { tail -n 5 $(PAIR)/bad/model_slow.log; exit 1; }
+	@if python3 flow/handoff/pair.py compare --flat $(PAIR)/flat_slow.tsv --model $(PAIR)/bad/model_slow.tsv \
+	    --corner slow --tolerance $(PAIR_TOLERANCE) > $(PAIR)/bad/compare.txt; then \
+	  echo "the pair check passed a model with lbl_valid 0.05 ns late"; exit 1; \
+	fi
+	@grep "fault:" $(PAIR)/bad/compare.txt
+	@test "$$(grep -c 'fault:' $(PAIR)/bad/compare.txt)" = 1 && grep -q "fault: lbl_valid max" $(PAIR)/bad/compare.txt \
+	  || { echo "the pair check failed, but not on lbl_valid's setup alone"; exit 1; }
+	@echo "the pair check failed on the model with lbl_valid 0.05 ns late"

@@ -27,6 +27,7 @@ step() {
 step handoff make --no-print-directory handoff
 step signoff signoff run signoff/lidar_seg.toml -j "$jobs" --out build/signoff
 step handoff_read make --no-print-directory handoff-read
+step handoff_pair make --no-print-directory handoff-pair
 step targets make --no-print-directory check-final
 step scan_shift make --no-print-directory scan-shift
 step xcheck make --no-print-directory xcheck
@@ -36,6 +37,7 @@ step port_clocks make --no-print-directory port-clocks
 
 # each own check fails on its planted fault
 step handoff_read_bad make --no-print-directory handoff-read-bad
+step handoff_pair_bad make --no-print-directory handoff-pair-bad
 step scan_shift_bad make --no-print-directory scan-shift-bad
 step xcheck_bad make --no-print-directory xcheck-bad
 step trunk_report_bad make --no-print-directory trunk-report-bad

@@ -47,6 +47,7 @@ foreach port [get_ports *] {
 set outputs {}
 set inputs {}
 set trees {}
+set transitions {}
 set channel [open $work/plan.txt]
 foreach line [split [string trim [read $channel]] \n] {
   set rest [lassign $line kind pin]
@@ -61,6 +62,9 @@ foreach line [split [string trim [read $channel]] \n] {
     }
     clock {
       lappend trees $pin
+    }
+    transitions {
+      set transitions [concat $pin $rest]
     }
   }
 }
@@ -105,28 +109,41 @@ dict for {load pairs} $outputs {
   }
 }
 
-# setup and hold at the input pins
+# setup and hold at the input pins, over the pin's transition
 # Each input is timed from a zero delay on its own clock, without the port
 # budgets, the clock uncertainty or the bound on rst_n, so that an arc is the
 # pin's own requirement: setup is the period less the slack, hold the negated
-# slack.
+# slack. The constraints set no driving cell here, so the pins take each
+# transition of the tables in turn, and the chip's driver counts only once, in
+# the chip's own timing.
+if {[llength $transitions] == 0} {
+  utl::error FLW 1004 "the plan lists no input transitions"
+}
 set_clock_uncertainty 0 [all_clocks]
 unset_path_exceptions -from [get_ports rst_n]
 foreach entry $inputs {
   lassign $entry pin clock check
-  set port [dict get $ports $pin]
-  set_input_delay 0 -clock [get_clocks $clock] $port
-  set period [get_property [get_clocks $clock] period]
-  foreach edge {rise fall} {
+  set_input_delay 0 -clock [get_clocks $clock] [dict get $ports $pin]
+}
+set data_inputs [all_inputs -no_clocks]
+foreach transition $transitions {
+  set_input_transition $transition $data_inputs
+  foreach entry $inputs {
+    lassign $entry pin clock check
+    set port [dict get $ports $pin]
+    set period [get_property [get_clocks $clock] period]
     set analysis [expr {$check eq "setup" ? "max" : "min"}]
-    set ends [find_timing_paths -path_delay $analysis -${edge}_from $port -to [get_clocks $clock]]
-    if {[llength $ends] == 0} {
-      continue
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -path_delay $analysis -${edge}_from $port -to [get_clocks $clock]]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      set slack [ns [[lindex $ends 0] slack]]
+      puts $measured [format "%s %s %s %s %s %.6f" $check $pin $clock $edge $transition \
+        [expr {$check eq "setup" ? $period - $slack : -$slack}]]
     }
-    set slack [ns [[lindex $ends 0] slack]]
-    puts $measured [format "%s %s %s %s %.6f" $check $pin $clock $edge \
-      [expr {$check eq "setup" ? $period - $slack : -$slack}]]
   }
+  puts "model: setup and hold measured at an input transition of $transition ns"
 }
 close $measured
 
@@ -160,7 +177,9 @@ proc finish {source target corner analysis} {
     " * They are inside the arcs, so the chip derates this cell no further." \
     " * Clock to output: $paths, at each load." \
     " * Setup and hold: from a zero input delay on the pin's clock, without clock" \
-    " * uncertainty. Clock tree paths: the earliest and latest register clock pin." \
+    " * uncertainty, over the transition at the pin. Clock tree paths: the" \
+    " * earliest and latest register clock pin. The clock pins are timed at zero" \
+    " * transition, and the chip's driver on each pin is the chip's to time." \
     " * The scan shift mode is not modelled." \
     " */"]
   if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts]} {
@@ -185,4 +204,7 @@ proc finish {source target corner analysis} {
 }
 finish $work/late.lib $::env(LIDAR_LIBERTY) $corner late
 finish $work/early.lib $::env(LIDAR_LIBERTY_MIN) $corner early
-file delete -force $work
+# LIDAR_MODEL_KEEP keeps the raw model and the measurements for a look.
+if {![info exists ::env(LIDAR_MODEL_KEEP)]} {
+  file delete -force $work
+}

@@ -20,6 +20,13 @@ OUTPUT_TABLES = {"cell_rise": ("arrival", "rise"), "cell_fall": ("arrival", "fal
 CHECK_TABLES = {"rise_constraint": "rise", "fall_constraint": "fall"}
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 TREES = {"min_clock_tree_path": "min", "max_clock_tree_path": "max"}
+SCALAR = re.compile(r"^(\s*)(\w+)\(scalar\) \{$")
+TEMPLATE = re.compile(r"^(\s*)lu_table_template\((\w+)\) \{$")
+
+# Setup and hold run over the transition at the input pin, at the points of
+# the kit's own index of input transitions.
+TRANSITIONS = ("0.0186", "0.0966", "0.174", "0.3294", "0.6408", "1.263", "2.5074")
+CHECK_TEMPLATE = "constraint_template"
 
 
 def fail(message):
@@ -100,7 +107,8 @@ def splice(raw, measured, early, library):
                     else (quantity, pin, load, analysis, edge) for load in loads_of(index)]
             label = f"{quantity} {analysis}"
         elif kind in CHECKS:
-            keys = [(CHECKS[kind], pin, related, CHECK_TABLES[table])]
+            keys = [(CHECKS[kind], pin, related, CHECK_TABLES[table], transition)
+                    for transition in TRANSITIONS]
             label = CHECKS[kind]
         else:
             keys = [("tree", pin, TREES[kind], "rise" if table == "cell_rise" else "fall")]
@@ -111,11 +119,21 @@ def splice(raw, measured, early, library):
         prefix, old, suffix = VALUES.match(lines[number]).groups()
         old_values = [float(value) for value in old.split(",")]
         new_values = [measured[key] for key in keys]
-        if len(old_values) != len(new_values):
+        if len(old_values) != len(new_values) and kind not in CHECKS:
             fail(f"{pin}: {table} has {len(old_values)} values for {len(new_values)} loads")
         for before, after in zip(old_values, new_values):
             changes[label] = max(changes[label], abs(after - before), key=abs)
         lines[number] = prefix + ",".join(f"{value:.5f}" for value in new_values) + suffix
+        if kind in CHECKS:
+            # write_timing_model gives each check one value; it becomes a table
+            # over the input pin's transition.
+            header = SCALAR.match(lines[number - 1])
+            if not header or header.group(2) != table or len(old_values) != 1:
+                fail(f"{pin}: {table} is not the scalar that was expected")
+            lines[number - 1] = f"{header.group(1)}{table}({CHECK_TEMPLATE}) {{"
+            indent = prefix[:len(prefix) - len(prefix.lstrip())]
+            lines[number] = (f'{indent}index_1("{", ".join(TRANSITIONS)}");\n'
+                             + prefix + ",".join(f"{value:.5f}" for value in new_values) + suffix)
         used.update(keys)
     if not used:
         fail("the model has no port arcs")
@@ -135,6 +153,19 @@ def splice(raw, measured, early, library):
             cleared += 1
     if cleared == 0:
         fail("no output pin capacitance found")
+
+    # the checks' template, after the model's own
+    starts = [number for number, line in enumerate(lines) if TEMPLATE.match(line)]
+    if len(starts) != 1:
+        fail(f"{len(starts)} table templates in the model, one expected")
+    end = next((number for number in range(starts[0], len(lines)) if lines[number].strip() == "}"), None)
+    if end is None:
+        fail("the model's table template does not end")
+    indent = TEMPLATE.match(lines[starts[0]]).group(1)
+    lines[end] += (f"\n{indent}lu_table_template({CHECK_TEMPLATE}) {{\n"
+                   f"{indent}  variable_1 : constrained_pin_transition;\n"
+                   f'{indent}  index_1("{", ".join(TRANSITIONS)}");\n'
+                   f"{indent}}}")
     lines[0] = re.sub(r"^library \(\w+\)", f"library ({library})", lines[0])
     return lines, changes
 
@@ -157,6 +188,7 @@ def main():
     if args.command == "plan":
         entries = plan(raw)
         with open(args.out, "w") as out:
+            out.write(" ".join(("transitions",) + TRANSITIONS) + "\n")
             for entry in entries:
                 out.write(" ".join(entry) + "\n")
         counts = collections.Counter(entry[0] for entry in entries)

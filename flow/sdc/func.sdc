@@ -49,12 +49,12 @@ set_max_transition $::grade(max_transition) [current_design]
 set_max_transition $::grade(max_clock_transition) -clock_path [all_clocks]
 
 # drivers and loads
-# The timing models leave the clock drivers to the chip, which drives these pins
-# with its own tree.
+# The timing models leave every driver to the chip, which drives the clock pins
+# with its own tree; their setup and hold tables run over the pin's transition.
 if {![info exists ::env(LIDAR_TIMING_MODEL)]} {
   set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 }
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.030 [all_outputs]
 set_load 0.060 [get_ports {obj_valid obj_data[*]}]
 
