@@ -343,12 +343,13 @@ cells at slow) are inside every arc, so the chip must not derate the
 on its instance.
 
 The models come from an OpenROAD session for each corner, with that corner's
-libraries, sign-off's parasitics and the functional constraints, minus the
-driving cell on the clock ports, since the chip's own tree drives those pins.
-``write_timing_model`` gives the pins, their capacitances and the set of
-arcs. Its values ignore the derates and differ from the block's flat timing
-by a few tenths of a ns, so every value is measured again by OpenSTA on the
-flat layout and replaced (``flow/handoff/port_arcs.py``):
+libraries, sign-off's parasitics and the functional constraints without any
+driving cell: the chip's own tree drives the clock pins, and the chip's own
+cells the data inputs. ``write_timing_model`` gives the pins, their
+capacitances and the set of arcs. Its values ignore the derates and differ
+from the block's flat timing by a few tenths of a ns, so every value is
+measured again by OpenSTA on the flat layout and replaced
+(``flow/handoff/port_arcs.py``):
 
 * clock to output: the arrival at the pin from the clock pin's edge, and its
   slew, at each load of the table (the parasitics are read again after each
@@ -356,18 +357,57 @@ flat layout and replaced (``flow/handoff/port_arcs.py``):
   reads them). The tables hold the block's own wire, so the output pins have
   no capacitance;
 * setup and hold: from a zero input delay on the pin's clock, with no clock
-  uncertainty and no port budget. Setup is the period less the slack, and
-  hold the negated slack;
+  uncertainty and no port budget, at each of the seven input transitions of
+  the kit's own index (0.0186 to 2.5074 ns) on the data pin. Setup is the
+  period less the slack, and hold the negated slack. The input pin's
+  capacitance is its whole net inside the block, so the chip's driver sees
+  the block's wire as a lumped load;
 * clock tree paths: the earliest and the latest arrival at a register clock
   pin of that clock.
 
+Every arc is measured at five transitions of the clock pin, 0.0186 ns and
+every 0.1 ns up to the clock limit of 0.4 ns, since the chip's edge at the
+pin sets the delay of the block's first tree buffer and with it every arc.
+The clock to output tables run over the clock pin's transition and the load,
+setup and hold over the data and the clock pin's transitions, and the clock
+tree paths over the clock pin's transition.
+
 On the release 1.0 layout of run r12 at slow (trial t11, this step run by
-hand before the views were rebuilt), the measured values differ from ``write_timing_model``'s by a
-median of +0.15 ns on setup arcs and +0.19 ns on hold arcs, +0.12 ns on late
-and -0.31 ns on early clock to output, and up to +0.19 ns on the clock tree
-paths. The earlier models, which used those values as they came and one
-table for both kinds of path, were optimistic for the chip on setup and on
-hold.
+hand before the views were rebuilt), the measured values differ from
+``write_timing_model``'s by a median of +0.15 ns on setup arcs and +0.19 ns
+on hold arcs, +0.12 ns on late and -0.31 ns on early clock to output, and up
+to +0.19 ns on the clock tree paths. The release 1.0 models, which used those
+values as they came and one table for both kinds of path, were optimistic
+for the chip on setup and on hold.
+
+``make handoff-pair`` checks the models against the flat layout at each
+corner. It times every port under one set of constraints (a zero delay on
+the pin's clock, an ``sg13g2_buf_4`` on each data input, 0.05 pF on each
+output and 0.25 ns on the clock pins, both between points of the tables),
+once flat on the layout in OpenROAD and once through the late and early
+models in a chip netlist that wires the ports through, in OpenSTA, one
+corner a session on each side. Each pin's setup and hold slack must agree
+within 0.020 ns; ``make handoff-pair-bad`` moves ``lbl_valid``'s clock to
+output 0.05 ns later and must fail there alone.
+
+On the layout of run r13 (trial t15), with the clock pins at zero transition,
+models with scalar setup and hold arcs measured from the constraints'
+``sg13g2_buf_4`` missed by up to 0.074 ns on the inputs at slow, since the
+chip's timer counts its driver once more. With tables over the data pin's
+transition the largest gap was 0.013 ns of hold at slow (0.009 at typical,
+0.007 at fast), on ``ret_data[36]`` and its neighbours, whose wires inside
+the block are the longest of the inputs, and the outputs agreed within
+0.0025 ns. With the clock pins at 0.25 ns and the kit's coarser clock points
+(0.0186, 0.0966, 0.174, 0.3294, 0.6408 ns), slacks moved a median 0.005 ns
+between the models and the flat timing, hence the finer clock points.
+
+Known limits of the models:
+
+* the tables start from an ideal ramp at the pin, while the chip's timer
+  drives the block's wire from a cell; OpenSTA gives the two different wire
+  delays, up to the 0.013 ns of hold above, where the models are optimistic;
+* above 0.4 ns at the clock pins the tables extrapolate;
+* the scan shift mode is not modelled.
 
 The models are built over the kit's libraries, as the grade script selects
 them, while sign-off times the block over the flow platform's copy of an

@@ -180,8 +180,9 @@ handoff-read-bad:
 PAIR := $(HANDOFF)/pair
 # The tables are measured from an ideal ramp at the pin, while the chip's timer
 # drives the block's input wire from a cell: on the longest input wires
-# (ret_data[33] to [37]) the two differ by up to 0.013 ns of hold at slow.
-PAIR_TOLERANCE := 0.015
+# (ret_data[33] to [37]) the two differ by up to 0.013 ns of hold at slow, and
+# the clock transition between table points adds a few ps (trial t15).
+PAIR_TOLERANCE := 0.020
 PAIR_ENV = LIDAR_CORNER=$* LIDAR_PAIR_PLAN=$(PAIR)/plan.txt
 
 $(PAIR)/plan.txt: $(HANDOFF)/liberty/lidar_seg_slow.lib $(HANDOFF)/netlist/lidar_seg.v flow/handoff/pair.py
@@ -209,9 +210,9 @@ handoff-pair: $(foreach corner,$(HANDOFF_CORNERS),$(PAIR)/flat_$(corner).tsv $(P
 handoff-pair-bad: $(PAIR)/flat_slow.tsv
 	@mkdir -p $(PAIR)/bad
 	awk '/^    pin\("lbl_valid"\) \{$$/ {pin = 1} pin && /cell_rise/ {rise = 1} \
-	  pin && rise && /values\("/ {n = split($$0, part, "\""); split(part[2], value, ","); text = ""; \
-	    for (i = 1; i <= length(value); i++) text = text (i > 1 ? "," : "") sprintf("%.5f", value[i] + 0.05); \
-	    sub(/values\("[^"]*"/, "values(\"" text "\""); pin = 0; rise = 0; planted = 1} \
+	  pin && rise && /(values\(|^ *)"[-0-9.,]+"/ {match($$0, /"[^"]*"/); split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
+	    text = ""; for (i = 1; i <= length(value); i++) text = text (i > 1 ? "," : "") sprintf("%.5f", value[i] + 0.05); \
+	    $$0 = substr($$0, 1, RSTART) text substr($$0, RSTART + RLENGTH - 1); planted++; if (/\);/) {pin = 0; rise = 0}} \
 	  {print} END {if (!planted) exit 1}' $(HANDOFF)/liberty/lidar_seg_slow.lib > $(PAIR)/bad/lidar_seg_slow.lib
 	@LIDAR_CORNER=slow LIDAR_PAIR_PLAN=$(PAIR)/plan.txt LIDAR_PAIR_SIDE=model LIDAR_LATE=$(PAIR)/bad/lidar_seg_slow.lib \
 	  LIDAR_EARLY=$(HANDOFF)/liberty/lidar_seg_slow_min.lib LIDAR_WRAPPER=$(PAIR)/chip.v LIDAR_PAIR_CLOCKS=$(PAIR)/flat_slow.tsv \

@@ -64,7 +64,7 @@ foreach line [split [string trim [read $channel]] \n] {
       lappend trees $pin
     }
     transitions {
-      set transitions [concat $pin $rest]
+      dict set transitions $pin $rest
     }
   }
 }
@@ -75,17 +75,31 @@ proc ns {seconds} {
   return [format %.6f [expr {$seconds * 1e9}]]
 }
 
+if {![dict exists $transitions data] || ![dict exists $transitions clock]} {
+  utl::error FLW 1004 "the plan lists no input transitions"
+}
+# Every arc is measured at each transition of the clock pins, which the chip's
+# tree drives.
+set clock_ports [lmap pin $trees {dict get $ports $pin}]
+
 # insertion delay, earliest and latest register clock pin
-foreach pin $trees {
-  set clock_pins [all_registers -clock [get_clocks $pin] -clock_pins]
-  # The clocks have the default waveform, so a falling edge leaves the pin at half the period.
-  foreach edge {rise fall} offset [list 0 [expr {[get_property [get_clocks $pin] period] / 2.0}]] {
-    set early [lmap clock_pin $clock_pins {get_property $clock_pin arrival_min_$edge}]
-    set late [lmap clock_pin $clock_pins {get_property $clock_pin arrival_max_$edge}]
-    puts $measured [format "tree %s min %s %.6f" $pin $edge [expr {[tcl::mathfunc::min {*}$early] - $offset}]]
-    puts $measured [format "tree %s max %s %.6f" $pin $edge [expr {[tcl::mathfunc::max {*}$late] - $offset}]]
+foreach clock_transition [dict get $transitions clock] {
+  set_input_transition $clock_transition $clock_ports
+  foreach pin $trees {
+    set clock_pins [all_registers -clock [get_clocks $pin] -clock_pins]
+    # The clocks have the default waveform, so a falling edge leaves the pin at half the period.
+    foreach edge {rise fall} offset [list 0 [expr {[get_property [get_clocks $pin] period] / 2.0}]] {
+      set early [lmap clock_pin $clock_pins {get_property $clock_pin arrival_min_$edge}]
+      set late [lmap clock_pin $clock_pins {get_property $clock_pin arrival_max_$edge}]
+      puts $measured [format "tree %s min %s %s %.6f" $pin $edge $clock_transition \
+        [expr {[tcl::mathfunc::min {*}$early] - $offset}]]
+      puts $measured [format "tree %s max %s %s %.6f" $pin $edge $clock_transition \
+        [expr {[tcl::mathfunc::max {*}$late] - $offset}]]
+    }
   }
-  puts "model: [llength $clock_pins] register clock pins on $pin"
+}
+foreach pin $trees {
+  puts "model: [llength [all_registers -clock [get_clocks $pin] -clock_pins]] register clock pins on $pin"
 }
 
 # clock to output, at each load of the model's tables
@@ -94,31 +108,32 @@ set output_ports [lmap pin $output_ports {dict get $ports $pin}]
 dict for {load pairs} $outputs {
   set_load $load $output_ports
   read_parasitics
-  foreach pair $pairs {
-    lassign $pair pin clock
-    set port [dict get $ports $pin]
-    foreach analysis {min max} {
-      foreach edge {rise fall} {
-        set ends [find_timing_paths -path_delay $analysis -from [get_clocks $clock] -${edge}_to $port]
-        if {[llength $ends] > 0} {
-          puts $measured "arrival $pin $clock $load $analysis $edge [ns [[lindex $ends 0] data_arrival_time]]"
+  foreach clock_transition [dict get $transitions clock] {
+    set_input_transition $clock_transition $clock_ports
+    foreach pair $pairs {
+      lassign $pair pin clock
+      set port [dict get $ports $pin]
+      foreach analysis {min max} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -path_delay $analysis -from [get_clocks $clock] -${edge}_to $port]
+          if {[llength $ends] > 0} {
+            puts $measured "arrival $pin $clock $load $clock_transition $analysis $edge [ns [[lindex $ends 0] data_arrival_time]]"
+          }
+          puts $measured "slew $pin $load $clock_transition $analysis $edge [get_property $port slew_${analysis}_$edge]"
         }
-        puts $measured "slew $pin $load $analysis $edge [get_property $port slew_${analysis}_$edge]"
       }
     }
   }
+  puts "model: clock to output measured at a load of $load pF"
 }
 
-# setup and hold at the input pins, over the pin's transition
+# setup and hold at the input pins, over the transitions at the pin and at its clock
 # Each input is timed from a zero delay on its own clock, without the port
 # budgets, the clock uncertainty or the bound on rst_n, so that an arc is the
 # pin's own requirement: setup is the period less the slack, hold the negated
 # slack. The constraints set no driving cell here, so the pins take each
 # transition of the tables in turn, and the chip's driver counts only once, in
 # the chip's own timing.
-if {[llength $transitions] == 0} {
-  utl::error FLW 1004 "the plan lists no input transitions"
-}
 set_clock_uncertainty 0 [all_clocks]
 unset_path_exceptions -from [get_ports rst_n]
 foreach entry $inputs {
@@ -126,24 +141,27 @@ foreach entry $inputs {
   set_input_delay 0 -clock [get_clocks $clock] [dict get $ports $pin]
 }
 set data_inputs [all_inputs -no_clocks]
-foreach transition $transitions {
-  set_input_transition $transition $data_inputs
-  foreach entry $inputs {
-    lassign $entry pin clock check
-    set port [dict get $ports $pin]
-    set period [get_property [get_clocks $clock] period]
-    set analysis [expr {$check eq "setup" ? "max" : "min"}]
-    foreach edge {rise fall} {
-      set ends [find_timing_paths -path_delay $analysis -${edge}_from $port -to [get_clocks $clock]]
-      if {[llength $ends] == 0} {
-        continue
+foreach clock_transition [dict get $transitions clock] {
+  set_input_transition $clock_transition $clock_ports
+  foreach transition [dict get $transitions data] {
+    set_input_transition $transition $data_inputs
+    foreach entry $inputs {
+      lassign $entry pin clock check
+      set port [dict get $ports $pin]
+      set period [get_property [get_clocks $clock] period]
+      set analysis [expr {$check eq "setup" ? "max" : "min"}]
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -path_delay $analysis -${edge}_from $port -to [get_clocks $clock]]
+        if {[llength $ends] == 0} {
+          continue
+        }
+        set slack [ns [[lindex $ends 0] slack]]
+        puts $measured [format "%s %s %s %s %s %s %.6f" $check $pin $clock $edge $transition $clock_transition \
+          [expr {$check eq "setup" ? $period - $slack : -$slack}]]
       }
-      set slack [ns [[lindex $ends 0] slack]]
-      puts $measured [format "%s %s %s %s %s %.6f" $check $pin $clock $edge $transition \
-        [expr {$check eq "setup" ? $period - $slack : -$slack}]]
     }
   }
-  puts "model: setup and hold measured at an input transition of $transition ns"
+  puts "model: setup and hold measured at a clock transition of $clock_transition ns"
 }
 close $measured
 
@@ -175,11 +193,11 @@ proc finish {source target corner analysis} {
     [format " * Derates: %.2f early on cells and nets, %.2f late on nets, %.4f late on cells." \
       [expr {2.0 - $late}] $late [expr {$late * $aging}]] \
     " * They are inside the arcs, so the chip derates this cell no further." \
-    " * Clock to output: $paths, at each load." \
+    " * Clock to output: $paths, at each transition of the clock pin and each load." \
     " * Setup and hold: from a zero input delay on the pin's clock, without clock" \
-    " * uncertainty, over the transition at the pin. Clock tree paths: the" \
-    " * earliest and latest register clock pin. The clock pins are timed at zero" \
-    " * transition, and the chip's driver on each pin is the chip's to time." \
+    " * uncertainty, over the transitions at the pin and at its clock pin. Clock" \
+    " * tree paths: the earliest and latest register clock pin, over the clock" \
+    " * pin's transition. The chip's driver on each pin is the chip's to time." \
     " * The scan shift mode is not modelled." \
     " */"]
   if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts]} {

@@ -4,12 +4,15 @@
 # the functional constraints; the model side reads the late and early models
 # under a chip netlist that only wires the ports through. Both then take the
 # same port constraints: a zero delay on each pin's clock, an sg13g2_buf_4 on
-# every data input and one load on every output. The clocks reach the pins at
-# zero transition, as in the models. One corner a session, as sign-off times.
+# every data input, one load on every output and one transition on the clock
+# pins. The load and the transition lie between points of the models' tables,
+# so that their interpolation is checked too. One corner a session, as
+# sign-off times.
 set side $::env(LIDAR_PAIR_SIDE)
 set corner $::env(LIDAR_CORNER)
 source $::env(LIDAR_GRADE_TCL)
 set load 0.050
+set clock_transition 0.25
 
 proc ns {seconds} {
   return [format %.6f [expr {$seconds * 1e9}]]
@@ -79,6 +82,9 @@ if {$side eq "flat"} {
   exit 1
 }
 
+foreach clock [all_clocks] {
+  set_input_transition $clock_transition [get_ports [get_full_name [lindex [get_property $clock sources] 0]]]
+}
 foreach {pin clock} $inputs {
   set_input_delay 0 -clock [get_clocks $clock] [get_ports $pin]
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports $pin]
