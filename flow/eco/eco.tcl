@@ -155,7 +155,17 @@ set loaded 0
 foreach pass {1 2 3 4} {
   repair_design -verbose
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  # repair_timing stops with RSZ-0074 when it rebuffers a net whose global
+  # route reaches only some of its pins (run r14, second round: u_uf/_15863_,
+  # whose load rebuffer9541 the first round added). The pass then repairs
+  # again without buffering, which leaves such nets as they are.
+  if {[catch {repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    ::eco_note "pass $pass: repair_timing stopped ($message), repeated without buffering"
+    repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
