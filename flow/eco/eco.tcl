@@ -147,6 +147,31 @@ proc ::eco_legalize {cells_before} {
   }
 }
 
+# repair_timing stops with RSZ-0074 when one of its moves builds a tree for a
+# net whose global route reaches only some of its pins (run r14, second round:
+# u_uf/_15863_, whose load rebuffer9541 the first round added, and later
+# u_uf/_06035_). The repair is then repeated without the moves that build
+# trees (buffering, cloning, the last gasp); if that stops the same way too,
+# the pass goes on from what the repair had done, and eco.txt says so.
+proc ::eco_repair_setup {pass} {
+  set margin $::env(LIDAR_ECO_SETUP_MARGIN)
+  if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  ::eco_note "pass $pass: repair_timing stopped ($message), repeated without buffering, cloning and last gasp"
+  if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+      -skip_last_gasp -verbose} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  ::eco_note "pass $pass: the repeated repair_timing stopped too ($message); the pass goes on from its changes"
+}
+
 # Passes go on until one adds no net (four at most): the nets of each pass
 # are bare until the next one sees their loads (run r08, second try: setup
 # -1.191 ns after the first pass, -0.642 ns after the second with its 8 new
@@ -155,17 +180,7 @@ set loaded 0
 foreach pass {1 2 3 4} {
   repair_design -verbose
   set_case_analysis 0 [get_ports scan_en]
-  # repair_timing stops with RSZ-0074 when it rebuffers a net whose global
-  # route reaches only some of its pins (run r14, second round: u_uf/_15863_,
-  # whose load rebuffer9541 the first round added). The pass then repairs
-  # again without buffering, which leaves such nets as they are.
-  if {[catch {repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
-    if {![string match *RSZ-0074* $message]} {
-      error $message
-    }
-    ::eco_note "pass $pass: repair_timing stopped ($message), repeated without buffering"
-    repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
-  }
+  ::eco_repair_setup $pass
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
