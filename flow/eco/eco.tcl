@@ -172,17 +172,29 @@ proc ::eco_repair_setup {pass} {
   ::eco_note "pass $pass: the repeated repair_timing stopped too ($message); the pass goes on from its changes"
 }
 
+# repair_design and the hold repair stop the same way (r14, second round, pass
+# 2: u_uf/net1879 of fanout1880, route to 1 of 8 pins); the pass then goes on
+# from their changes, with a line in eco.txt.
+proc ::eco_repair {pass label args} {
+  if {[catch {{*}$args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    ::eco_note "pass $pass: $label stopped ($message); the pass goes on from its changes"
+  }
+}
+
 # Passes go on until one adds no net (four at most): the nets of each pass
 # are bare until the next one sees their loads (run r08, second try: setup
 # -1.191 ns after the first pass, -0.642 ns after the second with its 8 new
 # nets loaded).
 set loaded 0
 foreach pass {1 2 3 4} {
-  repair_design -verbose
+  ::eco_repair $pass repair_design repair_design -verbose
   set_case_analysis 0 [get_ports scan_en]
   ::eco_repair_setup $pass
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  ::eco_repair $pass "the hold repair" repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   if {$pass == 1} {
     # lane cells that the base flow's last legalization left outside their channel
