@@ -116,7 +116,7 @@ $(call variant_results,$(2))/6_1_fill.odb: $(call variant_results,$(1))/6_final.
 	mkdir -p $(call variant_results,$(2)) $(FLOW_WORK)/logs/ihp-sg13g2/lidar_seg/$(2) $(FLOW_WORK)/reports/ihp-sg13g2/lidar_seg/$(2)
 	cp $(call variant_results,$(1))/6_final.odb $(call variant_results,$(2))/eco_in.odb
 	for name in eco_in 5_route 6_1_fill; do cp $(call variant_results,$(1))/6_final.sdc $(call variant_results,$(2))/$$$$name.sdc; done
-	LIDAR_ECO_SPEF_DIR=$(PROJECT)/build/eco_parasitics/$(1)/parasitics $(if $(filter $(2),$(ECO_VARIANT)),LIDAR_ECO_FRESH_ROUTES=1) \
+	LIDAR_ECO_SPEF_DIR=$(PROJECT)/build/eco_parasitics/$(1)/parasitics \
 	  $(call variant_orfs,$(2)) run RUN_SCRIPT=$(PROJECT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $$@
 

@@ -77,18 +77,6 @@ foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 set cells_before [::eco_cells]
 
 remove_fillers
-# The second round reads the first round's layout, whose global routes for the
-# nets that the first round changed came from its incremental routing. The
-# resizer builds its trees from the global routes, and on that layout it found
-# some of them reaching only part of their pins (RSZ-0074, run r14), which
-# stopped its repairs. That round therefore routes every net globally afresh,
-# with the base flow's layers and adjustments, before its incremental session.
-if {[info exists ::env(LIDAR_ECO_FRESH_ROUTES)]} {
-  source $::env(LIDAR_FLOW_DIR)/route/layer_adjustment.tcl
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_fresh_congestion.rpt
-  ::eco_note "global routes: made afresh for every net"
-}
 global_route -start_incremental
 
 # Wire load of a new net: its pins' half-perimeter times the flow's signal
