@@ -7,15 +7,14 @@ test ports on the west edge, and the supplies are the block's TopMetal1
 straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
 grid, and TopMetal2 belongs to the chip. The figures below are of the layout
 of run r08 unless another run is named. The committed views are built from
-the layout of run r10 (``make signoff`` from a clean clone); run r12, which
-made release 1.0 at commit d6600be from a clean clone, rebuilt the same
-layout and the same views byte for byte. r10's insertion
-delays at the port registers differ from r08's by at most 0.003 ns
-(port-clocks report) and whose sign-off means equal r08's within 0.001 ns;
-its IR drop and power equal r08's to the figures given. One of the
-project's own hand-off checks, the clock trunk report, fails on that
-layout: the open items are listed at the end, each with what it means for
-the chip.
+the layout of run r14 (``make signoff`` from a clean clone of bec65d8, whose
+second ECO round ran again at eead1ac), by the hand-off scripts of eead1ac.
+r14's layout differs from r08's and from release 1.0's (r10, r12) in its
+clock trunks, which a pass of their own routes before the signal nets and
+the flow then holds, and in the repairs of its two ECO rounds; its pins,
+outline and grid are the same. One of the project's own hand-off checks,
+the clock trunk report, failed on the release 1.0 layout: the open items
+are listed at the end, each with what it means for the chip.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg
 interface document. The reset lengths, ring frame and status word are in the

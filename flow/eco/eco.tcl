@@ -148,11 +148,16 @@ proc ::eco_legalize {cells_before} {
 }
 
 # repair_timing stops with RSZ-0074 when one of its moves builds a tree for a
-# net whose global route reaches only some of its pins (run r14, second round:
-# u_uf/_15863_, whose load rebuffer9541 the first round added, and later
-# u_uf/_06035_). The repair is then repeated without the moves that build
-# trees (buffering, cloning, the last gasp); if that stops the same way too,
-# the pass goes on from what the repair had done, and eco.txt says so.
+# net from global routes that reach only some of its pins (run r14, second
+# round: u_uf/_15863_, whose load rebuffer9541 the first round added, then
+# u_uf/_06035_ and u_uf/net1879). A full global route before the round gave
+# the same stops, and repeats without buffering and cloning stopped as well,
+# so that round lost its repairs (sign-off read setup -0.053 ns on its
+# layout). On the first RSZ-0074 the resizer's parasitics source is set to
+# placement, so that its trees come from placement and it estimates the nets
+# it changes from their Steiner trees, and the repair runs again; the other
+# nets keep the parasitics read from sign-off's files. If it stops the same
+# way again, the pass goes on from the repair's changes, and eco.txt says so.
 proc ::eco_repair_setup {pass} {
   set margin $::env(LIDAR_ECO_SETUP_MARGIN)
   if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose} message]} {
@@ -161,9 +166,9 @@ proc ::eco_repair_setup {pass} {
   if {![string match *RSZ-0074* $message]} {
     error $message
   }
-  ::eco_note "pass $pass: repair_timing stopped ($message), repeated without buffering, cloning and last gasp"
-  if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-      -skip_last_gasp -verbose} message]} {
+  est::set_parasitics_src placement
+  ::eco_note "pass $pass: repair_timing stopped ($message), repeated with the parasitics source at placement"
+  if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose} message]} {
     return
   }
   if {![string match *RSZ-0074* $message]} {
