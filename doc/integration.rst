@@ -420,28 +420,25 @@ On the r08 layout with sign-off's parasitics at hand, ``make handoff`` took
 Open items
 ----------
 
-The trunk report fails on the r10 layout and on release 1.0's (r12), so the
-block is not handed off as closed. The miss stands in ``signoff/pending`` with its figure.
+The block is not handed off as closed: no single ``make signoff`` at one
+commit has yet passed sign-off and every own check on the layout of the
+committed views.
 
 ================== ================================== =========================================
 item               figure                             meaning for the chip
 ================== ================================== =========================================
-trunk report       275 of 681 trunk nets have wire    nothing at the boundary. The insertion
-                   on Metal2 or Metal3 beyond their   delays above include these wires. Run
-                   pin access (556 faults, runs r10   r13 held the trunks through the whole
-                   and r12)                           flow and passed sign-off's routing
-                                                      check, but its trunk pass left 408
-                                                      faults; the pass in a session of its
-                                                      own left none on r13's databases,
-                                                      also after the signal route
-                                                      (trials t12, t13, t14b), and has
-                                                      not run whole. Its layout will change the
-                                                      views.
-views              release 1.0's views are            the views of release 1.0 use
-                   committed; the scripts since       ``write_timing_model``'s values, which
-                   then build late and early models   are optimistic on setup and hold (see
-                   with measured arcs, and a LEF      Views); the next whole run's views
-                   with antenna areas                 replace them
+trunk report       release 1.0 (r10, r12): 275 of     on r14's layout, none. The trunks are
+                   681 trunk nets with wire on        the views' clock tree paths; their
+                   Metal2 or Metal3 beyond their pin  wires do not reach the boundary.
+                   access (556 faults). r14's final
+                   layout: PASS, 0 faults
+r14 in pieces      r14's base layout and first ECO    the committed views are of r14's
+                   round are bec65d8's; its second    layout. A whole run at HEAD is
+                   round ran four times, the last at  expected to build the same layout; its
+                   b0b25e0; sign-off's slack,         sign-off's ``rebuilt`` check will show
+                   electrical, clock and routing      whether it did, and the views change if
+                   checks passed on that layout, the  it did not
+                   rest of sign-off was not run on it
 ================== ================================== =========================================
 
 Not run on this layout: the kit deck's extra DRC rule sets (the main rule set

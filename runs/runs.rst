@@ -24,6 +24,7 @@ r09   ECO x2, routed, GDS  +0.045         0              +0.066         0       
 r10   ECO x2, routed, GDS  +0.088         0              +0.066         0          0     62.5%         1,859,308
 r12   release 1.0          +0.088         0              +0.066         0          0     62.5%         1,859,308
 r13   ECO x2, routed, GDS  +0.127         0              +0.066         0          0     62.5%         1,859,067
+r14   ECO x2, routed, GDS  +0.021         0              +0.066         0          0     --            --
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -44,7 +45,12 @@ and ``signoff run --release`` from a clean clone of d6600be, the same layout
 as r10 to the figure, r13 the held trunks in a whole ``make signoff`` at
 19f6af2 (routing check passed, trunk report failed on the trunk pass, which
 then moved to a session of its own, trials t12 and t13; sign-off failed on
-the committed views only). The
+the committed views only), r14 the trunk pass in its own session in a whole
+``make signoff`` of bec65d8 whose second ECO round ran four times up to
+b0b25e0 (RSZ-0074), trunk report passed, views committed, and trial t15 of
+the timing models against the flat layout; its figures are sign-off's slack
+check on the layout of b0b25e0's round, its DRC the router's, and the rest of
+sign-off was not run on that layout. The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and

@@ -94,8 +94,8 @@ $(HANDOFF)/netlist/lidar_seg.pg.v: $(HANDOFF_SOURCE)
 	cp $$(cat $<)/layout/final.pg.v $@
 
 # timing models in functional mode, late and early
-# A model takes about 12 minutes a corner, most of it in reading the
-# parasitics again for each load of its output tables.
+# A model took 15 to 16 minutes a corner on 12 threads in run r14, most of it
+# in reading the parasitics again for each load of its output tables.
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/lidar_seg_$(corner).lib)
 
 $(HANDOFF_MODELS): $(HANDOFF)/liberty/lidar_seg_%.lib: $(HANDOFF)/spef/lidar_seg_%.spef \

@@ -23,28 +23,29 @@ with the same line. Setup and hold are met at every corner in both modes
 limit. The layout equals r10's to the figure, and the views it built equal
 the committed ones byte for byte.
 
-One of the requirements' hand-off criteria is not met: the project's clock
-trunk report fails, with 275 of the 681 trunk nets carrying short pieces of
-wire on Metal2/3 near their pins (556 faults), after four tries. It stands
-in `signoff/pending` with its figure.
+One of the requirements' hand-off criteria is not met by release 1.0: the
+project's clock trunk report fails on its layout, with 275 of the 681 trunk
+nets carrying short pieces of wire on Metal2/3 near their pins (556
+faults). On run r14's final layout (below) it passes, so the pending list
+no longer carries it.
 
 After the release, run r13 (`runs/r13_trunk_hold_whole_run.rst`) ran the
-trunk hold of the fifth try as a whole `make signoff` from a clean clone of
-19f6af2. The hold kept the trunks unchanged through detailed routing, the
-antenna rounds and both ECO rounds, with no other net within the rule's
-spacing, and sign-off's routing check passed. But the trunk pass itself,
-run at the end of the global-routing session, had left 408 faults on 222
-nets. Run by hand in a session of its own, the same pass left none (trial
-t12), so HEAD runs it that way, and puts the signal routing layers back
-after it. From r13's clock-tree database, `make grt` and `make route` at
-HEAD gave a routed base layout whose trunk report passed with 0 faults
-(trials t13 and t14b). r13's sign-off failed on one check only, the
-committed views, which are still release 1.0's. Since r13, `make handoff`
-also writes antenna areas into the LEF and a late and an early timing model
-for each corner with every port arc measured on the flat layout, so the
-committed views no longer match what HEAD builds. They will be replaced
-from the next whole run. Until then sign-off's `rebuilt` check fails at
-HEAD.
+trunk hold of the fifth try as a whole `make signoff`: the hold kept the
+trunks through detailed routing and both ECO rounds and sign-off's routing
+check passed, but the trunk pass, run inside the global-routing session,
+left 408 faults. HEAD runs the pass in a session of its own. Run r14
+(`runs/r14_trunk_pass_session_views.rst`) ran that as a whole `make
+signoff` from a clean clone of bec65d8: on its final layout the trunk
+report passes, 681 trunk nets with 0 faults and no other net within the
+rule's spacing, and sign-off's routing check passes. Its second ECO round
+stopped on a resizer error (RSZ-0074) and was run again with fixes to the
+ECO script. Its last run, at b0b25e0, sets the resizer's parasitics
+source to placement when it meets that error. On that layout sign-off's
+slack, electrical, clock and routing checks pass (setup +0.021 ns at slow,
+hold +0.066 ns at fast), and its views are the committed ones. r14 was not
+one run in one piece, and the rest of sign-off did not run on the last
+round's layout, so the block is not signed off at HEAD: a whole `make
+signoff` from a clean clone of HEAD is the closure run still to come.
 
 ## Targets and results
 
@@ -60,7 +61,7 @@ unchanged.
 | hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.159 ns at slow, both modes | r10, r12 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of the r10 layout (4070bab); r12 rebuilt them byte for byte; r13's layout and HEAD's view scripts differ from them (`rebuilt` fails) | r10, r12, r13 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | release 1.0: views of the r10 layout, rebuilt byte for byte by r12. HEAD: views of r14's final layout (second ECO round of b0b25e0), built by `make handoff` at b0b25e0; the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`) | r10, r12, r14 |
 | release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r12 |
 | size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,808 placed cells in all | r04, r10, r12 |
 | outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% | r04, r09 |
@@ -68,7 +69,7 @@ unchanged.
 | routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10, r12 |
 | transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10, r12 |
 | clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10, r12 |
-| clock trunks on Metal4/5 at double width | trunk report | all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Held trunks: 0 faults through both ECO rounds, but routing check failed (r11); with patches and spacing obstructions, whole run: routing check passes and the trunks stay as the trunk pass left them, but that pass, in the global-routing session, left 408 faults on 222 nets (r13); the pass in a session of its own: 0 faults after the trunk pass and after the held signal route (t12, t13, t14b) | r10, r11, r12, r13, t14b |
+| clock trunks on Metal4/5 at double width | trunk report | r14 (trunk pass in a session of its own, held through both ECO rounds): PASS, 681 trunk nets, 0 faults, 0 close pairs. Release 1.0: all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Held trunks: 0 faults through both ECO rounds, but routing check failed (r11); with patches and spacing obstructions, whole run: routing check passes and the trunks stay as the trunk pass left them, but that pass, in the global-routing session, left 408 faults on 222 nets (r13); the pass in a session of its own: 0 faults after the trunk pass and after the held signal route (t12, t13, t14b) | r10, r11, r12, r13, t14b, r14 |
 | static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10, r12 |
 | power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10, r12 |
 | scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10, r12 |
@@ -144,12 +145,16 @@ hand-off: the trunk report fails, as above.
 
 `make handoff` builds the views of the final layout into `build/handoff`:
 GDS, LEF abstract with antenna areas, Liberty at slow, typical and fast in
-functional mode (a late and an early model at each), netlists with and
-without supply pins, sign-off's SPEF at each corner, both SDCs with the
-grade files, and the trunk report. `make views` copies the
-LEF and Liberty into `views/`, where they are committed and where sign-off
-holds them to the rebuilt ones, and `make handoff-read` loads them in
-OpenROAD and OpenSTA. `doc/integration.rst` is written for the chip team.
+functional mode (a late and an early model at each, every arc measured on
+the flat layout over the clock pin's transition, and setup and hold also
+over the data pin's), netlists with and without supply pins, sign-off's
+SPEF at each corner, both SDCs with the grade files, and the trunk report.
+`make views` copies the LEF and Liberty into `views/`, where they are
+committed and where sign-off holds them to the rebuilt ones, and `make
+handoff-read` loads them in OpenROAD and OpenSTA. `make handoff-pair` times
+every port at each corner flat on the layout and through the built models in
+a chip netlist, and fails where a pin's setup or hold slack differs by more
+than 0.020 ns. `doc/integration.rst` is written for the chip team.
 
 ## Sign-off command
 
@@ -163,7 +168,8 @@ four-state Icarus simulation in which every control output must be known
 after reset (`make xcheck`), the clock trunk report (`make trunk-report`),
 the slew at every clock-tree pin at each corner and mode (`make clock-slew`,
 limit 0.4 ns) and the insertion delay at the port registers
-(`make port-clocks`, a report). Each own check has a `-bad` target that plants
+(`make port-clocks`, a report) and the timing models against the flat
+layout (`make handoff-pair`). Each own check has a `-bad` target that plants
 a fault and passes only if the check fails on it, and so does the reading of
 the abstract's antenna areas (`make handoff-read-bad`). These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
@@ -175,7 +181,8 @@ clock tree 11 min, global routing with its repair 18 min, detailed routing
 hand-off views 7 min, sign-off 22 min and the own checks 12 min. Run r10,
 with trials on 4 threads beside it, took 4 h 10 min, and run r13, with the
 trunk pass and hold, 3 h 50 min. The timing models of HEAD's `make handoff`
-take about 12 min a corner, three corners side by side.
+took 15 to 16 min a corner in run r14, three corners side by side on 12
+threads each.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
