@@ -24,7 +24,7 @@ r09   ECO x2, routed, GDS  +0.045         0              +0.066         0       
 r10   ECO x2, routed, GDS  +0.088         0              +0.066         0          0     62.5%         1,859,308
 r12   release 1.0          +0.088         0              +0.066         0          0     62.5%         1,859,308
 r13   ECO x2, routed, GDS  +0.127         0              +0.066         0          0     62.5%         1,859,067
-r14   ECO x2, routed, GDS  +0.021         0              +0.066         0          0     --            --
+r14   ECO x2, routed, GDS  +0.021         0              +0.066         0          0     62.5%         1,859,059
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
