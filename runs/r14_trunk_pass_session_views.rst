@@ -56,13 +56,37 @@ pins: round 2 had work to do.
 
 Round 2's first setup repair stopped with ``[ERROR RSZ-0074] Failed to build
 tree from global routes for pin 'u_uf/_21785_/Y' and net 'u_uf/_15863_' at
-grid (1191600, 637200): found route to 1 pins, expected 3``. Round 1 had
-already warned ``RSZ-0075 makeBufferedNet failed`` on the same driver, and
-one of the net's loads, ``rebuffer9541``, is round 1's. The net's guides on
-the database cover all four of its pins (each pin lies in two or more guide
-boxes), so the fault is in the global routes that ``global_route
--start_incremental`` builds from them, not in missing guides. The cause was
-not found further.
+grid (1191600, 637200): found route to 1 pins, expected 3``. The net's
+guides on the database cover all four of its pins (each pin lies in two or
+more guide boxes). The fixes below were tried during the run, before the
+cause was known.
+
+Trial t16, later and on a copy of round 1's layout with 3 threads, found the
+cause. On a routed database ``global_route -start_incremental`` leaves the
+router with no global routes at all (``grt::write_segments``: 0 nets, 0
+segments; after ``grt::have_routes``, which loads them from the guides,
+61,286 nets and 536,584 segments). The resizer builds a net's tree from
+those routes, so without them the tree holds only the loads in the driver's
+own 7.2 um GCell: ``u_uf/rebuffer9541/A`` shares (1191600, 637200) with the
+driver, the other two loads lie elsewhere, hence 1 of 3. The two later stops
+are the same case (``u_uf/_06035_`` with ``rebuffer9398/A``, ``u_uf/net1879``
+with ``_25760_/A``). Nets with no load in the driver's GCell raise no error.
+With the routes loaded the same repair builds the whole tree and stops no
+more. The full global route of 42dce33 routed no net (``Routed nets: 0``)
+and left the router empty, hence the same stops. Two statements made during
+the run were wrong: ``rebuffer9541`` is not round 1's (it is on the net in
+the base layout from the clock tree on), and round 1's ``RSZ-0075
+makeBufferedNet failed`` on the same driver is not this fault (it comes the
+same with and without the routes loaded; its cause was not found).
+
+Loading the routes right after the incremental start (``grt::have_routes``,
+and an error if it finds none) ran round 2 through the ORFS target in 38
+min with no RSZ-0074: 4 cells added, 7 resized or moved, detailed route with
+0 violations, 681 trunks held, the flow's own extraction setup +0.195 ns and
+hold +0.051 ns. No sign-off was run on that layout. The change alters every
+ECO round (the incremental route now also sees the other nets' usage), so
+it is held back from the flow until a whole run can follow it; the
+placement-source fallback of b0b25e0 stays until then.
 
 ============ ================================================== ==========================
 commit       change                                             outcome in round 2

@@ -47,8 +47,8 @@ as r10 to the figure, r13 the held trunks in a whole ``make signoff`` at
 then moved to a session of its own, trials t12 and t13; sign-off failed on
 the committed views only), r14 the trunk pass in its own session in a whole
 ``make signoff`` of bec65d8 whose second ECO round ran four times up to
-b0b25e0 (RSZ-0074), trunk report passed, views committed, and trial t15 of
-the timing models against the flat layout; its figures are sign-off's slack
+b0b25e0 (RSZ-0074), trunk report passed, views committed, trial t15 of
+the timing models against the flat layout and trial t16 on RSZ-0074's cause; its figures are sign-off's slack
 check on the layout of b0b25e0's round, its DRC the router's, and the rest of
 sign-off was not run on that layout. The
 overflow of r03 comes from a trial global route of its placement without the
