@@ -6,15 +6,12 @@ three streams enter and leave on the north edge, the clocks, resets, ring and
 test ports on the west edge, and the supplies are the block's TopMetal1
 straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
 grid, and TopMetal2 belongs to the chip. The figures below are of the layout
-of run r08 unless another run is named. The committed views are built from
-the layout of run r14 (``make signoff`` from a clean clone of bec65d8, whose
-second ECO round ran again at eead1ac), by the hand-off scripts of eead1ac.
-r14's layout differs from r08's and from release 1.0's (r10, r12) in its
-clock trunks, which a pass of their own routes before the signal nets and
-the flow then holds, and in the repairs of its two ECO rounds; its pins,
-outline and grid are the same. One of the project's own hand-off checks,
-the clock trunk report, failed on the release 1.0 layout: the open items
-are listed at the end, each with what it means for the chip.
+of release 1.1, built by run r15 (``make signoff`` from a clean clone of
+589552a), unless another run is named. The committed views are that run's:
+it rebuilt them byte for byte. The layout differs from release 1.0's (runs
+r10, r12) in its clock trunks, which a pass of their own routes before the
+signal nets and the flow then holds, and in the repairs of its two ECO
+rounds; its pins, outline and grid are the same.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg
 interface document. The reset lengths, ring frame and status word are in the
@@ -79,22 +76,23 @@ and the registers of the front end, the label receiver and the perception
 processor see the same edge. The same holds for ``ring_clk`` and the other
 members of the ring. The table gives the insertion delay at the port
 registers from the port-clocks report and sign-off's mean at the same
-registers, both of run r08, and the whole tree's range as the timing models
-carry it (the clock pin's minimum and maximum clock tree path, built by
-``make handoff`` on the r08 layout).
+registers, both of run r15, and the whole tree's range as the timing models
+carry it (the clock pin's minimum and maximum clock tree path for a rising
+edge of 0.0186 ns at the pin; at 0.4 ns both are about 0.13 ns later at
+slow).
 
 ======== ======= ================================ ================ ===================
 clock    corner  port registers, port-clocks      sign-off mean    whole tree, model
 ======== ======= ================================ ================ ===================
-clk      slow    213, 1.870 to 2.042 (mean 1.899) 1.965            1.466 to 2.235
-clk      typical not run                          1.252            0.945 to 1.466
-clk      fast    213, 0.865 to 0.938 (mean 0.880) 0.882            0.663 to 1.020
-ring_clk slow    53, 0.876 to 0.954 (mean 0.904)  0.901            0.807 to 1.020
-ring_clk typical not run                          0.569            0.518 to 0.664
-ring_clk fast    53, 0.384 to 0.424 (mean 0.400)  0.390            0.352 to 0.456
+clk      slow    213, 1.875 to 2.048 (mean 1.906) 1.970            1.292 to 2.200
+clk      typical not run                          1.255            0.853 to 1.391
+clk      fast    213, 0.872 to 0.940 (mean 0.884) 0.886            0.611 to 0.995
+ring_clk slow    53, 0.876 to 0.958 (mean 0.905)  0.903            0.729 to 0.971
+ring_clk typical not run                          0.570            0.474 to 0.607
+ring_clk fast    53, 0.385 to 0.427 (mean 0.400)  0.392            0.330 to 0.436
 ======== ======= ================================ ================ ===================
 
-All figures are in ns. The two means differ by 0.066 ns at the slow corner.
+All figures are in ns. The two means differ by 0.064 ns at the slow corner.
 The port-clocks report reads the kit's cell library, which the grade script
 selects, and counts 213 port registers, while sign-off reads the flow
 platform's copy of an earlier release of that library and counts 212. The
@@ -176,7 +174,7 @@ chains   in             out             clock    flops
 8        scan_in[8]     scan_out[8]     ring_clk 115
 ======== ============== =============== ======== ==========
 
-The lengths are those of the scan-shift simulation of run r08, which passed
+The lengths are those of the scan-shift simulation of run r15, which passed
 through all nine chains (6,077 scan flops). Only shift is timed. A capture
 cycle, with ``scan_en`` at 0 and ``test_mode`` at 1, is in neither of the
 two timed modes, and its timing is not covered by the block's sign-off.
@@ -225,7 +223,7 @@ apart. The chip connects them with horizontal TopMetal2 straps that cross
 the block and drop TopVia2 onto every strap they cross. The lidar_seg
 architecture (section Floorplan) plans one chip strap every 150 um.
 
-The static IR drop of run r08 is 0.124% (1.49 mV) on VDD and 0.123% on VSS,
+The static IR drop of run r15 is 0.124% (1.49 mV) on VDD and 0.122% on VSS,
 at 1.2 V and typical conditions with the workload's power. Sign-off fed that
 analysis along the whole length of every TopMetal1 pin, so the figure
 assumes an ideal supply on each strap and no particular TopMetal2 pitch. By
@@ -236,14 +234,14 @@ grid must stay within 2.376% on VDD and 2.377% on VSS at the block's pins
 for the sum to meet the specification's 2.5% per rail.
 
 Power on the reference workload at typical conditions (1.2 V, 25 C), from
-sign-off's power analysis of run r08:
+sign-off's power analysis of run r15:
 
 ================ =========
 part             mW
 ================ =========
 clock network    27.6
 registers        22.2
-combinational    5.8
+combinational    5.9
 SRAMs            3.2
 total            58.8
 of which leakage 0.016
@@ -414,31 +412,27 @@ earlier release of the cell library. On the r08 layout at slow, the worst
 internal setup path reads -0.092 ns over the kit's release and +0.044 ns
 over the platform's, as at sign-off.
 
-On the r08 layout with sign-off's parasitics at hand, ``make handoff`` took
-8 min on 4 threads and ``make handoff-read`` under a second.
+In run r15 ``make handoff`` took 31 min on 12 threads, most of it in the
+models' measurements, and ``make handoff-read`` a second.
 
 Open items
 ----------
 
-The block is not handed off as closed: no single ``make signoff`` at one
-commit has yet passed sign-off and every own check on the layout of the
-committed views.
+Release 1.1 passed sign-off and every own check of the requirements'
+hand-off criteria in one ``make signoff`` (run r15). What remains is listed
+here with what it means for the chip.
 
 ================== ================================== =========================================
 item               figure                             meaning for the chip
 ================== ================================== =========================================
-trunk report       release 1.0 (r10, r12): 275 of     on r14's layout, none. The trunks are
-                   681 trunk nets with wire on        the views' clock tree paths; their
-                   Metal2 or Metal3 beyond their pin  wires do not reach the boundary.
-                   access (556 faults). r14's final
-                   layout: PASS, 0 faults
-r14 in pieces      r14's base layout and first ECO    the committed views are of r14's
-                   round are bec65d8's; its second    layout. A whole run at HEAD is
-                   round ran four times, the last at  expected to build the same layout; its
-                   b0b25e0; sign-off's slack,         sign-off's ``rebuilt`` check will show
-                   electrical, clock and routing      whether it did, and the views change if
-                   checks passed on that layout, the  it did not
-                   rest of sign-off was not run on it
+setup margin       +0.021 ns at slow, union-find      none while the layout stands; a later
+                   stage 11, ten endpoints within     layout can move it either way
+                   0.063 ns (r15)
+model hold gap     up to 0.0161 ns optimistic hold    leave that margin on the chip side of
+                   on ``ret_data[33..38]`` at slow    those inputs
+                   (handoff-pair, r15)
+clock pin above    the tables stop at 0.4 ns          keep the chip's edge at the clock pins
+0.4 ns                                                within 0.4 ns
 ================== ================================== =========================================
 
 Not run on this layout: the kit deck's extra DRC rule sets (the main rule set

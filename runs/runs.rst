@@ -25,6 +25,7 @@ r10   ECO x2, routed, GDS  +0.088         0              +0.066         0       
 r12   release 1.0          +0.088         0              +0.066         0          0     62.5%         1,859,308
 r13   ECO x2, routed, GDS  +0.127         0              +0.066         0          0     62.5%         1,859,067
 r14   ECO x2, routed, GDS  +0.021         0              +0.066         0          0     62.5%         1,859,059
+r15   release 1.1          +0.021         0              +0.066         0          0     62.5%         1,859,059
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -50,13 +51,15 @@ the committed views only), r14 the trunk pass in its own session in a whole
 b0b25e0 (RSZ-0074), trunk report passed, views committed, trial t15 of
 the timing models against the flat layout and trial t16 on RSZ-0074's cause; its figures are sign-off's slack
 check on the layout of b0b25e0's round, its DRC the router's, and the rest of
-sign-off was not run on that layout. The
+sign-off was not run on that layout. r15 is release 1.1, ``make signoff``
+from a clean clone of 589552a in one piece, which built r14's final layout
+again and passed sign-off and every own check. The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and
 all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
-``img/placed.png`` (r04, placement) and ``img/routed.png`` (r10, second ECO round).
+``img/placed.png`` (r04, placement) and ``img/routed.png`` (r15, second ECO round).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,
