@@ -5,8 +5,9 @@ Commands: ``git clone`` of commit 589552a into an empty folder, with the
 configuration's neighbour folder present for the lock comparison, then
 ``make signoff NUM_CORES=12`` from 10:43 to 15:01 on 2026-12-26 (4 h 18 min),
 in one piece with no commit pulled in. Trial t16 (RSZ-0074, 3 threads) shared
-the machine until about 13:40, and the record run below started beside the
-last own checks. The flow of 589552a is that of b0b25e0, the last fix of run
+the machine until about 12:40, the record run below started beside the
+last own checks, and a CI run shared the machine with the record and
+release runs. The flow of 589552a is that of b0b25e0, the last fix of run
 r14; later commits change records and documents only.
 
 Verdict lines:
@@ -17,7 +18,16 @@ command                                          verdict
 ``make signoff``, its sign-off step (24 min)     ``SIGNOFF PASS lidar_seg: 31 passed; not applicable:
                                                  frozen, levels, faults``
 ``make signoff``, the whole                      ``17 passed, 0 failed``
+``signoff run ... --record -j 8``, same build,   ``SIGNOFF PASS lidar_seg: 30 passed; not applicable:
+own folder (30 min, beside the own checks)       frozen, levels, faults, record``
+``signoff run ... --release -j 10``, same build, ``SIGNOFF PASS lidar_seg: 31 passed; not applicable:
+own folder (26 min), after the record            frozen, levels, faults``
 ================================================ ==========================================================
+
+The record run wrote its 16 figures to ``runs/signoff.csv``, committed as
+they came; the release run's record check passed on them (18 of 18 items),
+its ``rebuilt`` on 7 of 7, and it printed that the kit deck's extra rule
+sets are not run for a release of over 10,000 cells.
 
 The layout is r14's final one. The logs of placement, the tree, global
 route and the trunk pass equal r14's but for paths and times, both ECO rounds wrote the same ``eco.txt`` figures, and

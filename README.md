@@ -10,75 +10,59 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 ![routed lidar_seg](runs/img/routed.png)
 
-**Release 1.0: commit d6600be. Not handed off as closed.** The RTL is
-frozen at commit 4a40dba, and the block is routed to GDS at full size. Run
-r12 built release 1.0 with `make signoff` from a clean clone of d6600be in
-one piece (3 h 46 min on 12 threads): global routing with a repair on its
-own parasitics, two ECO rounds against sign-off's parasitics, the hand-off
-views, sign-off and the project's own checks. Sign-off ended
-`SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`,
-and `signoff run signoff/lidar_seg.toml --release` on the same build ended
-with the same line. Setup and hold are met at every corner in both modes
-(slow setup +0.088 ns, hold +0.066 ns at fast) and no pin is over a slew
-limit. The layout equals r10's to the figure, and the views it built equal
-the committed ones byte for byte.
+**Release 1.1: commit 589552a, signed off.** The RTL is frozen at commit
+4a40dba, and the block is routed to GDS at full size. Run r15
+(`runs/r15_closure_run.rst`) ran `make signoff NUM_CORES=12` from a clean
+clone of 589552a in one piece, 10:43 to 15:01 on 2026-12-26: global
+routing with a repair on its own parasitics, the clock trunks routed in a
+session of their own and held as fixed wiring, two ECO rounds against
+sign-off's parasitics, the hand-off views, sign-off and the project's own
+checks. Sign-off ended `SIGNOFF PASS lidar_seg: 31 passed; not applicable:
+frozen, levels, faults`, every own check passed and every `-bad` target
+failed on its planted fault. Setup and hold are met at every corner in both
+modes (slow setup +0.021 ns, hold +0.066 ns at fast), no pin is over a slew
+limit, the trunk report passes with 0 faults on 681 trunk nets, and the
+views built equal the committed ones byte for byte.
 
-One of the requirements' hand-off criteria is not met by release 1.0: the
-project's clock trunk report fails on its layout, with 275 of the 681 trunk
-nets carrying short pieces of wire on Metal2/3 near their pins (556
-faults). On run r14's final layout (below) it passes, so the pending list
-no longer carries it.
-
-After the release, run r13 (`runs/r13_trunk_hold_whole_run.rst`) ran the
-trunk hold of the fifth try as a whole `make signoff`: the hold kept the
-trunks through detailed routing and both ECO rounds and sign-off's routing
-check passed, but the trunk pass, run inside the global-routing session,
-left 408 faults. HEAD runs the pass in a session of its own. Run r14
-(`runs/r14_trunk_pass_session_views.rst`) ran that as a whole `make
-signoff` from a clean clone of bec65d8: on its final layout the trunk
-report passes, 681 trunk nets with 0 faults and no other net within the
-rule's spacing, and sign-off's routing check passes. Its second ECO round
-stopped on a resizer error (RSZ-0074) and was run again with fixes to the
-ECO script. Its last run, at b0b25e0, sets the resizer's parasitics
-source to placement when it meets that error. On that layout sign-off's
-slack, electrical, clock and routing checks pass (setup +0.021 ns at slow,
-hold +0.066 ns at fast), and its views are the committed ones. r14 was not
-one run in one piece, and the rest of sign-off did not run on the last
-round's layout, so the block is not signed off at HEAD: a whole `make
-signoff` from a clean clone of HEAD is the closure run still to come.
+Release 1.0 (commit d6600be, run r12) passed sign-off but not the trunk
+report (275 of 681 trunk nets with wire on Metal2/3 off their pins). Runs
+r13 and r14 brought the trunk pass and hold that fixed it; r14's second ECO
+round needed a workaround for a resizer error (RSZ-0074), whose cause was
+found afterwards (trial t16 in the r14 record) and whose fix is not yet in
+the flow.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` on the RTL of commit 4a40dba (no RTL
-commit since). Run r10 is `make signoff NUM_CORES=12` in a clean clone of
-commit 834439f, and run r12, release 1.0, the same at commit d6600be, whose
-flow equals 834439f's: r12's sign-off report gives every r10 figure below
-unchanged.
+commit since). Run r15, release 1.1, is `make signoff NUM_CORES=12` in a
+clean clone of commit 589552a; its figures are sign-off's report and the own
+checks of that run. Runs r10 and r12 (release 1.0) are the same command at
+834439f and d6600be.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.088 ns (u_uf/s11_state[3] to u_uf/cand_error[1]) | r10, r12 |
-| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.159 ns at slow, both modes | r10, r12 |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.021 ns (u_uf/s11_state[3] to u_uf/cand_error[1]); release 1.0 +0.088 ns | r15 |
+| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.160 ns at slow, both modes | r15 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| hand-off views | LEF and Liberty rebuilt equal the committed ones | release 1.0: views of the r10 layout, rebuilt byte for byte by r12. HEAD: views of r14's final layout (second ECO round of b0b25e0), built by `make handoff` at b0b25e0; the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`) | r10, r12, r14 |
-| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r12 |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,808 placed cells in all | r04, r10, r12 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of r14's final layout, committed at 589552a, rebuilt byte for byte by r15 (sign-off's `rebuilt`); the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`) | r14, r15 |
+| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r15 (release 1.1), r12 (1.0) |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,789 placed cells in all | r04, r15 |
 | outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% | r04, r09 |
-| utilization after routing | | 62.5% (cells, buffers, diodes and macros); cell area 965,950 um2, macros 893,358 um2 | r10, r12 |
-| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,526,453 um | r10, r12 |
-| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r10, r12 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (124 ps worst); clock-slew check passes (0.156 ns at slow) | r10, r12 |
-| clock trunks on Metal4/5 at double width | trunk report | r14 (trunk pass in a session of its own, held through both ECO rounds): PASS, 681 trunk nets, 0 faults, 0 close pairs. Release 1.0: all 681 trunk nets on the double-width rule; 275 have wire on Metal2/3 off their pins (556 faults). Held trunks: 0 faults through both ECO rounds, but routing check failed (r11); with patches and spacing obstructions, whole run: routing check passes and the trunks stay as the trunk pass left them, but that pass, in the global-routing session, left 408 faults on 222 nets (r13); the pass in a session of its own: 0 faults after the trunk pass and after the held signal route (t12, t13, t14b) | r10, r11, r12, r13, t14b, r14 |
-| static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r10, r12 |
-| power | | 58.9 mW on the workload at typical (clock 27.6 mW) | r10, r12 |
-| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes | r10, r12 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r10, r12 |
-| equivalence, crossings, antennas, grid, structure | clean | pass | r10, r12 |
-| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r10, r12 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r10, r12 |
-| LVS | clean | pass (the SRAMs are black boxes) | r10, r12 |
-| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r10, r12 |
+| utilization after routing | | 62.5% (cells, buffers, diodes and macros); cell area 965,702 um2, macros 893,358 um2 | r15 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,524,545 um | r15 |
+| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r15 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (130 ps worst); clock-slew check passes at every corner and mode (10,316 pins, 0.161 ns at slow) | r15 |
+| clock trunks on Metal4/5 at double width | trunk report | PASS, 681 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r15 |
+| static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r15 |
+| power | | 58.8 mW on the workload at typical (clock 27.6 mW) | r15 |
+| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r15 |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r15 |
+| equivalence, crossings, antennas, grid, structure | clean | pass | r15 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r15 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r15 |
+| LVS | clean | pass (the SRAMs are black boxes) | r15 |
+| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r15 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -138,10 +122,11 @@ views and the own checks read it.
 
 ## Hand-off
 
-Release 1.0 is commit d6600be, built by run r12 (`runs/r12_release_1_0.rst`:
+Release 1.1 is commit 589552a, built by run r15 (`runs/r15_closure_run.rst`:
 `make signoff`, which runs `make handoff`, then `signoff run
-signoff/lidar_seg.toml --release`, both `SIGNOFF PASS`). It is not a closed
-hand-off: the trunk report fails, as above.
+signoff/lidar_seg.toml --release`). Its views in `views/` are the ones that
+r15 built. Release 1.0 (commit d6600be, run r12) is superseded: its trunk
+report fails.
 
 `make handoff` builds the views of the final layout into `build/handoff`:
 GDS, LEF abstract with antenna areas, Liberty at slow, typical and fast in
@@ -174,15 +159,14 @@ a fault and passes only if the check fails on it, and so does the reading of
 the abstract's antenna areas (`make handoff-read-bad`). These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
 
-Times of run r12 (`make signoff NUM_CORES=12` from a clean clone, trials on
-3 threads beside it): 3 h 46 min in all, of which placement 20 min, the
-clock tree 11 min, global routing with its repair 18 min, detailed routing
-52 min, the ECO rounds 29 and 30 min with 6 to 7 min of final report each,
-hand-off views 7 min, sign-off 22 min and the own checks 12 min. Run r10,
-with trials on 4 threads beside it, took 4 h 10 min, and run r13, with the
-trunk pass and hold, 3 h 50 min. The timing models of HEAD's `make handoff`
-took 15 to 16 min a corner in run r14, three corners side by side on 12
-threads each.
+Times of run r15 (`make signoff NUM_CORES=12` from a clean clone, a trial
+on 3 threads beside it for the first two hours): 4 h 18 min in all, of
+which placement 28 min, the clock tree 15 min, global routing with its
+repair 19 min, the trunk pass 7 min, detailed routing 42 min, the ECO rounds
+39 and 23 min with their reports, hand-off views 31 min, sign-off 24 min
+and the own checks 20 min. Release 1.0's run r12 took 3 h 46 min, with
+hand-off views of 7 min before the models were measured over the pins'
+transitions.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
