@@ -46,6 +46,7 @@ checks of that run. Runs r10 and r12 (release 1.0) are the same command at
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
 | hand-off views | LEF and Liberty rebuilt equal the committed ones | views of r14's final layout, committed at 589552a, rebuilt byte for byte by r15 (sign-off's `rebuilt`); the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`) | r14, r15 |
+| closure run | one `make signoff` from a clean clone, in one piece | commit 589552a, 4 h 18 min on 12 threads: `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, then `17 passed, 0 failed` over sign-off and the own checks | r15 |
 | release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r15 (release 1.1), r12 (1.0) |
 | size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,789 placed cells in all | r04, r15 |
 | outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% | r04, r09 |
