@@ -79,6 +79,14 @@ set cells_before [::eco_cells]
 remove_fillers
 global_route -start_incremental
 
+# On a routed layout the incremental start holds no global routes, and the
+# resizer builds its trees from them, so a tree then reaches only the loads in
+# the driver's own GCell (RSZ-0074 in run r14, trial t16). The routes are
+# loaded from the guides on the database, as ORFS's detail_route.tcl does.
+if {![grt::have_routes]} {
+  utl::error FLW 996 "no global routes from the guides on eco_in.odb"
+}
+
 # Wire load of a new net: its pins' half-perimeter times the flow's signal
 # wire capacitance (setRC.tcl, 0.173 fF/um) and sign-off's max-RC factor at
 # the slow corner (1.12), set on the net as SDC wire capacitance. Nets read
@@ -147,59 +155,17 @@ proc ::eco_legalize {cells_before} {
   }
 }
 
-# repair_timing stops with RSZ-0074 when one of its moves builds a tree for a
-# net from global routes that reach only some of its pins (run r14, second
-# round: u_uf/_15863_, whose load rebuffer9541 the first round added, then
-# u_uf/_06035_ and u_uf/net1879). A full global route before the round gave
-# the same stops, and repeats without buffering and cloning stopped as well,
-# so that round lost its repairs (sign-off read setup -0.053 ns on its
-# layout). On the first RSZ-0074 the resizer's parasitics source is set to
-# placement, so that its trees come from placement and it estimates the nets
-# it changes from their Steiner trees, and the repair runs again; the other
-# nets keep the parasitics read from sign-off's files. If it stops the same
-# way again, the pass goes on from the repair's changes, and eco.txt says so.
-proc ::eco_repair_setup {pass} {
-  set margin $::env(LIDAR_ECO_SETUP_MARGIN)
-  if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose} message]} {
-    return
-  }
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  est::set_parasitics_src placement
-  ::eco_note "pass $pass: repair_timing stopped ($message), repeated with the parasitics source at placement"
-  if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose} message]} {
-    return
-  }
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  ::eco_note "pass $pass: the repeated repair_timing stopped too ($message); the pass goes on from its changes"
-}
-
-# repair_design and the hold repair stop the same way (r14, second round, pass
-# 2: u_uf/net1879 of fanout1880, route to 1 of 8 pins); the pass then goes on
-# from their changes, with a line in eco.txt.
-proc ::eco_repair {pass label args} {
-  if {[catch {{*}$args} message]} {
-    if {![string match *RSZ-0074* $message]} {
-      error $message
-    }
-    ::eco_note "pass $pass: $label stopped ($message); the pass goes on from its changes"
-  }
-}
-
 # Passes go on until one adds no net (four at most): the nets of each pass
 # are bare until the next one sees their loads (run r08, second try: setup
 # -1.191 ns after the first pass, -0.642 ns after the second with its 8 new
 # nets loaded).
 set loaded 0
 foreach pass {1 2 3 4} {
-  ::eco_repair $pass repair_design repair_design -verbose
+  repair_design -verbose
   set_case_analysis 0 [get_ports scan_en]
-  ::eco_repair_setup $pass
+  repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   unset_case_analysis [get_ports scan_en]
-  ::eco_repair $pass "the hold repair" repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   if {$pass == 1} {
     # lane cells that the base flow's last legalization left outside their channel
