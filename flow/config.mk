@@ -26,6 +26,10 @@ export ABC_AREA = 1
 
 # floorplan
 export LIDAR_UTILIZATION = 52
+# The die stays release 1.1's, sized at 52% from its first synthesis, since
+# the chip places the block and its pins on it. RTL changes since then move
+# the area sized die by a few um.
+export LIDAR_DIE_SIZE = 2167.68 1443.96
 export LIDAR_ASPECT = 1.5
 export LIDAR_CORE_MARGIN = 20
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/pre_floorplan.tcl

@@ -54,6 +54,14 @@ set core_height [expr {round(($height - 2.0 * $margin_y) / $row_height) * $row_h
 set core_width [expr {round(($aspect * $height - 2.0 * $margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
+set sized_die [format "%.2f x %.2f" $die_width $die_height]
+
+# A die fixed by the chip's floorplan takes the place of the sized one
+if {[info exists ::env(LIDAR_DIE_SIZE)] && $::env(LIDAR_DIE_SIZE) ne ""} {
+  lassign $::env(LIDAR_DIE_SIZE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin_x}]
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -67,6 +75,7 @@ foreach {label value} [list \
   "macros, um2" [format %.0f $macro_area] \
   "target utilization, %" $::env(LIDAR_UTILIZATION) \
   "core, um" [format "%.2f x %.2f" $core_width $core_height] \
+  "die sized at that utilization, um" $sized_die \
   "die, um" [format "%.2f x %.2f" $die_width $die_height] \
   "die aspect" [format %.3f [expr {$die_width / $die_height}]] \
   "utilization at floorplan, %" [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]] {
