@@ -1086,7 +1086,18 @@ module union_find
   end
 
   // parent clear, every label its own parent
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clear_clk;
+
+  // The gate opens only on clear_start or while clearing, so the count
+  // needs no test of clearing.
+  lidar_cg u_cg_clear (
+    .clk     (clk),
+    .enable  (clear_start | clearing),
+    .scan_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing      <= 1'b0;
       clear_count   <= 9'd0;
@@ -1095,7 +1106,7 @@ module union_find
       clearing      <= 1'b1;
       clear_count   <= 9'd0;
       be_clear_done <= 1'b0;
-    end else if (clearing) begin
+    end else begin
       clear_count <= clear_count + 9'd1;
       if (clear_count == 9'd511) begin
         clearing      <= 1'b0;
@@ -1177,15 +1188,46 @@ module union_find
   // and a beat that reads later sees the cleared bit.
   assign merge_hot = merge_valid ? (512'd1 << merge_child) : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The bitmaps hold for all but a few cycles in a thousand, so each has a
+  // clock gate. The free map's enable is wider than alloc_now: every object
+  // beat at stage 11 that could take a label, from registers only, because
+  // the gate is clocked ahead of the bitmap and alloc_now ends the decision.
+  logic alloc_possible;
+  logic free_map_clk;
+  logic root_map_clk;
+
+  assign alloc_possible = s11_valid & is_object & ~any_use & any_free;
+
+  lidar_cg u_cg_free_map (
+    .clk     (clk),
+    .enable  (alloc_possible | emit_free_valid | clear_start),
+    .scan_en (scan_en),
+    .gclk    (free_map_clk)
+  );
+
+  lidar_cg u_cg_root_map (
+    .clk     (clk),
+    .enable  (merge_valid | emit_free_valid | clear_start),
+    .scan_en (scan_en),
+    .gclk    (root_map_clk)
+  );
+
+  always_ff @(posedge free_map_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
-      root_map <= '1;
     end else if (clear_start) begin
       free_map <= '1;
-      root_map <= '1;
     end else begin
       free_map <= (free_map & ~alloc_hot) | freed_hot;
+    end
+  end
+
+  always_ff @(posedge root_map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_map <= '1;
+    end else if (clear_start) begin
+      root_map <= '1;
+    end else begin
       root_map <= (root_map & ~merge_hot) | freed_hot;
     end
   end
