@@ -106,7 +106,6 @@ module acc_lane #(
       s13_label      <= 9'd0;
       s13_read_label <= 9'd0;
       s13_read       <= 1'b0;
-      s13_word       <= 32'd0;
     end else begin
       s13_valid      <= acc_valid;
       s13_kind       <= acc_kind;
@@ -114,17 +113,45 @@ module acc_lane #(
       s13_label      <= acc_label;
       s13_read_label <= rd_addr;
       s13_read       <= rd_en;
-      s13_word       <= acc_word;
+    end
+  end
+
+  // The data words of the lane are read only while the valid bit beside them
+  // is set, so each loads on that bit through a clock gate. The control
+  // fields stay on the common clock, since synthesis shares them between the
+  // three lanes.
+  logic s13_clk;
+
+  lidar_cg u_cg_s13 (
+    .clk     (clk),
+    .enable  (acc_valid),
+    .scan_en (scan_en),
+    .gclk    (s13_clk)
+  );
+
+  always_ff @(posedge s13_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s13_word <= 32'd0;
+    end else begin
+      s13_word <= acc_word;
     end
   end
 
   // pin register
   logic [31:0] pin_word;
+  logic        pin_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  lidar_cg u_cg_pin (
+    .clk     (clk),
+    .enable  (s13_read),
+    .scan_en (scan_en),
+    .gclk    (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_word <= 32'd0;
-    end else if (s13_read) begin
+    end else begin
       pin_word <= rd_data;
     end
   end
@@ -166,7 +193,6 @@ module acc_lane #(
       s14_kind     <= OP_NEW;
       s14_use_held <= 1'b0;
       s14_label    <= 9'd0;
-      s14_word     <= 32'd0;
       forward      <= 4'b1000;
       forward_read <= 4'b1000;
     end else begin
@@ -174,9 +200,25 @@ module acc_lane #(
       s14_kind     <= s13_kind;
       s14_use_held <= s13_use_held;
       s14_label    <= s13_label;
-      s14_word     <= s13_word;
       forward      <= source(s13_label);
       forward_read <= source(s13_read_label);
+    end
+  end
+
+  logic s14_clk;
+
+  lidar_cg u_cg_s14 (
+    .clk     (clk),
+    .enable  (s13_valid),
+    .scan_en (scan_en),
+    .gclk    (s14_clk)
+  );
+
+  always_ff @(posedge s14_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s14_word <= 32'd0;
+    end else begin
+      s14_word <= s13_word;
     end
   end
 
@@ -241,19 +283,62 @@ module acc_lane #(
     if (!rst_n) begin
       wr_en       <= 1'b0;
       wr_addr     <= 9'd0;
-      wr_data     <= 32'd0;
       hist1_valid <= 1'b0;
       hist1_label <= 9'd0;
-      hist1_data  <= 32'd0;
-      hist2_data  <= 32'd0;
     end else begin
       wr_en       <= s14_valid;
       wr_addr     <= s14_label;
-      wr_data     <= result;
       hist1_valid <= wr_en;
       hist1_label <= wr_addr;
-      hist1_data  <= wr_data;
-      hist2_data  <= hist1_data;
+    end
+  end
+
+  logic write_clk;
+  logic hist1_clk;
+  logic hist2_clk;
+
+  lidar_cg u_cg_write (
+    .clk     (clk),
+    .enable  (s14_valid),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  lidar_cg u_cg_hist1 (
+    .clk     (clk),
+    .enable  (wr_en),
+    .scan_en (scan_en),
+    .gclk    (hist1_clk)
+  );
+
+  lidar_cg u_cg_hist2 (
+    .clk     (clk),
+    .enable  (hist1_valid),
+    .scan_en (scan_en),
+    .gclk    (hist2_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_data <= 32'd0;
+    end else begin
+      wr_data <= result;
+    end
+  end
+
+  always_ff @(posedge hist1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist1_data <= 32'd0;
+    end else begin
+      hist1_data <= wr_data;
+    end
+  end
+
+  always_ff @(posedge hist2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist2_data <= 32'd0;
+    end else begin
+      hist2_data <= hist1_data;
     end
   end
 
