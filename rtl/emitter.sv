@@ -102,13 +102,31 @@ module emitter
     if (!rst_n) begin
       op_pipe    <= '0;
       label_pipe <= '0;
-      current    <= '0;
     end else begin
       op_pipe    <= {op_pipe[1:0], acc_valid};
       label_pipe <= {label_pipe[1:0], acc_label};
-      if (acc_beat || acc_valid) begin
-        current[acc_head] <= acc_column;
-      end
+    end
+  end
+
+  // A head's column changes a few times in a thousand cycles, so the
+  // columns are gated on an operation that brings a new one.
+  logic column_change;
+  logic current_clk;
+
+  assign column_change = (acc_beat | acc_valid) & (acc_column != current[acc_head]);
+
+  lidar_cg u_cg_current (
+    .clk     (clk),
+    .enable  (column_change),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= '0;
+    end else begin
+      current[acc_head] <= acc_column;
     end
   end
 
@@ -352,7 +370,16 @@ module emitter
   assign emit_busy = flush_mode | (state == ST_PENDING) | desc_valid | emit_free_valid;
 
   // labels in use
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic live_clk;
+
+  lidar_cg u_cg_live (
+    .clk     (clk),
+    .enable  (clear_start | label_alloc | emit_free_valid),
+    .scan_en (scan_en),
+    .gclk    (live_clk)
+  );
+
+  always_ff @(posedge live_clk or negedge rst_n) begin
     if (!rst_n) begin
       live_count <= 10'd0;
     end else if (clear_start) begin

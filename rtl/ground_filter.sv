@@ -108,11 +108,22 @@ module ground_filter
   assign column_start = ~seen[stage2_head]
                       | (stage2_column != last_column[stage2_head]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Only a column start changes a head's column, so the column registers
+  // load through a gate that opens on it.
+  logic column_clock;
+
+  lidar_cg u_cg_column (
+    .clk     (clk),
+    .enable  (advance & stage2_valid & column_start),
+    .scan_en (scan_en),
+    .gclk    (column_clock)
+  );
+
+  always_ff @(posedge column_clock or negedge rst_n) begin
     if (!rst_n) begin
       seen        <= '0;
       last_column <= '0;
-    end else if (advance & stage2_valid) begin
+    end else begin
       seen[stage2_head]        <= 1'b1;
       last_column[stage2_head] <= stage2_column;
     end
