@@ -259,10 +259,19 @@ module cfg_sync (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic timeout_gclk;
+
+  lidar_cg u_timeout_gate (
+    .clk     (clk),
+    .enable  (apply_timeout),
+    .scan_en (scan_en),
+    .gclk    (timeout_gclk)
+  );
+
+  always_ff @(posedge timeout_gclk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_timeout <= TIMEOUT_DEFAULT;
-    end else if (apply_timeout) begin
+    end else begin
       if (held_data[9:0] < TIMEOUT_MIN) begin
         cfg_timeout <= TIMEOUT_MIN;
       end else begin

@@ -86,8 +86,18 @@ module prev_lane (
   // clear counter
   logic       clearing;
   logic [8:0] clear_address;
+  logic       clear_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens only on clear_start or while clearing, so the count
+  // needs no test of clearing.
+  lidar_cg u_cg_clear (
+    .clk     (clk),
+    .enable  (clear_start | clearing),
+    .scan_en (scan_en),
+    .gclk    (clear_clock)
+  );
+
+  always_ff @(posedge clear_clock or negedge rst_n) begin
     if (!rst_n) begin
       clearing      <= 1'b0;
       clear_address <= '0;
@@ -96,7 +106,7 @@ module prev_lane (
       clearing      <= 1'b1;
       clear_address <= '0;
       fe_clear_done <= 1'b0;
-    end else if (clearing) begin
+    end else begin
       clear_address <= clear_address + 9'd1;
       if (clear_address == 9'd511) begin
         clearing      <= 1'b0;
