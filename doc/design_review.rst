@@ -140,3 +140,38 @@ Second review
      - A component wider than a revolution loses its age at the       A second column 0 and reports a few columns
      - word whose first column equals the current one while its last column   te is older gets first column ``c + 1``, so the extent saturates
      - st=seam (one head sends only rows 0 and 255 for 2,054 columns); model unit test
+
+Clock gating review
+-------------------
+
+Release 1.2 clocks the registers that hold for most cycles through clock gates
+chosen by their measured activity (run t19). The cases below belong to that
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - class
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - budgets
+     - serious
+     - The free bitmap's gate takes ``alloc_now``, which ends the stage-11 decision (the worst setup path of release 1.1, +0.021 ns at slow). The gate samples its enable ahead of the bitmap by the delay of its branch of the tree (up to 1.5 ns in run r05's tree), so setup fails at slow once the tree is built
+     - The gate opens on a wider condition from registers: an object beat at stage 11 with no usable candidate while a label is free, or a freed label, or a clear. The bitmap's data still takes ``alloc_now``
+     - test=workload and test=exhaust, sign-off's rtl check, which proves the gate as an enable, and 6.24 ns of setup slack at the GATE pin at placement with ideal clocks (t19). Setup with the tree built is checked by the next layout run
+   * - 2
+     - operation
+     - serious
+     - A flush ends with ``clear_start``, which sets both bitmaps and restarts the clear counters. A gate whose enable lacks it keeps the old bitmap, and the first return after the flush joins a label from before it
+     - Every gate over a register with a clear takes ``clear_start`` in its enable, and the clear counters also take ``clearing``
+     - test=flush, test=reset
+   * - 3
+     - budgets
+     - minor
+     - The three accumulator lanes carry identical control fields, which synthesis keeps once. A gate per lane over them gives each lane a clock of its own, so the copies stay apart, and the emitter's label pipe no longer merges with them: 127 more flops
+     - Only the lanes' data words are gated, and the control fields stay on the free clock
+     - flop count of the generic netlist (t19)

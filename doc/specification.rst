@@ -485,6 +485,84 @@ No port accepts a transfer while the logic behind it is in reset:
 ``ret_ready``, ``lbl_valid`` and ``obj_valid`` are low during a core reset,
 and ``ring_sout`` is low during a ring reset.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that keep their value for most ``clk`` cycles are clocked through a
+clock gate instead of being held by an enable mux. Each gate is a
+``lidar_cg``, the kit's latch-based sg13g2_slgcp_1, which passes an edge only
+when its enable was high in the low phase before it. The gate drives its
+registers through a branch of the tree of its own, so its enable is sampled
+earlier than the registers' data by the delay of that branch. In the tree of
+run r05 a gate's clock pin was reached 1.26 ns after the root and the
+registers up to 2.74 ns, so an enable path lost up to 1.5 ns at the slow
+corner. We therefore take every enable
+from registers or from a few levels of logic on them. Where the exact load
+condition is settled late, the gate takes a wider one, since loading a register
+with its own value changes nothing.
+
+The table lists the gated registers by unit with the fraction of cycles in
+which their gates open during the reference workload's traffic (run t19). A
+unit with several gates shows the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated registers
+     - gates
+     - gate open
+   * - union_find
+     - free bitmap (512 flops), opened by an object beat at stage 11 that may take a label, a freed label or a clear, and root bitmap (512), opened by a merge record, a freed label or a clear, besides the merge list, merge record, input skid, lowest free label and clear counter
+     - 7
+     - 0 to 0.6%
+   * - acc_lane (three)
+     - data words of stages 13 to 15, each opened by the valid bit beside it, the pin word, opened by the read, and the held word
+     - 7 each
+     - 0.1 to 39%
+   * - emitter
+     - visited label's words, per-head current column (opened by an operation with a new column) and labels in use
+     - 3
+     - 0.4 to 15%
+   * - ground_filter
+     - per-head copies of ``t`` and ``-H``, per-head last ground points, per-head columns (on a column start)
+     - 9
+     - 0.1 to 9%
+   * - neighbor_test
+     - per-head windows and history, stage-1 hold, skid
+     - 6
+     - 0.1 to 25%
+   * - ret_ingest
+     - input skid, elevation pin and hold registers
+     - 4
+     - 0.1 to 99.8%
+   * - prev_lane
+     - pin registers, clear counter
+     - 3
+     - 0 to 50%
+   * - label_out
+     - queue entries
+     - 4
+     - 0
+   * - obj_out
+     - queue entries, object register
+     - 5
+     - 0.1 to 0.3%
+   * - cfg_sync
+     - holding register, ground and beam banks, timeout, status snapshot
+     - 9
+     - 0 to 5%
+   * - cfg_ring
+     - frame, update and status registers (``ring_clk``)
+     - 3
+     - 0 to 25%
+
+In all, 74 gates clock 3,970 of the 6,029 registers of the generic netlist
+(release 1.1: 48 gates, 2,250 registers). The flow's synthesis keeps two more,
+on the beam banks of directions 2 and 3, which NEIGHBOR_DIRS 2 leaves unread.
+The pipeline stages stay on the free clock, because they load in every cycle
+that the pipeline advances, 99.8% of the workload's traffic.
+
 Configuration ring
 ------------------
 
@@ -736,9 +814,9 @@ eight chains in ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``, about 720
 flops each) and one in ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``,
 about 115 flops). No chain crosses a clock domain or starts or ends on a
 synchronizer. Scan ports that the RTL leaves without a load or a driver get
-a port buffer when the chains are stitched, like every other port. Clock
-gates are sg13g2_slgcp_1 behind ``lidar_cg``, with SCE
-tied to ``scan_en`` so that every gated register shifts. In scan shift,
+a port buffer when the chains are stitched, like every other port. Every
+clock gate has its SCE pin tied to ``scan_en``, so that every gated register
+shifts. In scan shift,
 ``test_mode`` bypasses the reset synchronizers.
 
 Verification
