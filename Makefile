@@ -153,7 +153,7 @@ check-final: eco
 signoff: picture
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
--include scripts/checks/sim.mk scripts/checks/layout.mk scripts/handoff.mk
+-include scripts/checks/sim.mk scripts/checks/layout.mk scripts/handoff.mk scripts/checks/power.mk
 
 # The flow in CI stops after global placement, which runs the flow's own checks.
 ci-flow: grade

@@ -34,6 +34,7 @@ step xcheck make --no-print-directory xcheck
 step trunk_report make --no-print-directory trunk-report
 step clock_slew make --no-print-directory clock-slew
 step port_clocks make --no-print-directory port-clocks
+step power_corners make --no-print-directory power-corners POWER_THREADS="$jobs"
 
 # each own check fails on its planted fault
 step handoff_read_bad make --no-print-directory handoff-read-bad
@@ -43,6 +44,7 @@ step xcheck_bad make --no-print-directory xcheck-bad
 step trunk_report_bad make --no-print-directory trunk-report-bad
 step clock_slew_bad make --no-print-directory clock-slew-bad
 step port_clocks_bad make --no-print-directory port-clocks-bad
+step power_corners_bad make --no-print-directory power-corners-bad POWER_THREADS="$jobs"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
