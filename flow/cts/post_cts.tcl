@@ -17,7 +17,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_legalize_error.odb
+  error $message
+}
 check_placement -verbose
 estimate_parasitics -placement
 

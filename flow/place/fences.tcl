@@ -6,8 +6,10 @@
 # its reach there. Before every legalization in this session, each such repeater,
 # tie cell or antenna diode is handed to the fence, whose reach here includes the macros that
 # face it. Logic cells are moved out instead, by evict_from_fences.
-# A member left over a macro is moved onto the fence's nearer edge, so that the
-# legalizer starts it inside its region.
+# A member left over a macro or across a side of the fence is moved onto the
+# fence's nearer edge, so that the legalizer starts it inside its region. One
+# hold buffer across the west side of east_lanes sent the whole group to the
+# legalizer's fallback, which moved lane cells up to 244 um (trial t20).
 proc ::is_repeater {master} {
   return [regexp {^sg13g2_(buf_|inv_|dlygate|tie|antenna)} [$master getName]]
 }
@@ -63,17 +65,26 @@ proc ::fence_upkeep {} {
       } elseif {[$inst getGroup] ne $group} {
         break
       }
-      if {[$box yMin] < $bottom} {
-        $inst setLocation [$box xMin] $bottom
-        incr moved
+      set left [$box xMin]
+      set low [$box yMin]
+      if {$left < $x1} {
+        set left $x1
+      } elseif {[$box xMax] > $x2} {
+        set left [expr {$x2 - [$box getDX]}]
+      }
+      if {$low < $bottom} {
+        set low $bottom
       } elseif {[$box yMax] > $top} {
-        $inst setLocation [$box xMin] [expr {$top - [$box getDY]}]
+        set low [expr {$top - [$box getDY]}]
+      }
+      if {$left != [$box xMin] || $low != [$box yMin]} {
+        $inst setLocation $left $low
         incr moved
       }
       break
     }
   }
-  puts "fences: $added repeaters inside a fence or over its macros handed to it, $moved moved off the macros"
+  puts "fences: $added repeaters inside a fence or over its macros handed to it, $moved moved onto it"
 }
 
 # The global placer keeps fence members in, but lets other cells drift into an
