@@ -725,9 +725,10 @@ since the address and data side has several nanoseconds to spare.
 The flow uses 0.4 ns of that. After the tree, the delay buffers that the
 tree builder put ahead of each SRAM clock pin are removed, one at a time from
 the pin up, until the pin's arrival is at least 0.4 ns earlier than the mean
-register arrival of its clock at the slow corner. A pin hung directly on a
-leaf buffer has nothing to remove and stays where the tree put it
-(``u_prev1``). Hold on the SRAM inputs is then repaired at every corner.
+register arrival of its clock at the slow corner. The search passes through
+a leaf buffer that drives SRAM clock pins only, since the builder may balance
+above it. A pin with no delay buffer above it stays where the tree put it.
+Hold on the SRAM inputs is then repaired at every corner.
 
 Floorplan
 ---------
@@ -779,8 +780,73 @@ it serves. ``clk``, ``rst_n``, the ring and the test ports sit on the west
 edge above the west stack at a 5.04 um pitch, with ``clk`` and ``ring_clk``
 on Metal5 so that their trunks start on a trunk layer.
 
-Both clocks enter on Metal5 and are buffered by a tree of sg13g2_buf_16 with
-at most eight sinks a buffer. Every trunk net, from the port to the inputs of
+Both clocks enter on Metal5 and are buffered by trees that the tree builder
+plans from the placed sinks, with the cell of each level chosen for power. A
+clock buffer switches every cycle whatever it drives, so at 118 MHz and the
+typical corner its internal energy alone costs 2.4 uW for an sg13g2_buf_2,
+4.3 uW for a buf_4, 8.5 uW for a buf_8 and 16.9 uW for a buf_16, and each
+picofarad of clock net costs another 170 uW. Release 1.1 built its tree of
+buf_16 alone and spent 24.8 mW in it (run r15).
+
+``clk`` reaches 3,853 registers directly, 45 clock gates with 2,118 registers
+behind them and 13 SRAM clock pins. ``ring_clk`` reaches 14 registers and
+three gates with 110 behind them. The registers are spread over the whole
+core, from none to 248 of them in a 200 um square, and so are the registers
+of most gates (half of the gates have sinks more than 550 um apart).
+
+================== ============== ===============================================
+level              cell           rule
+================== ============== ===============================================
+leaf               sg13g2_buf_2   at most 8 registers within 80 um
+branch             sg13g2_buf_8   a buffer every 250 um along the tree
+root, delay        sg13g2_buf_8   the root of every tree and the balancing buffers
+gates and SRAMs    sg13g2_buf_2   at most 2 gates or SRAM pins within 150 um
+dummy loads        none
+================== ============== ===============================================
+
+Liberty's default fanout limit of 8 binds clock nets as well, so a leaf
+buffer drives at most eight registers. A cluster of eight within 80 um
+carries 23 fF of clock pins (2.9 fF each) and about 20 fF of wire (0.145
+fF/um), about 45 fF in all. A buf_2 drives that in 0.21 ns with a 0.16 ns
+transition at the slow corner, well inside the 0.4 ns clock limit, for 2.4 uW
+where a buf_4 would take 4.3 uW. The registers on ``clk``'s own tree make 526
+clusters of 7.3 on average, and the leaves are half of the tree's power,
+about 9.4 uW each at typical, most of it in the leaf net itself.
+
+Above the leaves a buf_8 drives each branch, with a buffer every 250 um. A
+branch of 250 um carries 36 fF of wire and two buf_8 inputs (17 fF), which a
+buf_8 drives in 0.14 ns with a 0.06 ns transition at slow, and the wire adds
+about 11 ps. With a buffer every 100 um, as in release 1.1, the register tree
+was 13 to 14 buffers deep, and with 250 um it is 7 to 8. A buf_4 in the
+branches would save 0.8 mW, but it follows its load and wire more closely,
+and the spread of register arrivals at slow grew from 0.44 to 0.58 ns with it
+(run t18).
+
+The builder puts the clock gates and the SRAMs on a tree of their own, gives
+each gate's output a tree of its own, and then balances the trees against
+each other with delay buffers of the root's cell. Its stock clustering hung up
+to four gates within 1,371 um on one leaf, and the registers behind the gates
+then arrived over 0.62 ns at slow. With at most two within 150 um they arrive
+over 0.38 ns (run t18). A cluster size of one crashes the builder. The trees
+behind the gates are built of branch cells only, one buf_8 for about every 3.5
+registers, which costs little while the enables are mostly low, as in the
+reference workload.
+
+There are no dummy loads. The builder adds them to even out the load of
+sibling nets, and in release 1.1 its 501 dummy loads took 1.4 mW. The builder
+takes no skew target, so the skew is what the clustering and the balancing
+leave. At slow with placement parasitics the register arrivals spread over
+0.40 ns (0.34 ns in release 1.1), and the hold repair after the tree needs
+1,037 buffers where release 1.1 needed 1,489 (run t18).
+
+The settings do not depend on the number of sinks. A register that moves
+behind a gate leaves a free leaf, about 1.2 uW a register, and joins a gate's
+tree, which switches only while its enable is high. More gates add leaves to
+the gates' tree, two gates a leaf, and more delay buffers where the trees
+behind the gates run deeper than the free ones (the tree step's log counts
+them, CTS-0037).
+
+Every trunk net, from the port to the inputs of
 the last buffer level, has a rule of double width and spacing (0.40 um and
 0.42 um) on Metal4 and Metal5 and is routed on those two layers only, save
 the via stack at each pin. A pin may have up to 1.0 um of Metal1 to Metal3

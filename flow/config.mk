@@ -61,8 +61,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place/fences.tcl
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the stock flags, so the cluster size of 8 (Liberty's fanout
+# limit) is given again here. Gates and SRAMs go two to a leaf, since a macro
+# cluster size of 1 crashes the tree builder.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list "sg13g2_buf_2 sg13g2_buf_8" -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+  -distance_between_buffers 250 -macro_clustering_size 2 -macro_clustering_max_diameter 150 \
+  -dont_use_dummy_load
 # SRAM clock pins run this far ahead of their clock's mean register arrival
 # after the tree (flow/cts/sram_clock_advance.tcl); the architecture allows
 # about 0.5 ns.

@@ -8,7 +8,8 @@
 # each SRAM clock pin gives up delay buffers from the end of its chain until
 # it arrives no later than the mean register arrival of its clock less
 # LIDAR_SRAM_ADVANCE. A buffer goes only if every load of its output is an
-# SRAM clock pin. Hold at the SRAM inputs is repaired afterwards.
+# SRAM clock pin, directly or through plain buffers. Hold at the SRAM inputs is
+# repaired afterwards.
 
 set block [ord::get_db_block]
 set advance $::env(LIDAR_SRAM_ADVANCE)
@@ -52,9 +53,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set is_sram_pin {}
+set ::is_sram_pin {}
 foreach iterm $sram_pins {
-  dict set is_sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+  dict set ::is_sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+}
+
+proc ::driver_of {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# a net whose loads, through plain buffers, are SRAM clock pins and nothing else
+proc ::feeds_only_srams {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] || [dict exists $::is_sram_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]} {
+      continue
+    }
+    set inst [$other getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || ![::feeds_only_srams [[$inst findITerm X] getNet]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set removed 0
@@ -71,27 +98,26 @@ foreach iterm $sram_pins {
   set now $before
   while {$now > $target} {
     set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
+    set driver [::driver_of $net]
+    # The tree builder may balance above a leaf buffer that feeds only SRAM
+    # pins (trial t18), so we climb through such buffers to the delay buffers.
+    set climbed 0
+    while {$driver ne "" && ![string match {*delaybuf_*} [[$driver getInst] getName]] &&
+           [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] && [::feeds_only_srams $net]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [::driver_of $net]
+      set climbed 1
     }
-    if {$driver eq "" || ![string match {*delaybuf_*} [[$driver getInst] getName]]} {
-      break
-    }
-    set only_srams 1
-    foreach other [$net getITerms] {
-      if {$other ne $driver &&
-          ![dict exists $is_sram_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]} {
-        set only_srams 0
-      }
-    }
-    if {!$only_srams || [llength [$net getBTerms]] > 0} {
+    if {$driver eq "" || ![string match {*delaybuf_*} [[$driver getInst] getName]] || ![::feeds_only_srams $net]} {
       break
     }
     set buffer [$driver getInst]
-    set now [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+    set input_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+    if {$climbed} {
+      set now [expr {$now - ([get_property [get_pins [$buffer getName]/X] arrival_max_rise] - $input_arrival)}]
+    } else {
+      set now $input_arrival
+    }
     set input_net [[$buffer findITerm A] getNet]
     set loads [lmap other [$net getITerms] {expr {$other eq $driver ? [continue] : $other}}]
     foreach load $loads {
@@ -101,6 +127,13 @@ foreach iterm $sram_pins {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     incr removed
+    # The estimate runs early where the pins' load moves up onto a longer
+    # net (u_parent0 stopped 0.11 ns short in trial t18), so we measure
+    # before we stop.
+    if {$now <= $target} {
+      estimate_parasitics -placement
+      set now [::sram_arrival $iterm]
+    }
   }
   estimate_parasitics -placement
   puts [format "sram clocks: %-28s %.3f -> %.3f ns (target %.3f)" $name $before [::sram_arrival $iterm] $target]
