@@ -8,7 +8,8 @@
 # each SRAM clock pin gives up delay buffers from the end of its chain until
 # it arrives no later than the mean register arrival of its clock less
 # LIDAR_SRAM_ADVANCE. A buffer goes only if every load of its output is an
-# SRAM clock pin, directly or through plain buffers. Hold at the SRAM inputs is
+# SRAM clock pin, directly or through plain buffers; where it drives other
+# sinks too, the SRAM pin alone moves up past it. Hold at the SRAM inputs is
 # repaired afterwards.
 
 set block [ord::get_db_block]
@@ -85,6 +86,7 @@ proc ::feeds_only_srams {net} {
 }
 
 set removed 0
+set moved 0
 foreach iterm $sram_pins {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set clocks [get_property [get_pins $name] clocks]
@@ -109,7 +111,23 @@ foreach iterm $sram_pins {
       set climbed 1
     }
     if {$driver eq "" || ![string match {*delaybuf_*} [[$driver getInst] getName]] || ![::feeds_only_srams $net]} {
-      break
+      # The tree builder may hang an SRAM pin on a leaf with a clock gate
+      # (u_parent0 with u_emitter's gate, trial t20), where no buffer can go.
+      # The pin alone then moves up to the input of the buffer that drives it.
+      set own_driver [::driver_of [$iterm getNet]]
+      if {$own_driver eq "" || ![regexp {^sg13g2_buf_} [[[$own_driver getInst] getMaster] getName]]} {
+        break
+      }
+      set upper [[[$own_driver getInst] findITerm A] getNet]
+      if {[llength [$upper getITerms]] > 8} {
+        break
+      }
+      $iterm disconnect
+      $iterm connect $upper
+      incr moved
+      estimate_parasitics -placement
+      set now [::sram_arrival $iterm]
+      continue
     }
     set buffer [$driver getInst]
     set input_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
@@ -138,4 +156,4 @@ foreach iterm $sram_pins {
   estimate_parasitics -placement
   puts [format "sram clocks: %-28s %.3f -> %.3f ns (target %.3f)" $name $before [::sram_arrival $iterm] $target]
 }
-puts "sram clocks: $removed delay buffers removed"
+puts "sram clocks: $removed delay buffers removed, $moved pin moves up past a shared buffer"
