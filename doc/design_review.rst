@@ -175,3 +175,38 @@ change.
      - The three accumulator lanes carry identical control fields, which synthesis keeps once. A gate per lane over them gives each lane a clock of its own, so the copies stay apart, and the emitter's label pipe no longer merges with them: 127 more flops
      - Only the lanes' data words are gated, and the control fields stay on the free clock
      - flop count of the generic netlist (t19)
+
+Clock tree review
+-----------------
+
+Release 1.2 replaces the stock tree of sg13g2_buf_16 with a planned one
+(buf_2 leaves, buf_8 branches every 250 um, no dummy loads; run t18). The
+cases below belong to that change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - class
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - budgets
+     - serious
+     - With gates and SRAM pins two to a leaf, u_parent0's clock pin shared its last delay buffer with u_emitter's gate, so no buffer could go and the pin stayed 0.43 ns after its target. The find path through the parent SRAM then missed setup by 0.275 ns at the tree step
+     - The SRAM clock advance moves such a pin alone up past the shared buffer, one buffer at a time, until it reaches its target
+     - Tree step of run t20, where every SRAM clock pin reached its target; setup at sign-off in the next whole run
+   * - 2
+     - budgets
+     - minor
+     - The ``clk`` root net is one long net from the west edge, and the placement estimate prices it at 0.44 ns of slew at slow, over the 0.4 ns clock limit
+     - None in the tree. The net is a trunk routed on Metal5 at double width, where release 1.1's read 0.161 ns once extracted
+     - sign-off's clock slew and electrical checks, ``make clock-slew`` at every corner and mode
+   * - 3
+     - power
+     - minor
+     - The trees below the clock gates are built of buf_8 only, since the builder offers no leaf cell there. A gate whose enable is high most of the time costs about 12 uW for each such buffer
+     - None. The enables were measured on the workload (run t19), and gates were put only where they are mostly low
+     - sign-off's power on the reference workload
