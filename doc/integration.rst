@@ -233,21 +233,29 @@ evenly, 0.0095 ohm per um). Since the drops of the two levels add, the chip's
 grid must stay within 2.376% on VDD and 2.377% on VSS at the block's pins
 for the sum to meet the specification's 2.5% per rail.
 
-Power on the reference workload at typical conditions (1.2 V, 25 C), from
-sign-off's power analysis of run r15:
+Power on the reference workload of release 1.1 (run r15's layout). The
+typical column is sign-off's power analysis. The slow and fast columns are
+the project's own OpenSTA analysis (``make power-corners``, run t17) on the
+same layout, with each corner's Liberty and extracted parasitics and the
+toggle counts of a gate-level simulation of the workload. The same analysis
+reads 58.69 mW at typical, 0.26% under sign-off's figure. The slow corner
+(1.08 V, 125 C) is the figure for the chip's thermal budget. It is lower
+than typical because of its lower supply, and the kit has no 1.2 V view at
+125 C.
 
-================ =========
-part             mW
-================ =========
-clock network    27.6
-registers        22.2
-combinational    5.9
-SRAMs            3.2
-total            58.8
-of which leakage 0.016
-================ =========
+================ ============ ============ ============
+part (mW)        slow 125 C   typical      fast -40 C
+================ ============ ============ ============
+clock network    21.75        27.6         34.58
+registers        18.27        22.2         26.75
+combinational    4.85         5.9          7.13
+SRAMs            2.60         3.2          4.23
+total            47.47        58.8         72.69
+of which leakage 0.074        0.016        0.035
+================ ============ ============ ============
 
-Only typical conditions were analysed.
+The fast corner's SRAM figure uses the kit's -55 C view, since it has none at
+-40 C. Glitches are not counted at any corner.
 
 Keep-outs and routing over the block
 ------------------------------------
