@@ -73,6 +73,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # after the tree (flow/cts/sram_clock_advance.tcl); the architecture allows
 # about 0.5 ns.
 export LIDAR_SRAM_ADVANCE = 0.4
+# Gated registers may arrive this far after the free registers' mean before
+# their gate moves up the tree (flow/cts/gate_clock_balance.tcl).
+export LIDAR_GATE_TOLERANCE = 0.05
 export PRE_CTS_TCL = $(FLOW_DIR)/place/fences.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl

@@ -8,6 +8,7 @@ read_sdc $::env(LIDAR_SDC_FILE)
 estimate_parasitics -placement
 report_clock_properties
 
+source $::env(LIDAR_FLOW_DIR)/cts/gate_clock_balance.tcl
 source $::env(LIDAR_FLOW_DIR)/cts/sram_clock_advance.tcl
 
 # Setup is repaired in the functional view with scan_en held low, as after
