@@ -8,9 +8,10 @@
 # each SRAM clock pin gives up delay buffers from the end of its chain until
 # it arrives no later than the mean register arrival of its clock less
 # LIDAR_SRAM_ADVANCE. A buffer goes only if every load of its output is an
-# SRAM clock pin, directly or through plain buffers; where it drives other
-# sinks too, the SRAM pin alone moves up past it. Hold at the SRAM inputs is
-# repaired afterwards.
+# SRAM clock pin, directly or through plain buffers, and only if no other
+# buffer hangs on its input. Otherwise the pin's own buffer, or a copy of it
+# for the pin alone, takes its input from one level further up. An SRAM pin
+# stays on a leaf net. Hold at the SRAM inputs is repaired afterwards.
 
 set block [ord::get_db_block]
 set advance $::env(LIDAR_SRAM_ADVANCE)
@@ -85,8 +86,35 @@ proc ::feeds_only_srams {net} {
   return 1
 }
 
+# a net whose loads other than the given pin include a buffer, inverter or gate
+proc ::feeds_buffers {net except} {
+  foreach other [$net getITerms] {
+    if {$other eq $except || ![$other isInputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf_|inv_|s?lgcp_)} [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a net whose loads are SRAM clock pins only
+proc ::only_sram_loads {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      continue
+    }
+    if {![dict exists $::is_sram_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set removed 0
 set moved 0
+set copies 0
 foreach iterm $sram_pins {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set clocks [get_property [get_pins $name] clocks]
@@ -110,20 +138,52 @@ foreach iterm $sram_pins {
       set driver [::driver_of $net]
       set climbed 1
     }
-    if {$driver eq "" || ![string match {*delaybuf_*} [[$driver getInst] getName]] || ![::feeds_only_srams $net]} {
-      # The tree builder may hang an SRAM pin on a leaf with a clock gate
-      # (u_parent0 with u_emitter's gate, trial t20), where no buffer can go.
-      # The pin alone then moves up to the input of the buffer that drives it.
-      set own_driver [::driver_of [$iterm getNet]]
-      if {$own_driver eq "" || ![regexp {^sg13g2_buf_} [[[$own_driver getInst] getMaster] getName]]} {
+    # A removal must not leave SRAM pins on a net that also feeds buffers,
+    # since the trunk pass cannot reach the pins below the SRAMs' obstructions
+    # (trial t20: 20 shorts at u_prev0, u_prev1, u_parent0 and u_parent1).
+    set removable [expr {$driver ne "" && [string match {*delaybuf_*} [[$driver getInst] getName]] &&
+                         [::feeds_only_srams $net] &&
+                         ![::feeds_buffers [[[$driver getInst] findITerm A] getNet] [[$driver getInst] findITerm A]]}]
+    if {!$removable} {
+      # Otherwise the pin's own buffer takes its input from one level further
+      # up. Where that buffer also drives other sinks (u_parent0 shared a leaf
+      # with u_emitter's gate in trial t20), a copy of it does, for the SRAM
+      # pin alone.
+      set own [::driver_of [$iterm getNet]]
+      if {$own eq "" || ![regexp {^sg13g2_buf_} [[[$own getInst] getMaster] getName]]} {
         break
       }
-      set upper [[[$own_driver getInst] findITerm A] getNet]
-      if {[llength [$upper getITerms]] > 8} {
+      set own_buffer [$own getInst]
+      set upper [[$own_buffer findITerm A] getNet]
+      set upper_driver [::driver_of $upper]
+      if {$upper_driver eq "" || ![regexp {^sg13g2_buf_} [[[$upper_driver getInst] getMaster] getName]]} {
         break
       }
-      $iterm disconnect
-      $iterm connect $upper
+      set above [[[$upper_driver getInst] findITerm A] getNet]
+      if {[llength [$above getITerms]] > 8} {
+        break
+      }
+      if {[::only_sram_loads [$iterm getNet]]} {
+        [$own_buffer findITerm A] disconnect
+        [$own_buffer findITerm A] connect $above
+        if {[llength [$upper getITerms]] == 1} {
+          odb::dbInst_destroy [$upper_driver getInst]
+          odb::dbNet_destroy $upper
+          incr removed
+        }
+      } else {
+        incr copies
+        set copy [odb::dbInst_create $block [$own_buffer getMaster] "sram_clkbuf_$copies"]
+        set copy_net [odb::dbNet_create $block "sram_clknet_$copies"]
+        $copy_net setSigType CLOCK
+        lassign [$own_buffer getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $above
+        [$copy findITerm X] connect $copy_net
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
       incr moved
       estimate_parasitics -placement
       set now [::sram_arrival $iterm]
@@ -156,4 +216,4 @@ foreach iterm $sram_pins {
   estimate_parasitics -placement
   puts [format "sram clocks: %-28s %.3f -> %.3f ns (target %.3f)" $name $before [::sram_arrival $iterm] $target]
 }
-puts "sram clocks: $removed delay buffers removed, $moved pin moves up past a shared buffer"
+puts "sram clocks: $removed delay buffers removed, $moved steps up a level, $copies buffer copies for SRAM pins alone"
