@@ -10,7 +10,7 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 ![routed lidar_seg](runs/img/routed.png)
 
-**Release 1.1: commit 589552a, signed off.** The RTL is frozen at commit
+**Release 1.1: commit 589552a, signed off.** Its RTL is that of commit
 4a40dba, and the block is routed to GDS at full size. Run r15
 (`runs/r15_closure_run.rst`) ran `make signoff NUM_CORES=12` from a clean
 clone of 589552a in one piece, 10:43 to 15:01 on 2026-12-26: global
@@ -24,17 +24,30 @@ modes (slow setup +0.021 ns, hold +0.066 ns at fast), no pin is over a slew
 limit, the trunk report passes with 0 faults on 681 trunk nets, and the
 views built equal the committed ones byte for byte.
 
+**Release 1.2, in progress: power.** The RTL now gates the register groups
+that hold for most cycles on the reference workload, chosen by their
+measured enable activity (run t19: 76 clock gates over 3,970 flops, against
+50 over 2,250), and the clock tree is planned rather than stock (run t18:
+sg13g2_buf_2 leaves, sg13g2_buf_8 branches, no dummy loads), with the clock
+gates balanced to the free registers after the tree (run t21). On release
+1.1's placement the planned tree alone estimates 9.6 mW of clock and
+40.5 mW in all, against 28.5 and 59.95 mW for release 1.1's tree on the same
+estimate (t18). The gated RTL with that tree has reached global route in
+trials t20 to t22. No layout of it has been routed or signed off, so the
+figures below are still release 1.1's. The ECO rounds now load the global
+routes after their incremental start, which removed RSZ-0074 (trial t16),
+and the floorplan holds release 1.1's die.
+
 Release 1.0 (commit d6600be, run r12) passed sign-off but not the trunk
 report (275 of 681 trunk nets with wire on Metal2/3 off their pins). Runs
 r13 and r14 brought the trunk pass and hold that fixed it; r14's second ECO
 round needed a workaround for a resizer error (RSZ-0074), whose cause was
-found afterwards (trial t16 in the r14 record) and whose fix is not yet in
-the flow.
+found afterwards (trial t16 in the r14 record).
 
 ## Targets and results
 
-Figures come from the runs in `runs/` on the RTL of commit 4a40dba (no RTL
-commit since). Run r15, release 1.1, is `make signoff NUM_CORES=12` in a
+Figures come from the runs in `runs/` on release 1.1's RTL (commit 4a40dba),
+where no other run is named. Run r15, release 1.1, is `make signoff NUM_CORES=12` in a
 clean clone of commit 589552a; its figures are sign-off's report and the own
 checks of that run. Runs r10 and r12 (release 1.0) are the same command at
 834439f and d6600be.
@@ -56,7 +69,7 @@ checks of that run. Runs r10 and r12 (release 1.0) are the same command at
 | clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (130 ps worst); clock-slew check passes at every corner and mode (10,316 pins, 0.161 ns at slow) | r15 |
 | clock trunks on Metal4/5 at double width | trunk report | PASS, 681 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r15 |
 | static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r15 |
-| power | | 58.8 mW on the workload at typical (clock 27.6 mW) | r15 |
+| power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | release 1.1: 58.8 mW on the workload at typical (clock 27.6 mW); own analysis 47.47 mW at slow (125 C), 58.69 at typical, 72.69 at fast | r15, t17 |
 | scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r15 |
 | floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r15 |
 | equivalence, crossings, antennas, grid, structure | clean | pass | r15 |
@@ -154,8 +167,11 @@ four-state Icarus simulation in which every control output must be known
 after reset (`make xcheck`), the clock trunk report (`make trunk-report`),
 the slew at every clock-tree pin at each corner and mode (`make clock-slew`,
 limit 0.4 ns) and the insertion delay at the port registers
-(`make port-clocks`, a report) and the timing models against the flat
-layout (`make handoff-pair`). Each own check has a `-bad` target that plants
+(`make port-clocks`, a report), the timing models against the flat
+layout (`make handoff-pair`) and power at the slow, typical and fast corners
+on the toggle counts of a gate-level simulation of the reference workload
+(`make power-corners`, the project's own OpenSTA analysis; sign-off gives
+power at typical only). Each own check has a `-bad` target that plants
 a fault and passes only if the check fails on it, and so does the reading of
 the abstract's antenna areas (`make handoff-read-bad`). These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
