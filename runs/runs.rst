@@ -28,6 +28,7 @@ r14   ECO x2, routed, GDS  +0.021         0              +0.066         0       
 r15   release 1.1          +0.021         0              +0.066         0          0     62.5%         1,859,059
 t18   clock tree, GRT      +0.032         --             +0.051         0          --    --            --
 t20   clock tree, GRT      +0.079         --             +0.047         0          --    --            --
+t22   clock tree, GRT      +0.037         --             +0.047         0          --    --            --
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -59,8 +60,8 @@ again and passed sign-off and every own check. Release 1.2's work on power
 starts from r15's layout: t17 its power by unit, tree level and corner, t18
 the planned clock tree on r15's placement, t19 the enable activity of every
 register group and the clock gates chosen from it, and t20 to t22 the gated
-RTL with the planned tree up to global route (record t20, whose trunk pass
-failed at four SRAM clock pins). The t18 and t20 rows are the route
+RTL with the planned tree up to global route (record t20: t20's trunk pass
+failed at four SRAM clock pins, t22's passed). The t18 and t20 rows are the route
 repair's own figures at global route, on the flow's estimate. The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is

@@ -119,12 +119,26 @@ leaf net. u_prev0's two pins ended 0.64 ns ahead of the registers' mean,
 past the architecture's 0.5 ns, since its last step passed a whole delay
 buffer.
 
+On t22's tree (global route at 13 threads, 19 min)::
+
+    grt repair before: setup -0.502 ns, hold -0.170 ns, 165 slew and 4 capacitance violations
+    grt repair after: setup 0.037 ns, hold 0.047 ns, 0 slew and 0 capacitance violations
+    trunk guides: 428 trunk nets, 0 left as routed globally (Metal2 over a macro); ...
+    trunk routing: 0 violations left by the trunk pass
+
+The trunk pass routed t22's 428 trunk nets with 97,201 um of wire and no
+violation (8 min), so the SRAM pins on leaf nets cured t20's faults. Setup
+after the route repair, +0.037 ns, is below t20's +0.079 ns and near t18's
++0.032 ns on release 1.1's RTL; the repair aims at +0.25 ns and stops short
+of it on the find path through the parent SRAM in every trial.
+
 Open
 ----
 
-- Neither trial has been routed through the ECO rounds, and sign-off has
-  not run on either, so power, setup at slow after extraction, the slew
-  pins and the trunk report are not known for the gated RTL.
+- No trial has been routed in detail or through the ECO rounds, and
+  sign-off has not run on any, so power, setup at slow after extraction,
+  the slew pins and the trunk report are not known for the gated RTL. t22's
+  global-route database is the one to take on.
 - u_prev0's clock pins run 0.64 ns ahead of the registers' mean in t22,
   past the architecture's 0.5 ns, since each step passes a whole buffer.
 - 13 gates in t21 and t22 stay over the tolerance where the net above has
