@@ -132,6 +132,11 @@ after the route repair, +0.037 ns, is below t20's +0.079 ns and near t18's
 +0.032 ns on release 1.1's RTL; the repair aims at +0.25 ns and stops short
 of it on the find path through the parent SRAM in every trial.
 
+The picture of t22's global-route database (``img/t22_trunks.png``,
+``flow/report/picture.tcl``) shows its cells and the routed trunks, Metal4
+upright and Metal5 across, over the north band, the centre and the east
+lane channel, and none over the SRAMs but the Metal5 runs between stacks.
+
 Open
 ----
 
