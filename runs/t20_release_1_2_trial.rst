@@ -134,8 +134,8 @@ of it on the find path through the parent SRAM in every trial.
 
 The picture of t22's global-route database (``img/t22_trunks.png``,
 ``flow/report/picture.tcl``) shows its cells and the routed trunks, Metal4
-upright and Metal5 across, over the north band, the centre and the east
-lane channel, and none over the SRAMs but the Metal5 runs between stacks.
+upright and Metal5 across, spread with the registers over the north band,
+the centre and the east lane channel.
 
 Open
 ----
