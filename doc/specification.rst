@@ -727,7 +727,13 @@ tree builder put ahead of each SRAM clock pin are removed, one at a time from
 the pin up, until the pin's arrival is at least 0.4 ns earlier than the mean
 register arrival of its clock at the slow corner. The search passes through
 a leaf buffer that drives SRAM clock pins only, since the builder may balance
-above it. A pin with no delay buffer above it stays where the tree put it.
+above it. An SRAM clock pin must stay on a leaf net, because the trunk pass
+routes from Metal4 up and cannot reach a pin under the SRAM's obstruction. So
+a buffer is not removed where that would leave SRAM pins on a net that feeds
+other buffers. The pin's own buffer then takes its input from one level
+further up instead, and where that buffer also drives a gate or registers, a
+copy of it does, for the SRAM pin alone. Each such step passes a whole
+buffer, so a pin can end up to about 0.65 ns ahead (u_prev0 in run t22).
 Hold on the SRAM inputs is then repaired at every corner.
 
 Floorplan
@@ -831,6 +837,14 @@ over 0.38 ns (run t18). A cluster size of one crashes the builder. The trees
 behind the gates are built of branch cells only, one buf_8 for about every 3.5
 registers, which costs little while the enables are mostly low, as in the
 reference workload.
+
+The balancing times each gate's CLK pin like a register's, so every gated
+group arrives later than the free registers by its own tree. With the 76
+gates of release 1.2 the clk arrivals spread over 0.84 ns at slow (run t20).
+After the tree, each gate whose registers arrive more than 0.05 ns after the
+free registers' mean therefore moves up the tree, past one buffer at a time,
+unless the net above already has eight loads. That brought the spread to
+0.49 ns at slow and 0.28 ns at fast (run t21).
 
 There are no dummy loads. The builder adds them to even out the load of
 sibling nets, and in release 1.1 its 501 dummy loads took 1.4 mW. The builder
