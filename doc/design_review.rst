@@ -197,7 +197,7 @@ cases below belong to that change.
      - serious
      - With gates and SRAM pins two to a leaf, u_parent0's clock pin shared its last delay buffer with u_emitter's gate, so no buffer could go and the pin stayed 0.43 ns after its target. The find path through the parent SRAM then missed setup by 0.275 ns at the tree step
      - The SRAM clock advance gives such a pin a copy of the shared buffer, fed from one level further up, and steps it up a level at a time until it reaches its target. Moving the pin itself onto the net above made it a trunk net, which the trunk pass could not route to the pin (run t20: 20 shorts at four SRAM clock pins)
-     - Tree step and trunk pass of run t22, where every SRAM clock pin reached its target on a leaf net and the trunk pass left no violation; setup at sign-off in the next whole run
+     - Tree step and trunk pass of run t22, where every SRAM clock pin reached its target on a leaf net and the trunk pass left no violation. No copy was needed there, since the gate balance had moved u_emitter's gate off that leaf, so the copy path has not run yet. Setup at sign-off in the next whole run
    * - 2
      - budgets
      - minor
