@@ -99,7 +99,8 @@ clock-slew-bad: grade
 	tail -n 1 $(CHECKS)/bad/slew.txt; \
 	echo "clock slew failed on the bad database at $$pin"
 
-# insertion delay at the port registers
+# insertion delay at the port registers, at typical too for the integration notes
+port-clocks: CHECK_CORNERS := slow typ fast
 port-clocks: grade
 	@mkdir -p $(CHECKS)
 	cp $(ODB) $(CHECKS)/port_clocks.odb
