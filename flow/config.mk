@@ -115,6 +115,8 @@ export LIDAR_GRT_SLEW_MARGIN = 40
 export LIDAR_GRT_CAP_MARGIN = 20
 export LIDAR_GRT_SETUP_MARGIN = 0.25
 export LIDAR_GRT_TNS_PERCENT = 10
+# antenna diodes at trunk sinks, at half the kit's ratio (flow/route/trunk_antennas.tcl)
+export LIDAR_TRUNK_ANTENNA_RATIO = 100
 # decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # the lane fences are checked and dissolved before global routing (see its hook)
@@ -123,3 +125,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # parasitics of the base layout. Nets that the ECO adds or reroutes have none
 # until they are routed, so setup is repaired with a margin.
 export LIDAR_ECO_SETUP_MARGIN = 0.1
+# Run r16's second round left 9 slew pins at 1.014 ns once routed, on a net
+# that its estimate had put under 1.0 ns, so slew is repaired 10% under the limit.
+export LIDAR_ECO_SLEW_MARGIN = 10

@@ -5,6 +5,7 @@
 # SDC_FILE is gone by this stage, hence our own variable.
 set ::clock_tree_built 1
 read_sdc $::env(LIDAR_SDC_FILE)
+source $::env(LIDAR_FLOW_DIR)/cts/clock_fanout.tcl
 estimate_parasitics -placement
 report_clock_properties
 

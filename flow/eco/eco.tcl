@@ -161,7 +161,7 @@ proc ::eco_legalize {cells_before} {
 # nets loaded).
 set loaded 0
 foreach pass {1 2 3 4} {
-  repair_design -verbose
+  repair_design -verbose -slew_margin $::env(LIDAR_ECO_SLEW_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::env(LIDAR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   unset_case_analysis [get_ports scan_en]

@@ -8,6 +8,7 @@ source $::env(LIDAR_FLOW_DIR)/route/layer_adjustment.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 source $::env(LIDAR_FLOW_DIR)/place/fences.tcl
+source $::env(LIDAR_FLOW_DIR)/route/trunk_antennas.tcl
 source $::env(LIDAR_FLOW_DIR)/route/macro_antennas.tcl
 
 # The fences have served placement and the tree. Antenna repair at global
