@@ -197,16 +197,28 @@ cases below belong to that change.
      - serious
      - With gates and SRAM pins two to a leaf, u_parent0's clock pin shared its last delay buffer with u_emitter's gate, so no buffer could go and the pin stayed 0.43 ns after its target. The find path through the parent SRAM then missed setup by 0.275 ns at the tree step
      - The SRAM clock advance gives such a pin a copy of the shared buffer, fed from one level further up, and steps it up a level at a time until it reaches its target. Moving the pin itself onto the net above made it a trunk net, which the trunk pass could not route to the pin (run t20: 20 shorts at four SRAM clock pins)
-     - Tree step and trunk pass of run t22, where every SRAM clock pin reached its target on a leaf net and the trunk pass left no violation. No copy was needed there, since the gate balance had moved u_emitter's gate off that leaf, so the copy path has not run yet. Setup at sign-off in the next whole run
+     - Tree step and trunk pass of run t22, where every SRAM clock pin reached its target on a leaf net and the trunk pass left no violation. No copy was needed there, since the gate balance had moved u_emitter's gate off that leaf, so the copy path has not run yet. Setup at sign-off of run r16, the same tree: +0.195 ns at slow
    * - 2
      - budgets
      - minor
      - The ``clk`` root net is one long net from the west edge, and the placement estimate prices it at 0.44 ns of slew at slow, over the 0.4 ns clock limit
      - None in the tree. The net is a trunk routed on Metal5 at double width, where release 1.1's read 0.161 ns once extracted
-     - sign-off's clock slew and electrical checks, ``make clock-slew`` at every corner and mode
+     - sign-off's clock slew and electrical checks, ``make clock-slew`` at every corner and mode. Run r16 passed both (132 ps sign-off's worst, 0.328 ns at slow in ``make clock-slew``)
    * - 3
      - power
      - minor
      - The trees below the clock gates are built of buf_8 only, since the builder offers no leaf cell there. A gate whose enable is high most of the time costs about 12 uW for each such buffer
      - None. The enables were measured on the workload (run t19), and gates were put only where they are mostly low
      - sign-off's power on the reference workload
+   * - 4
+     - layout
+     - serious
+     - The trunks feed sg13g2_buf_2 leaves and clock gates over spans of up to 500 um, and the root buffers sit behind 1,083 um of Metal5 from the ``clk`` pin. Held as fixed wiring, the trunks reach no antenna repair, and run r16 broke the kit's ratio of 200 on 12 trunk nets (up to 314)
+     - A diode beside every trunk sink whose straight distance to its driver would reach half the ratio (``flow/route/trunk_antennas.tcl``), 645 diodes on r16's tree, all 14 failing pins among them
+     - sign-off's antenna check in the next whole run (r17)
+   * - 5
+     - layout
+     - serious
+     - The builder buffers a branch only where it runs 250 um, so the roots of three small gated trees drove 32, 16 and 16 buffers against the fanout limit of 8 (run r16, sign-off's electrical check)
+     - Clock nets over the limit are split by location after the tree, each group behind a copy of the driver (``flow/cts/clock_fanout.tcl``), 8 buffers on r16's tree
+     - sign-off's electrical check in the next whole run (r17); the tree step prints the nets it split

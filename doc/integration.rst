@@ -76,7 +76,8 @@ and the registers of the front end, the label receiver and the perception
 processor see the same edge. The same holds for ``ring_clk`` and the other
 members of the ring. The table gives the insertion delay at the port
 registers from the port-clocks report and sign-off's mean at the same
-registers, both of run r15, and the whole tree's range as the timing models
+registers, both of run r15 (the report's typical row from trial t23, the
+report of commit d6e1f89 on r15's final database), and the whole tree's range as the timing models
 carry it (the clock pin's minimum and maximum clock tree path for a rising
 edge of 0.0186 ns at the pin; at 0.4 ns both are about 0.13 ns later at
 slow).
@@ -85,10 +86,10 @@ slow).
 clock    corner  port registers, port-clocks      sign-off mean    whole tree, model
 ======== ======= ================================ ================ ===================
 clk      slow    213, 1.875 to 2.048 (mean 1.906) 1.970            1.292 to 2.200
-clk      typical not run                          1.255            0.853 to 1.391
+clk      typical 213, 1.212 to 1.322 (mean 1.235) 1.255            0.853 to 1.391
 clk      fast    213, 0.872 to 0.940 (mean 0.884) 0.886            0.611 to 0.995
 ring_clk slow    53, 0.876 to 0.958 (mean 0.905)  0.903            0.729 to 0.971
-ring_clk typical not run                          0.570            0.474 to 0.607
+ring_clk typical 53, 0.558 to 0.604 (mean 0.578)  0.570            0.474 to 0.607
 ring_clk fast    53, 0.385 to 0.427 (mean 0.400)  0.392            0.330 to 0.436
 ======== ======= ================================ ================ ===================
 
@@ -445,6 +446,7 @@ clock pin above    the tables stop at 0.4 ns          keep the chip's edge at th
 
 Not run on this layout: the kit deck's extra DRC rule sets (the main rule set
 passes), LVS inside the SRAMs (they are black boxes), equivalence in scan
-mode (it compares with ``scan_en`` and ``test_mode`` at 0), a timed capture
-mode, power at the slow and fast corners, and the port-clocks report at
-typical.
+mode (it compares with ``scan_en`` and ``test_mode`` at 0) and a timed
+capture mode. Power at the slow and fast corners (run t17) and the
+port-clocks report at typical (trial t23) were run on this layout after
+release 1.1.

@@ -846,6 +846,15 @@ free registers' mean therefore moves up the tree, past one buffer at a time,
 unless the net above already has eight loads. That brought the spread to
 0.49 ns at slow and 0.28 ns at fast (run t21).
 
+In a small gated tree the builder may place no buffer below the root, since
+it buffers a branch only where the branch runs 250 um. The roots under
+``u_uf/list_clk``, ``u_uf/skid_clk`` and ``u_neighbor/skid_clock`` then
+drove 32, 16 and 16 buffers against the fanout limit of 8 (run r16). After
+the tree, before the gates are balanced, the loads of any clock net over the
+limit are split by halving the longer side of their spread until each group
+has 8 at most, and each group gets a copy of the driver at its centre. On
+r16's tree that is 8 buffers on 3 nets.
+
 There are no dummy loads. The builder adds them to even out the load of
 sibling nets, and in release 1.1 its 501 dummy loads took 1.4 mW. The builder
 takes no skew target, so the skew is what the clustering and the balancing
@@ -875,6 +884,17 @@ ECO rounds) holds them as fixed wiring, with the router's patches and with
 obstructions that keep other nets at the rule's spacing on Metal4 and
 Metal5, and routes around them. Leaf nets, from
 the last buffers to registers, clock gates and SRAMs, are routed as signals.
+
+Because the trunks are held, no antenna repair of the flow reaches them, and
+the planned tree feeds small gates over long spans: an sg13g2_buf_2 input
+has 0.21 um2 of gate, which 0.40 um trunk wire brings to the kit's ratio of
+200 after 107 um. In run r16, 12 trunk nets broke it, up to 314 at a leaf
+buffer and 310 at the root buffers behind the 1,083 um of Metal5 from the
+``clk`` pin. So before global routing every trunk sink whose straight
+distance to its driver would reach half that ratio (100 times its gate area
+in trunk wire) gets an sg13g2_antennanp beside it. On r16's tree that is 645
+diodes on 193 of the 428 trunk nets, about 0.1 mW of clock power, and it
+covers all 14 pins that failed.
 Release 1.0 was built before this trunk routing: its flow cut each trunk
 net's guides below Metal4 back to its pins before detailed routing, and
 routed the trunks with the signals.

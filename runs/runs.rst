@@ -29,6 +29,7 @@ r15   release 1.1          +0.021         0              +0.066         0       
 t18   clock tree, GRT      +0.032         --             +0.051         0          --    --            --
 t20   clock tree, GRT      +0.079         --             +0.047         0          --    --            --
 t22   clock tree, GRT      +0.037         --             +0.047         0          --    --            --
+r16   ECO x2, routed, GDS  +0.195         0              +0.064         0          0     60.4%         1,795,619
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -61,14 +62,22 @@ starts from r15's layout: t17 its power by unit, tree level and corner, t18
 the planned clock tree on r15's placement, t19 the enable activity of every
 register group and the clock gates chosen from it, and t20 to t22 the gated
 RTL with the planned tree up to global route (record t20: t20's trunk pass
-failed at four SRAM clock pins, t22's passed). The t18 and t20 rows are the route
+failed at four SRAM clock pins, t22's passed). r16 is the first whole
+``make signoff`` of release 1.2, from a clean clone of 2231322: power 29.38
+mW and clock 6.77 mW against targets of 42 and 12, sign-off failed on trunk
+antennas, three clock nets over the fanout limit and one slow net, each
+fixed in the flow at 60adabe. Trial t23 ran the port-clocks report of
+d6e1f89, which adds the typical corner, on r15's final database (clk 213
+port registers, mean 1.235 ns; ring_clk 53, mean 0.578 ns; slow and fast as
+in r15). The t18 and t20 rows are the route
 repair's own figures at global route, on the flow's estimate. The
 overflow of r03 comes from a trial global route of its placement without the
 clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and
 all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
-``img/placed.png`` (r04, placement) and ``img/routed.png`` (r15, second ECO round).
+``img/placed.png`` (r04, placement), ``img/routed.png`` (r15, second ECO round)
+and ``img/r16_routed.png`` (r16, second ECO round).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,

@@ -29,14 +29,18 @@ that hold for most cycles on the reference workload, chosen by their
 measured enable activity (run t19: 76 clock gates over 3,970 flops, against
 50 over 2,250), and the clock tree is planned rather than stock (run t18:
 sg13g2_buf_2 leaves, sg13g2_buf_8 branches, no dummy loads), with the clock
-gates balanced to the free registers after the tree (run t21). On release
-1.1's placement the planned tree alone estimates 9.6 mW of clock and
-40.5 mW in all, against 28.5 and 59.95 mW for release 1.1's tree on the same
-estimate (t18). The gated RTL with that tree has reached global route in
-trials t20 to t22. No layout of it has been routed or signed off, so the
-figures below are still release 1.1's. The ECO rounds now load the global
-routes after their incremental start, which removed RSZ-0074 (trial t16),
-and the floorplan holds release 1.1's die.
+gates balanced to the free registers after the tree (run t21). The ECO
+rounds now load the global routes after their incremental start, which
+removed RSZ-0074 (trial t16), and the floorplan holds release 1.1's die.
+Run r16 (`runs/r16_release_1_2_first_run.rst`), the first whole `make
+signoff` of this RTL and tree from a clean clone of 2231322, measured
+29.38 mW on the workload at typical with 6.77 mW of clock, against targets
+of 42 and 12 mW, and setup +0.195 ns at slow. Its sign-off failed on the
+antenna ratio of 12 clock trunk nets, on three gated clock roots over the
+fanout limit of 8 and on one net at 1.014 ns of slew, and each is now fixed
+in the flow (commit 60adabe). No layout with those fixes has been signed
+off yet, so release 1.1 stays the signed-off release and the figures below
+are its own where no other run is named.
 
 Release 1.0 (commit d6600be, run r12) passed sign-off but not the trunk
 report (275 of 681 trunk nets with wire on Metal2/3 off their pins). Runs
@@ -69,7 +73,7 @@ checks of that run. Runs r10 and r12 (release 1.0) are the same command at
 | clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (130 ps worst); clock-slew check passes at every corner and mode (10,316 pins, 0.161 ns at slow) | r15 |
 | clock trunks on Metal4/5 at double width | trunk report | PASS, 681 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r15 |
 | static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r15 |
-| power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | release 1.1: 58.8 mW on the workload at typical (clock 27.6 mW); own analysis 47.47 mW at slow (125 C), 58.69 at typical, 72.69 at fast | r15, t17 |
+| power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | release 1.1: 58.8 mW on the workload at typical (clock 27.6 mW); own analysis 47.47 mW at slow (125 C), 58.69 at typical, 72.69 at fast. Release 1.2's RTL and tree, not yet signed off: 29.38 mW (clock 6.77 mW); own analysis 23.98, 29.11 and 35.84 mW | r15, t17, r16 |
 | scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r15 |
 | floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r15 |
 | equivalence, crossings, antennas, grid, structure | clean | pass | r15 |
