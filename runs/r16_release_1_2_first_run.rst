@@ -3,8 +3,9 @@ r16: first whole run of release 1.2
 
 Commands: ``git clone`` of commit 2231322 into an empty folder, with the
 configuration's neighbour folder present for the lock comparison, then
-``make signoff NUM_CORES=12`` from 00:24 to about 04:35 on 2026-12-27, in
-one piece. It is the gated RTL with the planned clock tree (runs t19, t18)
+``make signoff NUM_CORES=12`` from 00:24 to 04:15 on 2026-12-27 (3 h 51
+min), in one piece. It ended ``18 passed, 1 failed``, the failed step being
+sign-off. It is the gated RTL with the planned clock tree (runs t19, t18)
 and the ECO rounds' RSZ-0074 fix, the first time any of them went past
 global routing. The committed views were still release 1.1's, so the
 ``rebuilt`` failure below was expected.
@@ -146,7 +147,7 @@ ECO round 1, report                      32 min
 ECO round 2, report, GDS, picture        25 min
 hand-off views                           22 min
 sign-off                                 19 min
-own checks and their faults              about 35 min
+own checks and their faults              25 min
 ======================================== ========
 
 ECO rounds
