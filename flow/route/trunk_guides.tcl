@@ -31,6 +31,24 @@ proc ::trunk_box_union {a b} {
   return [list [expr {min([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 1], [lindex $b 1])}] \
     [expr {max([lindex $a 2], [lindex $b 2])}] [expr {max([lindex $a 3], [lindex $b 3])}]]
 }
+# number of connected pieces among boxes that touch or overlap
+proc ::trunk_pieces {boxes} {
+  set piece {}
+  set count [llength $boxes]
+  for {set i 0} {$i < $count} {incr i} {
+    lappend piece $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[::trunk_box_gap [lindex $boxes $i] [lindex $boxes $j]] == 0} {
+        set from [lindex $piece $j]
+        set to [lindex $piece $i]
+        set piece [lmap k $piece {expr {$k == $from ? $to : $k}}]
+      }
+    }
+  }
+  return [llength [lsort -unique $piece]]
+}
 proc ::trunk_add_guide {net layer via_layer box} {
   lassign $box x1 y1 x2 y2
   odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
@@ -62,6 +80,7 @@ set added 0
 set bridged 0
 set lifted 0
 set promoted 0
+set joined 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
@@ -124,6 +143,13 @@ foreach net [$block getNets] {
     }
   }
 
+  # Global routing may join two Metal4/5 pieces of a trunk by a Metal2 or
+  # Metal3 run. Cut, that left the trunk in pieces, and the detailed router
+  # stopped on it (run r17: DRT-0218 on delaynet_15_clk, whose global route
+  # had changed around the trunk antenna diodes). Such a net keeps its bridges
+  # and has its low runs raised as well.
+  set split [expr {!$crossing && [::trunk_pieces [concat $high $new_high]] > 1}]
+
   # Where the plan crosses a macro, the global route is raised instead: its
   # upright Metal2 runs go to Metal4 and its crosswise Metal3 runs to Metal5,
   # which is free over the SRAMs. A Metal2 run over a macro has no place on
@@ -131,8 +157,10 @@ foreach net [$block getNets] {
   # a margin inside their gcells, since a channel's gcells reach a little
   # over the macro edge.
   set raised {}
-  if {$crossing} {
-    set new_high {}
+  if {$crossing || $split} {
+    if {$crossing} {
+      set new_high {}
+    }
     foreach guide $low {
       set box [$guide getBox]
       set inner [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
@@ -157,6 +185,7 @@ foreach net [$block getNets] {
       continue
     }
     incr promoted
+    incr joined $split
   }
 
   foreach guide $low {
@@ -189,5 +218,5 @@ foreach net [$block getNets] {
 if {$nets == 0} {
   utl::error FLW 980 "no net carries the clock_trunk rule"
 }
-puts [format "trunk guides: %d trunk nets, %d left as routed globally (Metal2 over a macro); %d lifted whole to Metal4/5, %d raised from Metal2/3 around a macro, %d pins bridged, %d guides below Metal4 removed, %d added" \
-  $nets $kept $lifted $promoted $bridged $removed $added]
+puts [format "trunk guides: %d trunk nets, %d left as routed globally (Metal2 over a macro); %d lifted whole to Metal4/5, %d raised from Metal2/3 around a macro or to join pieces (%d of them), %d pins bridged, %d guides below Metal4 removed, %d added" \
+  $nets $kept $lifted $promoted $joined $bridged $removed $added]
