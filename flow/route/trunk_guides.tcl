@@ -99,10 +99,35 @@ foreach net [$block getNets] {
     }
   }
   set pin_boxes {}
+  set gates {}
+  set diodes {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    set box [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes $box
+    } else {
+      lappend gates $box
+      lappend pin_boxes $box
+    }
+  }
+
+  # A trunk diode guards the Metal4 piece of the pin beside it only if it
+  # joins that piece. Placed 7 um off, one joined the trunk elsewhere, and
+  # the pin's piece read a ratio of 220 (run r17). So each diode's guides
+  # span its pin and the nearest other pin of the net.
+  foreach box $diodes {
+    set nearest ""
+    set best -1
+    foreach other $gates {
+      set gap [::trunk_box_gap $box $other]
+      if {$best < 0 || $gap < $best} {
+        set best $gap
+        set nearest $other
+      }
+    }
+    lappend pin_boxes [expr {$nearest eq "" ? $box : [::trunk_box_union $box $nearest]}]
   }
 
   # The plan: a lift over the pins' span where global routing left the net
