@@ -894,7 +894,11 @@ buffer and 310 at the root buffers behind the 1,083 um of Metal5 from the
 distance to its driver would reach half that ratio (100 times its gate area
 in trunk wire) gets an sg13g2_antennanp beside it. On r16's tree that is 645
 diodes on 193 of the 428 trunk nets, about 0.1 mW of clock power, and it
-covers all 14 pins that failed.
+covers all 14 pins that failed. A diode protects the Metal4 piece of its pin
+only if it joins that piece, so in the trunk pass each diode's guides span
+its own pin and the nearest other pin of the net. Without that, a diode 7 um
+from its buffer joined the trunk elsewhere and the buffer's piece read 220
+(run r17).
 Release 1.0 was built before this trunk routing: its flow cut each trunk
 net's guides below Metal4 back to its pins before detailed routing, and
 routed the trunks with the signals.
