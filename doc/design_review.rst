@@ -214,11 +214,11 @@ cases below belong to that change.
      - layout
      - serious
      - The trunks feed sg13g2_buf_2 leaves and clock gates over spans of up to 500 um, and the root buffers sit behind 1,083 um of Metal5 from the ``clk`` pin. Held as fixed wiring, the trunks reach no antenna repair, and run r16 broke the kit's ratio of 200 on 12 trunk nets (up to 314)
-     - A diode beside every trunk sink whose straight distance to its driver would reach half the ratio (``flow/route/trunk_antennas.tcl``), 645 diodes on r16's tree, all 14 failing pins among them
-     - sign-off's antenna check in the next whole run (r17)
+     - A diode beside every trunk sink whose straight distance to its driver would reach half the ratio (``flow/route/trunk_antennas.tcl``), 645 diodes on r16's tree, all 14 failing pins among them. In the trunk pass each diode's guides span its pin and the nearest other pin, since a diode 7 um off joined the trunk elsewhere (r17, ratio 220)
+     - ``check_antennas`` on r17's trunk-pass database: 0 violations. Sign-off's antenna check on r17's final layout
    * - 5
      - layout
      - serious
      - The builder buffers a branch only where it runs 250 um, so the roots of three small gated trees drove 32, 16 and 16 buffers against the fanout limit of 8 (run r16, sign-off's electrical check)
      - Clock nets over the limit are split by location after the tree, each group behind a copy of the driver (``flow/cts/clock_fanout.tcl``), 8 buffers on r16's tree
-     - sign-off's electrical check in the next whole run (r17); the tree step prints the nets it split
+     - r17's tree step split 3 nets with 8 buffers and left no clock net over 8 loads. Sign-off's electrical check on r17's final layout

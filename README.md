@@ -38,8 +38,11 @@ signoff` of this RTL and tree from a clean clone of 2231322, measured
 of 42 and 12 mW, and setup +0.195 ns at slow. Its sign-off failed on the
 antenna ratio of 12 clock trunk nets, on three gated clock roots over the
 fanout limit of 8 and on one net at 1.014 ns of slew, and each is now fixed
-in the flow (commit 60adabe). No layout with those fixes has been signed
-off yet, so release 1.1 stays the signed-off release and the figures below
+in the flow (commits 60adabe, f4f2f14 and 0addfe0). Run r17, that flow from
+r16's placement, has passed its tree step with no clock net over 8 loads
+and its trunk pass with no trunk pin over the antenna ratio
+(`runs/r17_release_1_2_fixes.rst`). No layout with those fixes has been
+routed or signed off yet, so release 1.1 stays the signed-off release and the figures below
 are its own where no other run is named.
 
 Release 1.0 (commit d6600be, run r12) passed sign-off but not the trunk
