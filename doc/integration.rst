@@ -5,13 +5,14 @@ lidar_seg is hardened flat as one block of 2,167.68 by 1,443.96 um. The
 three streams enter and leave on the north edge, the clocks, resets, ring and
 test ports on the west edge, and the supplies are the block's TopMetal1
 straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
-grid, and TopMetal2 belongs to the chip. The figures below are of the layout
-of release 1.1, built by run r15 (``make signoff`` from a clean clone of
-589552a), unless another run is named. The committed views are that run's:
-it rebuilt them byte for byte. The layout differs from release 1.0's (runs
-r10, r12) in its clock trunks, which a pass of their own routes before the
-signal nets and the flow then holds, and in the repairs of its two ECO
-rounds; its pins, outline and grid are the same.
+grid, and TopMetal2 belongs to the chip. The figures below are of the
+release 1.2 candidate, the layout of run r17, unless another run is named.
+The committed views are that run's. Release 1.2 gates more registers and
+has a planned clock tree, and it is not signed off until a ``make
+signoff`` from a clean clone of the candidate passes in one piece, which
+has not been run yet. Release 1.1 (commit 589552a, run r15) is the signed-off
+release; where its figures differ, they are given beside the candidate's.
+Pins, outline and grid are the same in every release.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg
 interface document. The reset lengths, ring frame and status word are in the
@@ -76,24 +77,24 @@ and the registers of the front end, the label receiver and the perception
 processor see the same edge. The same holds for ``ring_clk`` and the other
 members of the ring. The table gives the insertion delay at the port
 registers from the port-clocks report and sign-off's mean at the same
-registers, both of run r15 (the report's typical row from trial t23, the
-report of commit d6e1f89 on r15's final database), and the whole tree's range as the timing models
+registers, both of run r17, the whole tree's range as the timing models
 carry it (the clock pin's minimum and maximum clock tree path for a rising
-edge of 0.0186 ns at the pin; at 0.4 ns both are about 0.13 ns later at
-slow).
+edge of 0.0186 ns at the pin; at 0.4 ns they are 0.13 and 0.15 ns later at
+slow), and release 1.1's port-clocks mean (run r15; typical from trial t23
+on r15's final database).
 
-======== ======= ================================ ================ ===================
-clock    corner  port registers, port-clocks      sign-off mean    whole tree, model
-======== ======= ================================ ================ ===================
-clk      slow    213, 1.875 to 2.048 (mean 1.906) 1.970            1.292 to 2.200
-clk      typical 213, 1.212 to 1.322 (mean 1.235) 1.255            0.853 to 1.391
-clk      fast    213, 0.872 to 0.940 (mean 0.884) 0.886            0.611 to 0.995
-ring_clk slow    53, 0.876 to 0.958 (mean 0.905)  0.903            0.729 to 0.971
-ring_clk typical 53, 0.558 to 0.604 (mean 0.578)  0.570            0.474 to 0.607
-ring_clk fast    53, 0.385 to 0.427 (mean 0.400)  0.392            0.330 to 0.436
-======== ======= ================================ ================ ===================
+======== ======= ================================ ============= ================= ================
+clock    corner  port registers, port-clocks      sign-off mean whole tree, model release 1.1 mean
+======== ======= ================================ ============= ================= ================
+clk      slow    213, 1.845 to 2.131 (mean 2.021) 2.034         1.234 to 2.265    1.906
+clk      typical 213, 1.171 to 1.333 (mean 1.276) 1.246         0.794 to 1.391    1.235
+clk      fast    213, 0.806 to 0.932 (mean 0.879) 0.830         0.547 to 0.942    0.884
+ring_clk slow    53, 0.820 to 0.858 (mean 0.828)  0.850         0.696 to 0.856    0.905
+ring_clk typical 53, 0.520 to 0.535 (mean 0.523)  0.524         0.447 to 0.531    0.578
+ring_clk fast    53, 0.352 to 0.368 (mean 0.356)  0.350         0.304 to 0.367    0.400
+======== ======= ================================ ============= ================= ================
 
-All figures are in ns. The two means differ by 0.064 ns at the slow corner.
+All figures are in ns. The two means of ``clk`` differ by up to 0.049 ns.
 The port-clocks report reads the kit's cell library, which the grade script
 selects, and counts 213 port registers, while sign-off reads the flow
 platform's copy of an earlier release of that library and counts 212. The
@@ -175,8 +176,8 @@ chains   in             out             clock    flops
 8        scan_in[8]     scan_out[8]     ring_clk 115
 ======== ============== =============== ======== ==========
 
-The lengths are those of the scan-shift simulation of run r15, which passed
-through all nine chains (6,077 scan flops). Only shift is timed. A capture
+The lengths are those of the scan-shift simulation of run r17, which passed
+through all nine chains (6,077 scan flops), as in release 1.1 (r15). Only shift is timed. A capture
 cycle, with ``scan_en`` at 0 and ``test_mode`` at 1, is in neither of the
 two timed modes, and its timing is not covered by the block's sign-off.
 
@@ -224,22 +225,23 @@ apart. The chip connects them with horizontal TopMetal2 straps that cross
 the block and drop TopVia2 onto every strap they cross. The lidar_seg
 architecture (section Floorplan) plans one chip strap every 150 um.
 
-The static IR drop of run r15 is 0.124% (1.49 mV) on VDD and 0.122% on VSS,
-at 1.2 V and typical conditions with the workload's power. Sign-off fed that
+The static IR drop of run r17 is 0.063% (0.76 mV) on VDD and 0.067%
+(0.81 mV) on VSS, at 1.2 V and typical conditions with the workload's power
+(release 1.1, r15: 0.124% and 0.122%). Sign-off fed that
 analysis along the whole length of every TopMetal1 pin, so the figure
 assumes an ideal supply on each strap and no particular TopMetal2 pitch. By
 hand estimate, with chip straps every 150 um the drop along a TopMetal1
-strap between two crossings adds about 0.03 mV (1.75 mA per strap, spread
+strap between two crossings adds about 0.015 mV (0.88 mA per strap, spread
 evenly, 0.0095 ohm per um). Since the drops of the two levels add, the chip's
-grid must stay within 2.376% on VDD and 2.377% on VSS at the block's pins
+grid must stay within 2.436% on VDD and 2.432% on VSS at the block's pins
 for the sum to meet the specification's 2.5% per rail.
 
-Power on the reference workload of release 1.1 (run r15's layout). The
-typical column is sign-off's power analysis. The slow and fast columns are
-the project's own OpenSTA analysis (``make power-corners``, run t17) on the
-same layout, with each corner's Liberty and extracted parasitics and the
+Power on the reference workload, release 1.2 candidate (run r17's layout).
+The typical column is sign-off's power analysis. The slow and fast columns
+are the project's own OpenSTA analysis (``make power-corners``, run r17) on
+the same layout, with each corner's Liberty and extracted parasitics and the
 toggle counts of a gate-level simulation of the workload. The same analysis
-reads 58.69 mW at typical, 0.26% under sign-off's figure. The slow corner
+reads 29.18 mW at typical, 0.9% under sign-off's figure. The slow corner
 (1.08 V, 125 C) is the figure for the chip's thermal budget. It is lower
 than typical because of its lower supply, and the kit has no 1.2 V view at
 125 C.
@@ -247,13 +249,20 @@ than typical because of its lower supply, and the kit has no 1.2 V view at
 ================ ============ ============ ============
 part (mW)        slow 125 C   typical      fast -40 C
 ================ ============ ============ ============
-clock network    21.75        27.6         34.58
-registers        18.27        22.2         26.75
-combinational    4.85         5.9          7.13
-SRAMs            2.60         3.2          4.23
-total            47.47        58.8         72.69
-of which leakage 0.074        0.016        0.035
+clock network    5.38         6.84         8.07
+registers        11.38        13.77        16.82
+combinational    4.77         5.80         7.02
+SRAMs            2.52         3.04         4.01
+total            24.04        29.45        35.92
+of which leakage 0.064        0.014        0.032
+release 1.1      47.47        58.84        72.69
 ================ ============ ============ ============
+
+The last row is release 1.1's total on run r15's layout, with the same
+workload (slow and fast from run t17). The clock network falls from 27.6 to
+6.8 mW at typical: sg13g2_buf_2 leaves and sg13g2_buf_8 branches in place
+of sg13g2_buf_16 throughout, no dummy loads, and 76 clock gates over 3,970
+flops in place of 50 over 2,250.
 
 The fast corner's SRAM figure uses the kit's -55 C view, since it has none at
 -40 C. Glitches are not counted at any corner.
@@ -280,17 +289,18 @@ Antenna areas
 Each signal pin of the abstract states the antenna areas of its net inside
 the block, so that the chip's antenna check sees both sides of a net that
 crosses the edge. An input pin gives the gate area of the cells it feeds and
-an output pin the diffusion area of its driver. ``ret_valid`` and
-``ret_data[42:32]`` have an antenna diode inside and give its diffusion area
-as well. Every pin also gives the block's metal and cut area of the net on
+an output pin the diffusion area of its driver. ``ret_valid``,
+``ret_data[42:32]``, ``clk`` and ``ring_clk`` have an antenna diode inside
+and give its diffusion area as well. Every pin also gives the block's metal and cut area of the net on
 each layer, and the ignored ``ret_data`` bits give only the metal of the pin
 itself.
 
 OpenROAD's ``check_antennas`` reads the gate and diffusion areas but not the
 metal areas, so a chip checked with it should leave room for the block's
-share. On the release 1.0 layout that share is largest on ``clk``, whose
-472 um2 of metal over 2.90 um2 of gate already make a cumulative ratio of 163
-against the kit's limit of 200.
+share. That share is largest on ``clk``: in the release 1.2 candidate its
+453 um2 of metal (435 on Metal5, the trunk from the pin to the root
+buffers) feed 1.45 um2 of gate, behind two antenna diodes of 4.03 um2 in
+all; in release 1.1 it was 472 um2 over 2.90 um2 of gate, with no diode.
 
 Views
 -----
@@ -419,34 +429,35 @@ The models are built over the kit's libraries, as the grade script selects
 them, while sign-off times the block over the flow platform's copy of an
 earlier release of the cell library. On the r08 layout at slow, the worst
 internal setup path reads -0.092 ns over the kit's release and +0.044 ns
-over the platform's, as at sign-off.
+over the platform's, as at sign-off; on r17's, +0.018 ns over the kit's
+release (the hand-off's own timing) and +0.153 ns at sign-off.
 
-In run r15 ``make handoff`` took 31 min on 12 threads, most of it in the
-models' measurements, and ``make handoff-read`` a second.
+In run r17 ``make handoff`` took 25 min on 12 threads (r15: 31 min), most
+of it in the models' measurements, and ``make handoff-read`` a second.
 
 Open items
 ----------
 
 Release 1.1 passed sign-off and every own check of the requirements'
-hand-off criteria in one ``make signoff`` (run r15). What remains is listed
-here with what it means for the chip.
+hand-off criteria in one ``make signoff`` (run r15). The release 1.2
+candidate (run r17) passed every check of sign-off but the two that held
+release 1.1's views and record, and every own check; its closure run is
+still to come. What remains is listed here with what it means for the chip.
 
 ================== ================================== =========================================
 item               figure                             meaning for the chip
 ================== ================================== =========================================
-setup margin       +0.021 ns at slow, union-find      none while the layout stands; a later
-                   stage 11, ten endpoints within     layout can move it either way
-                   0.063 ns (r15)
-model hold gap     up to 0.0161 ns optimistic hold    leave that margin on the chip side of
-                   on ``ret_data[33..38]`` at slow    those inputs
-                   (handoff-pair, r15)
-clock pin above    the tables stop at 0.4 ns          keep the chip's edge at the clock pins
-0.4 ns                                                within 0.4 ns
+1.2 closure run    not signed off: no clean-clone     the views may change if the closure run
+                   ``make signoff`` of the candidate  does not rebuild them equal
+                   yet
+model hold gap     up to 0.0128 ns optimistic hold    leave that margin on the chip side of
+                   on ``ret_data[34..40]`` at slow    those inputs
+                   (handoff-pair, r17; r15: 0.0161)
+clock pin edge     the tables stop at 0.4 ns          keep the chip's edge at the clock pins
+                                                      within 0.4 ns
 ================== ================================== =========================================
 
-Not run on this layout: the kit deck's extra DRC rule sets (the main rule set
-passes), LVS inside the SRAMs (they are black boxes), equivalence in scan
-mode (it compares with ``scan_en`` and ``test_mode`` at 0) and a timed
-capture mode. Power at the slow and fast corners (run t17) and the
-port-clocks report at typical (trial t23) were run on this layout after
-release 1.1.
+Not run on either layout: the kit deck's extra DRC rule sets (the main rule
+set passes), LVS inside the SRAMs (they are black boxes), equivalence in
+scan mode (it compares with ``scan_en`` and ``test_mode`` at 0) and a timed
+capture mode.

@@ -119,13 +119,13 @@ power-corners       PASS, 23.98 mW at slow, 29.11 at typical, 35.84 at fast, eve
 
 Own power analysis by corner (``make power-corners``):
 
-============ ======= ======= ========== ============ ======= =======
-corner       total   clock   sequential combinational SRAMs  leakage
-============ ======= ======= ========== ============ ======= =======
-slow 125 C   23.98   5.32    11.37      4.77         2.52    0.064
-typical      29.11   6.56    13.73      5.80         3.02    0.014
-fast -40 C   35.84   7.99    16.82      7.02         4.01    0.032
-============ ======= ======= ========== ============ ======= =======
+============ ======= ======= ========== ============= ======= =======
+corner       total   clock   sequential combinational SRAMs   leakage
+============ ======= ======= ========== ============= ======= =======
+slow 125 C   23.98   5.32    11.37      4.77          2.52    0.064
+typical      29.11   6.56    13.73      5.80          3.02    0.014
+fast -40 C   35.84   7.99    16.82      7.02          4.01    0.032
+============ ======= ======= ========== ============= ======= =======
 
 The clock-slew worst rose from 0.161 to 0.328 ns at slow, the sg13g2_buf_2
 leaves driving eight registers each; it stays under the 0.4 ns limit.

@@ -30,7 +30,7 @@ t18   clock tree, GRT      +0.032         --             +0.051         0       
 t20   clock tree, GRT      +0.079         --             +0.047         0          --    --            --
 t22   clock tree, GRT      +0.037         --             +0.047         0          --    --            --
 r16   ECO x2, routed, GDS  +0.195         0              +0.064         0          0     60.4%         1,795,619
-r17   trunk pass           +0.002         --             +0.046         0          --    --            --
+r17   ECO x2, routed, GDS  +0.153         0              +0.063         0          0     60.5%         1,799,629
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -67,9 +67,10 @@ failed at four SRAM clock pins, t22's passed). r16 is the first whole
 ``make signoff`` of release 1.2, from a clean clone of 2231322: power 29.38
 mW and clock 6.77 mW against targets of 42 and 12, sign-off failed on trunk
 antennas, three clock nets over the fanout limit and one slow net, each
-fixed in the flow at 60adabe. r17 is that flow from r16's placement
-(record in progress: two more trunk fixes, f4f2f14 and 0addfe0, and its
-row is the route repair's own figure at global route). Trial t23 ran the port-clocks report of
+fixed in the flow at 60adabe. r17 is that flow, with two more trunk
+fixes (f4f2f14, 0addfe0), from r16's placement: power 29.45 mW and clock
+6.84 mW, and sign-off failed only on ``rebuilt`` and ``record``, which held
+release 1.1's files; its views and record are the release 1.2 candidate. Trial t23 ran the port-clocks report of
 d6e1f89, which adds the typical corner, on r15's final database (clk 213
 port registers, mean 1.235 ns; ring_clk 53, mean 0.578 ns; slow and fast as
 in r15). The t18 and t20 rows are the route
@@ -80,7 +81,8 @@ sign-off's, extracted, and its hold figure is the worst over both modes and
 all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
 ``img/placed.png`` (r04, placement), ``img/routed.png`` (r15, second ECO round)
-and ``img/r16_routed.png`` (r16, second ECO round).
+``img/r16_routed.png`` (r16, second ECO round) and ``img/r17_routed.png``
+(r17, second ECO round).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,

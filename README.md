@@ -24,26 +24,43 @@ modes (slow setup +0.021 ns, hold +0.066 ns at fast), no pin is over a slew
 limit, the trunk report passes with 0 faults on 681 trunk nets, and the
 views built equal the committed ones byte for byte.
 
-**Release 1.2, in progress: power.** The RTL now gates the register groups
+**Release 1.2, candidate: power.** The RTL now gates the register groups
 that hold for most cycles on the reference workload, chosen by their
 measured enable activity (run t19: 76 clock gates over 3,970 flops, against
 50 over 2,250), and the clock tree is planned rather than stock (run t18:
 sg13g2_buf_2 leaves, sg13g2_buf_8 branches, no dummy loads), with the clock
 gates balanced to the free registers after the tree (run t21). The ECO
-rounds now load the global routes after their incremental start, which
-removed RSZ-0074 (trial t16), and the floorplan holds release 1.1's die.
-Run r16 (`runs/r16_release_1_2_first_run.rst`), the first whole `make
-signoff` of this RTL and tree from a clean clone of 2231322, measured
-29.38 mW on the workload at typical with 6.77 mW of clock, against targets
-of 42 and 12 mW, and setup +0.195 ns at slow. Its sign-off failed on the
-antenna ratio of 12 clock trunk nets, on three gated clock roots over the
-fanout limit of 8 and on one net at 1.014 ns of slew, and each is now fixed
-in the flow (commits 60adabe, f4f2f14 and 0addfe0). Run r17, that flow from
-r16's placement, has passed its tree step with no clock net over 8 loads
-and its trunk pass with no trunk pin over the antenna ratio
-(`runs/r17_release_1_2_fixes.rst`). No layout with those fixes has been
-routed or signed off yet, so release 1.1 stays the signed-off release and the figures below
-are its own where no other run is named.
+rounds load the global routes after their incremental start, which removed
+RSZ-0074 (trial t16), and the floorplan holds release 1.1's die. Run r16
+(`runs/r16_release_1_2_first_run.rst`), the first whole `make signoff` of
+this RTL and tree, failed sign-off on the antenna ratio of 12 clock trunk
+nets, on three gated clock roots over the fanout limit of 8 and on one net
+at 1.014 ns of slew. The flow now puts antenna diodes on the trunks, splits
+clock nets over 8 loads and repairs slew with a margin in the ECO rounds
+(commits 60adabe, f4f2f14 and 0addfe0). Run r17
+(`runs/r17_release_1_2_fixes.rst`), that flow from r16's placement, passed
+every check of sign-off but `rebuilt` and `record`, which held release
+1.1's files, and every own check with its `-bad` case. Its views and
+sign-off record are committed as the release candidate. Release 1.2 is not
+signed off until one `make signoff` from a clean clone of the candidate
+passes in one piece; that run has not been made, so release 1.1 stays the
+signed-off release, and the table under Targets and results is its own
+where no other run is named.
+
+| release 1.2 target | limit | r17 | r16 | release 1.1 (r15) |
+|---|---|---|---|---|
+| power on the workload, typical (sign-off) | at most 42 mW | 29.45 mW | 29.38 mW | 58.84 mW |
+| clock power (sign-off) | at most 12 mW | 6.84 mW | 6.77 mW | 27.59 mW |
+| setup, slow | at least +0.021 ns | +0.153 ns | +0.195 ns | +0.021 ns |
+| hold, every corner and mode | at least 0 | +0.063 ns (fast) | +0.064 ns | +0.066 ns |
+| sign-off | SIGNOFF PASS | all checks but `rebuilt` and `record` (release 1.1's files); with r17's views and record in place, `--record` gave SIGNOFF PASS (30 passed) | antenna, electrical failed | PASS |
+| own checks and `-bad` cases | all pass | all pass | all pass | all pass |
+| trunk report | 0 faults | 436 trunk nets, 0 faults | 428, 0 | 681, 0 |
+| slew pins (sign-off's electrical) | 0 | 0 (worst 0.877 ns) | 9 | 0 |
+| clock slew (own check, 0.4 ns) | every clock pin | 0.199 ns worst | 0.328 ns | 0.161 ns |
+| die and pins | unchanged | unchanged (check_floorplan 146 of 146) | unchanged | |
+| bench | 0.8 returns per cycle, latency 14 | 0.9982, 12 | same | same |
+| own power analysis, slow / typical / fast | report | 24.04 / 29.18 / 35.92 mW | 23.98 / 29.11 / 35.84 mW | 47.47 / 58.69 / 72.69 mW (t17) |
 
 Release 1.0 (commit d6600be, run r12) passed sign-off but not the trunk
 report (275 of 681 trunk nets with wire on Metal2/3 off their pins). Runs
@@ -76,7 +93,7 @@ checks of that run. Runs r10 and r12 (release 1.0) are the same command at
 | clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (130 ps worst); clock-slew check passes at every corner and mode (10,316 pins, 0.161 ns at slow) | r15 |
 | clock trunks on Metal4/5 at double width | trunk report | PASS, 681 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r15 |
 | static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r15 |
-| power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | release 1.1: 58.8 mW on the workload at typical (clock 27.6 mW); own analysis 47.47 mW at slow (125 C), 58.69 at typical, 72.69 at fast. Release 1.2's RTL and tree, not yet signed off: 29.38 mW (clock 6.77 mW); own analysis 23.98, 29.11 and 35.84 mW | r15, t17, r16 |
+| power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | release 1.1: 58.8 mW on the workload at typical (clock 27.6 mW); own analysis 47.47 mW at slow (125 C), 58.69 at typical, 72.69 at fast. Release 1.2's candidate, not yet signed off: 29.45 mW (clock 6.84 mW); own analysis 24.04, 29.18 and 35.92 mW | r15, t17, r17 |
 | scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r15 |
 | floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r15 |
 | equivalence, crossings, antennas, grid, structure | clean | pass | r15 |
@@ -145,8 +162,9 @@ views and the own checks read it.
 
 Release 1.1 is commit 589552a, built by run r15 (`runs/r15_closure_run.rst`:
 `make signoff`, which runs `make handoff`, then `signoff run
-signoff/lidar_seg.toml --release`). Its views in `views/` are the ones that
-r15 built. Release 1.0 (commit d6600be, run r12) is superseded: its trunk
+signoff/lidar_seg.toml --release`), and its views are those of that commit.
+The views now in `views/` are the release 1.2 candidate's, built by run r17
+(`runs/r17_release_1_2_fixes.rst`), and are not yet signed off. Release 1.0 (commit d6600be, run r12) is superseded: its trunk
 report fails.
 
 `make handoff` builds the views of the final layout into `build/handoff`:
