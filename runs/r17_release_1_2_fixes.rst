@@ -234,6 +234,19 @@ own checks and their faults              24 min
 
 The layout picture is ``runs/img/r17_routed.png``.
 
+Reproducibility
+---------------
+
+A clean clone of the candidate commit 8d7c63d ran ``make signoff
+NUM_CORES=12`` from 09:38 (dry run d18), to check that a closure run builds
+this layout again. It was stopped in the first ECO round, to end the
+session. Every database it had written equalled r17's byte for byte
+(sha1): synthesis netlist, floorplan, each placement step, ``4_1_cts.odb``,
+``5_1_grt.odb`` after the trunk pass, ``route.guide``, ``5_2_route.odb``,
+``5_3_fillcell.odb`` and the base ``6_final.odb``. The stages took 23 min
+(synthesis to placement), 17 (tree), 17 (global route), 6 (trunk pass) and 40 min (detailed route).
+The ECO rounds, views and sign-off were not repeated.
+
 Not run or not covered
 ----------------------
 
