@@ -239,13 +239,16 @@ Reproducibility
 
 A clean clone of the candidate commit 8d7c63d ran ``make signoff
 NUM_CORES=12`` from 09:38 (dry run d18), to check that a closure run builds
-this layout again. It was stopped in the first ECO round, to end the
-session. Every database it had written equalled r17's byte for byte
-(sha1): synthesis netlist, floorplan, each placement step, ``4_1_cts.odb``,
-``5_1_grt.odb`` after the trunk pass, ``route.guide``, ``5_2_route.odb``,
-``5_3_fillcell.odb`` and the base ``6_final.odb``. The stages took 23 min
+this layout again. It was stopped at 11:45 in the first ECO round's detailed
+routing, to end the session. Every database it had written equalled r17's
+byte for byte (sha1): synthesis netlist, floorplan, each placement step,
+``4_1_cts.odb``, ``5_1_grt.odb`` after the trunk pass, ``route.guide``,
+``5_2_route.odb``, ``5_3_fillcell.odb``, the base ``6_final.odb`` and the
+first ECO round's repaired database before its routing
+(``eco_pre_route.odb``, which follows sign-off's parasitics of the base
+layout), whose log lines also matched r17's. The stages took 23 min
 (synthesis to placement), 17 (tree), 17 (global route), 6 (trunk pass) and 40 min (detailed route).
-The ECO rounds, views and sign-off were not repeated.
+The rest of the ECO rounds, the views and sign-off were not repeated.
 
 Not run or not covered
 ----------------------

@@ -42,8 +42,8 @@ clock nets over 8 loads and repairs slew with a margin in the ECO rounds
 every check of sign-off but `rebuilt` and `record`, which held release
 1.1's files, and every own check with its `-bad` case. Its views and
 sign-off record are committed as the release candidate (8d7c63d). A clean
-clone of it rebuilt r17's databases byte for byte up to the end of detailed
-routing before it was stopped (dry run d18, in the r17 record). Release 1.2 is not
+clone of it rebuilt r17's databases byte for byte up to the first ECO
+round's repair before it was stopped (dry run d18, in the r17 record). Release 1.2 is not
 signed off until one `make signoff` from a clean clone of the candidate
 passes in one piece; that run has not been made, so release 1.1 stays the
 signed-off release, and the table under Targets and results is its own
