@@ -1,5 +1,5 @@
 r08: ECO stage that keeps the trunks, and the flow rebuilt from a clean checkout
-==============================================================================
+================================================================================
 
 Commands: ``make signoff NUM_CORES=8`` in a fresh clone of aef5f43 with an
 empty build folder (the base flow as committed, then sign-off and the own

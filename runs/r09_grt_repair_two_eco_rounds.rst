@@ -1,5 +1,5 @@
 r09: repair on global-route parasitics, two ECO rounds, hand-off views
-=====================================================================
+======================================================================
 
 Commands: in a fresh clone of d333890 whose build folder got the r08
 clean-checkout databases up to the clock tree (synthesis to ``4_cts.odb``

@@ -1,5 +1,5 @@
 r10: make signoff from a clean clone, in one piece
-=================================================
+==================================================
 
 Commands: ``git clone`` of commit 834439f into an empty folder, the
 configuration's neighbour folder present for the lock comparison, then
@@ -22,7 +22,7 @@ clock tree with its repairs              16 min
 global route with the repair hook        19 min
 detailed route with antenna repair       51 min
 final report and GDS (base)              6 min
-sign-off parasitics, base layout        1 min
+sign-off parasitics, base layout         1 min
 ECO round 1                              35 min
 ECO round 1 final report and GDS         6 min
 sign-off parasitics, round 1 layout      1 min
@@ -38,15 +38,15 @@ Closure by round
 
 Figures of the ECO log's lines: ``before`` is sign-off's parasitics of the
 layout that the round reads, with the flow's libraries; the last row is
-sign-off itself.
+sign-off itself. Round 1's changes include two buffers on one net with far
+loads.
 
 ============================================= =========== =========== ==========
 layout                                        setup (ns)  hold (ns)   slew pins
 ============================================= =========== =========== ==========
 base, routed (r09: -0.097 / +0.035 / 79)      -0.114      -0.017      0
-ECO round 1 (64 added, 33 changed; far loads:
-one net, two buffers)                         -0.004      +0.047      30
-ECO round 2 (6 added, 8 changed)              sign-off below
+ECO round 1 (64 added, 33 changed)            -0.004      +0.047      30
+ECO round 2 (6 added, 8 changed)              next row
 sign-off, final layout                        +0.088      +0.066      0
 ============================================= =========== =========== ==========
 

@@ -15,13 +15,13 @@ Verdict lines:
 ================================================ ==========================================================
 command                                          verdict
 ================================================ ==========================================================
-``make signoff``, its sign-off step (24 min)     ``SIGNOFF PASS lidar_seg: 31 passed; not applicable:
-                                                 frozen, levels, faults``
+``make signoff``, its sign-off step (24 min)     SIGNOFF PASS lidar_seg: 31 passed; not applicable:
+                                                 frozen, levels, faults
 ``make signoff``, the whole                      ``17 passed, 0 failed``
-``signoff run ... --record -j 8``, same build,   ``SIGNOFF PASS lidar_seg: 30 passed; not applicable:
-own folder (30 min, beside the own checks)       frozen, levels, faults, record``
-``signoff run ... --release -j 10``, same build, ``SIGNOFF PASS lidar_seg: 31 passed; not applicable:
-own folder (26 min), after the record            frozen, levels, faults``
+``signoff run ... --record -j 8``, same build,   SIGNOFF PASS lidar_seg: 30 passed; not applicable:
+own folder (30 min, beside the own checks)       frozen, levels, faults, record
+``signoff run ... --release -j 10``, same build, SIGNOFF PASS lidar_seg: 31 passed; not applicable:
+own folder (26 min), after the record            frozen, levels, faults
 ================================================ ==========================================================
 
 The record run wrote its 16 figures to ``runs/signoff.csv``, committed as

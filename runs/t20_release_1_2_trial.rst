@@ -18,14 +18,15 @@ synthesis at 52% it would have been 2,169.60 x 1,443.96 um, over the
 outline target, so ``LIDAR_DIE_SIZE`` fixes it at 2,167.68 x 1,443.96 um
 (utilization at the floorplan 52.35%).
 
-=============================== ============== ==============
-figure                          r15            t20
-=============================== ============== ==============
-flops at synthesis              6,159          6,159
-clock gates at synthesis        50             76
-logic cells, area (um2)         47,525 / 661,403 47,604 / 664,179
-setup at placement, slow (ns)   -0.047         -0.035
-=============================== ============== ==============
+=============================== ================ ================
+figure                          r15              t20
+=============================== ================ ================
+flops at synthesis              6,159            6,159
+clock gates at synthesis        50               76
+logic cells                     47,525           47,604
+logic cell area (um2)           661,403          664,179
+setup at placement, slow (ns)   -0.047           -0.035
+=============================== ================ ================
 
 Tree step
 ---------
