@@ -5,14 +5,13 @@ lidar_seg is hardened flat as one block of 2,167.68 by 1,443.96 um. The
 three streams enter and leave on the north edge, the clocks, resets, ring and
 test ports on the west edge, and the supplies are the block's TopMetal1
 straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
-grid, and TopMetal2 belongs to the chip. The figures below are of the
-release 1.2 candidate, the layout of run r17, unless another run is named.
-The committed views are that run's. Release 1.2 gates more registers and
-has a planned clock tree, and it is not signed off until a ``make
-signoff`` from a clean clone of the candidate passes in one piece, which
-has not been run yet. Release 1.1 (commit 589552a, run r15) is the signed-off
-release; where its figures differ, they are given beside the candidate's.
-Pins, outline and grid are the same in every release.
+grid, and TopMetal2 belongs to the chip. The figures below are of release
+1.2 (commit 5017da8), from its closure run r18, unless another run is
+named. r18 was one ``make signoff`` from a clean clone and rebuilt the
+layout and views of run r17, which the commit carries. Release 1.2 gates
+more registers and has a planned clock tree. Release 1.1 (commit 589552a,
+run r15) is the release before it; where its figures differ, they are given
+beside release 1.2's. Pins, outline and grid are the same in every release.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg
 interface document. The reset lengths, ring frame and status word are in the
@@ -77,7 +76,7 @@ and the registers of the front end, the label receiver and the perception
 processor see the same edge. The same holds for ``ring_clk`` and the other
 members of the ring. The table gives the insertion delay at the port
 registers from the port-clocks report and sign-off's mean at the same
-registers, both of run r17, the whole tree's range as the timing models
+registers, both of run r18, the whole tree's range as the timing models
 carry it (the clock pin's minimum and maximum clock tree path for a rising
 edge of 0.0186 ns at the pin; at 0.4 ns they are 0.13 and 0.15 ns later at
 slow), and release 1.1's port-clocks mean (run r15; typical from trial t23
@@ -176,7 +175,7 @@ chains   in             out             clock    flops
 8        scan_in[8]     scan_out[8]     ring_clk 115
 ======== ============== =============== ======== ==========
 
-The lengths are those of the scan-shift simulation of run r17, which passed
+The lengths are those of the scan-shift simulation of run r18, which passed
 through all nine chains (6,077 scan flops), as in release 1.1 (r15). Only shift is timed. A capture
 cycle, with ``scan_en`` at 0 and ``test_mode`` at 1, is in neither of the
 two timed modes, and its timing is not covered by the block's sign-off.
@@ -225,7 +224,7 @@ apart. The chip connects them with horizontal TopMetal2 straps that cross
 the block and drop TopVia2 onto every strap they cross. The lidar_seg
 architecture (section Floorplan) plans one chip strap every 150 um.
 
-The static IR drop of run r17 is 0.063% (0.76 mV) on VDD and 0.067%
+The static IR drop of run r18 is 0.063% (0.76 mV) on VDD and 0.067%
 (0.81 mV) on VSS, at 1.2 V and typical conditions with the workload's power
 (release 1.1, r15: 0.124% and 0.122%). Sign-off fed that
 analysis along the whole length of every TopMetal1 pin, so the figure
@@ -236,9 +235,9 @@ evenly, 0.0095 ohm per um). Since the drops of the two levels add, the chip's
 grid must stay within 2.436% on VDD and 2.432% on VSS at the block's pins
 for the sum to meet the specification's 2.5% per rail.
 
-Power on the reference workload, release 1.2 candidate (run r17's layout).
+Power on the reference workload, release 1.2 (run r18's layout).
 The typical column is sign-off's power analysis. The slow and fast columns
-are the project's own OpenSTA analysis (``make power-corners``, run r17) on
+are the project's own OpenSTA analysis (``make power-corners``, run r18) on
 the same layout, with each corner's Liberty and extracted parasitics and the
 toggle counts of a gate-level simulation of the workload. The same analysis
 reads 29.18 mW at typical, 0.9% under sign-off's figure. The slow corner
@@ -297,7 +296,7 @@ itself.
 
 OpenROAD's ``check_antennas`` reads the gate and diffusion areas but not the
 metal areas, so a chip checked with it should leave room for the block's
-share. That share is largest on ``clk``: in the release 1.2 candidate its
+share. That share is largest on ``clk``: in release 1.2 its
 453 um2 of metal (435 on Metal5, the trunk from the pin to the root
 buffers) feed 1.45 um2 of gate, behind two antenna diodes of 4.03 um2 in
 all; in release 1.1 it was 472 um2 over 2.90 um2 of gate, with no diode.
@@ -429,30 +428,26 @@ The models are built over the kit's libraries, as the grade script selects
 them, while sign-off times the block over the flow platform's copy of an
 earlier release of the cell library. On the r08 layout at slow, the worst
 internal setup path reads -0.092 ns over the kit's release and +0.044 ns
-over the platform's, as at sign-off; on r17's, +0.018 ns over the kit's
+over the platform's, as at sign-off; on r18's, +0.018 ns over the kit's
 release (the hand-off's own timing) and +0.153 ns at sign-off.
 
-In run r17 ``make handoff`` took 25 min on 12 threads (r15: 31 min), most
+In run r18 ``make handoff`` took 22 min on 12 threads (r15: 31 min), most
 of it in the models' measurements, and ``make handoff-read`` a second.
 
 Open items
 ----------
 
 Release 1.1 passed sign-off and every own check of the requirements'
-hand-off criteria in one ``make signoff`` (run r15). The release 1.2
-candidate (run r17) passed every check of sign-off but the two that held
-release 1.1's views and record, and every own check; its closure run is
-still to come. What remains is listed here with what it means for the chip.
+hand-off criteria in one ``make signoff`` (run r15), and release 1.2 did
+the same (run r18). What remains is listed here with what it means for the
+chip.
 
 ================== ================================== =========================================
 item               figure                             meaning for the chip
 ================== ================================== =========================================
-1.2 closure run    not signed off: no clean-clone     the views may change if the closure run
-                   ``make signoff`` of the candidate  does not rebuild them equal
-                   yet
 model hold gap     up to 0.0128 ns optimistic hold    leave that margin on the chip side of
                    on ``ret_data[34..40]`` at slow    those inputs
-                   (handoff-pair, r17; r15: 0.0161)
+                   (handoff-pair, r18; r15: 0.0161)
 clock pin edge     the tables stop at 0.4 ns          keep the chip's edge at the clock pins
                                                       within 0.4 ns
 ================== ================================== =========================================

@@ -31,6 +31,7 @@ t20   clock tree, GRT      +0.079         --             +0.047         0       
 t22   clock tree, GRT      +0.037         --             +0.047         0          --    --            --
 r16   ECO x2, routed, GDS  +0.195         0              +0.064         0          0     60.4%         1,795,619
 r17   ECO x2, routed, GDS  +0.153         0              +0.063         0          0     60.5%         1,799,629
+r18   release 1.2          +0.153         0              +0.063         0          0     60.5%         1,799,629
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -70,7 +71,10 @@ antennas, three clock nets over the fanout limit and one slow net, each
 fixed in the flow at 60adabe. r17 is that flow, with two more trunk
 fixes (f4f2f14, 0addfe0), from r16's placement: power 29.45 mW and clock
 6.84 mW, and sign-off failed only on ``rebuilt`` and ``record``, which held
-release 1.1's files; its views and record are the release 1.2 candidate. Trial t23 ran the port-clocks report of
+release 1.1's files; its views and record are the release 1.2 candidate. r18 is release 1.2, ``make signoff``
+from a clean clone of 5017da8 in one piece, which built r17's layout and
+views again byte for byte and passed sign-off, every own check,
+``--record`` and ``--release``. Trial t23 ran the port-clocks report of
 d6e1f89, which adds the typical corner, on r15's final database (clk 213
 port registers, mean 1.235 ns; ring_clk 53, mean 0.578 ns; slow and fast as
 in r15). The t18 and t20 rows are the route
@@ -80,9 +84,10 @@ clock tree. r05's timing is the tree with placement parasitics; r06's is
 sign-off's, extracted, and its hold figure is the worst over both modes and
 all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
-``img/placed.png`` (r04, placement), ``img/routed.png`` (r15, second ECO round)
-``img/r16_routed.png`` (r16, second ECO round) and ``img/r17_routed.png``
-(r17, second ECO round).
+``img/placed.png`` (r04, placement), ``img/r15_routed.png`` (r15, second
+ECO round), ``img/r16_routed.png`` (r16, second ECO round),
+``img/r17_routed.png`` (r17, second ECO round) and ``img/routed.png``
+(r18, release 1.2, equal to r17's).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,

@@ -10,6 +10,49 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 ![routed lidar_seg](runs/img/routed.png)
 
+**Release 1.2: commit 5017da8, signed off.** It lowers the block's power
+and holds every release 1.1 target. The RTL gates the register groups that
+hold for most cycles on the reference workload, chosen by their measured
+enable activity (run t19: 76 clock gates over 3,970 flops, against 50 over
+2,250). The clock tree is planned rather than stock (run t18:
+sg13g2_buf_2 leaves, sg13g2_buf_8 branches, no dummy loads), with the
+clock gates balanced to the free registers after the tree (run t21). The
+clock trunks carry antenna diodes, clock nets over 8 loads are split, and
+the ECO rounds repair slew with a margin and load the global routes after
+their incremental start (trial t16: no RSZ-0074). Run r18
+(`runs/r18_release_1_2_closure_run.rst`) ran `make signoff NUM_CORES=12`
+from a clean clone of 5017da8 in one piece, 12:24 to 16:06 on 2026-12-27.
+Sign-off ended `SIGNOFF PASS lidar_seg: 31 passed; not applicable:
+frozen, levels, faults`, and the run `19 passed, 0 failed`: every own
+check passed and every `-bad` target failed on its planted fault. In the
+same clone, `signoff run --record` and `signoff run --release` both gave
+SIGNOFF PASS, and `make views` rebuilt the committed views byte for byte.
+Later commits change records and documents only.
+
+| release 1.2 target | limit | release 1.2 (r18) | release 1.1 (r15) |
+|---|---|---|---|
+| power on the workload, typical (sign-off) | at most 42 mW | 29.45 mW | 58.84 mW |
+| clock power (sign-off) | at most 12 mW | 6.84 mW | 27.59 mW |
+| setup, slow | at least +0.021 ns | +0.153 ns | +0.021 ns |
+| hold, every corner and mode | at least 0 | +0.063 ns (fast), +0.120 (typical), +0.200 (slow) | +0.066 ns |
+| sign-off, with the lock in | SIGNOFF PASS | PASS | PASS |
+| own checks and `-bad` cases | all pass | all pass | all pass |
+| trunk report | 0 faults | 436 trunk nets, 0 faults | 681, 0 |
+| slew pins (sign-off's electrical) | 0 | 0 | 0 |
+| clock slew (own check, 0.4 ns) | every clock pin | 0.199 ns worst | 0.161 ns |
+| die and pins | unchanged | unchanged (check_floorplan 146 of 146) | |
+| bench | 0.8 returns per cycle, latency 14 | 0.9982, 12 | same |
+| own power analysis, slow / typical / fast | report | 24.04 / 29.18 / 35.92 mW | 47.47 / 58.69 / 72.69 mW (t17) |
+
+Run r16 (`runs/r16_release_1_2_first_run.rst`), the first whole `make
+signoff` of this RTL and tree, failed sign-off on the antenna ratio of 12
+clock trunk nets, on three gated clock roots over the fanout limit of 8 and
+on one net at 1.014 ns of slew; the flow was fixed at 60adabe, f4f2f14 and
+0addfe0. Run r17 (`runs/r17_release_1_2_fixes.rst`), that flow from r16's
+placement, gave the views and sign-off record committed at 8d7c63d, and a
+clean clone of that commit rebuilt its databases byte for byte up to the
+first ECO round (dry run d18, in the r17 record) before r18 ran it whole.
+
 **Release 1.1: commit 589552a, signed off.** Its RTL is that of commit
 4a40dba, and the block is routed to GDS at full size. Run r15
 (`runs/r15_closure_run.rst`) ran `make signoff NUM_CORES=12` from a clean
@@ -22,47 +65,8 @@ frozen, levels, faults`, every own check passed and every `-bad` target
 failed on its planted fault. Setup and hold are met at every corner in both
 modes (slow setup +0.021 ns, hold +0.066 ns at fast), no pin is over a slew
 limit, the trunk report passes with 0 faults on 681 trunk nets, and the
-views built equal the committed ones byte for byte.
-
-**Release 1.2, candidate: power.** The RTL now gates the register groups
-that hold for most cycles on the reference workload, chosen by their
-measured enable activity (run t19: 76 clock gates over 3,970 flops, against
-50 over 2,250), and the clock tree is planned rather than stock (run t18:
-sg13g2_buf_2 leaves, sg13g2_buf_8 branches, no dummy loads), with the clock
-gates balanced to the free registers after the tree (run t21). The ECO
-rounds load the global routes after their incremental start, which removed
-RSZ-0074 (trial t16), and the floorplan holds release 1.1's die. Run r16
-(`runs/r16_release_1_2_first_run.rst`), the first whole `make signoff` of
-this RTL and tree, failed sign-off on the antenna ratio of 12 clock trunk
-nets, on three gated clock roots over the fanout limit of 8 and on one net
-at 1.014 ns of slew. The flow now puts antenna diodes on the trunks, splits
-clock nets over 8 loads and repairs slew with a margin in the ECO rounds
-(commits 60adabe, f4f2f14 and 0addfe0). Run r17
-(`runs/r17_release_1_2_fixes.rst`), that flow from r16's placement, passed
-every check of sign-off but `rebuilt` and `record`, which held release
-1.1's files, and every own check with its `-bad` case. Its views and
-sign-off record are committed as the release candidate (8d7c63d). A clean
-clone of it rebuilt r17's databases byte for byte up to the first ECO
-round's repair before it was stopped (dry run d18, in the r17 record). Release 1.2 is not
-signed off until one `make signoff` from a clean clone of the candidate
-passes in one piece; that run has not been made, so release 1.1 stays the
-signed-off release, and the table under Targets and results is its own
-where no other run is named.
-
-| release 1.2 target | limit | r17 | r16 | release 1.1 (r15) |
-|---|---|---|---|---|
-| power on the workload, typical (sign-off) | at most 42 mW | 29.45 mW | 29.38 mW | 58.84 mW |
-| clock power (sign-off) | at most 12 mW | 6.84 mW | 6.77 mW | 27.59 mW |
-| setup, slow | at least +0.021 ns | +0.153 ns | +0.195 ns | +0.021 ns |
-| hold, every corner and mode | at least 0 | +0.063 ns (fast) | +0.064 ns | +0.066 ns |
-| sign-off | SIGNOFF PASS | all checks but `rebuilt` and `record` (release 1.1's files); with r17's views and record in place, `--record` gave SIGNOFF PASS (30 passed) | antenna, electrical failed | PASS |
-| own checks and `-bad` cases | all pass | all pass | all pass | all pass |
-| trunk report | 0 faults | 436 trunk nets, 0 faults | 428, 0 | 681, 0 |
-| slew pins (sign-off's electrical) | 0 | 0 (worst 0.877 ns) | 9 | 0 |
-| clock slew (own check, 0.4 ns) | every clock pin | 0.199 ns worst | 0.328 ns | 0.161 ns |
-| die and pins | unchanged | unchanged (check_floorplan 146 of 146) | unchanged | |
-| bench | 0.8 returns per cycle, latency 14 | 0.9982, 12 | same | same |
-| own power analysis, slow / typical / fast | report | 24.04 / 29.18 / 35.92 mW | 23.98 / 29.11 / 35.84 mW | 47.47 / 58.69 / 72.69 mW (t17) |
+views built equal the committed ones byte for byte. Release 1.2 supersedes
+it for hand-off; it stays buildable from its commit.
 
 Release 1.0 (commit d6600be, run r12) passed sign-off but not the trunk
 report (275 of 681 trunk nets with wire on Metal2/3 off their pins). Runs
@@ -72,37 +76,37 @@ found afterwards (trial t16 in the r14 record).
 
 ## Targets and results
 
-Figures come from the runs in `runs/` on release 1.1's RTL (commit 4a40dba),
-where no other run is named. Run r15, release 1.1, is `make signoff NUM_CORES=12` in a
-clean clone of commit 589552a; its figures are sign-off's report and the own
-checks of that run. Runs r10 and r12 (release 1.0) are the same command at
-834439f and d6600be.
+Figures are release 1.2's, from run r18: `make signoff NUM_CORES=12` in a
+clean clone of commit 5017da8, its sign-off report and own checks, where no
+other run is named. Release 1.1's figure stands beside a target where
+release 1.2 changed it. Runs r15, r12 and r10 are the same command at
+589552a (release 1.1), d6600be (release 1.0) and 834439f.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.021 ns (u_uf/s11_state[3] to u_uf/cand_error[1]); release 1.0 +0.088 ns | r15 |
-| hold, all corners and modes | at least 0 | +0.066 ns at fast, +0.160 ns at slow, both modes | r15 |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.153 ns (u_uf/s11_state[3] to u_uf/cand_drop[1]); release 1.1 +0.021 ns | r18, r15 |
+| hold, all corners and modes | at least 0 | +0.063 ns at fast, +0.120 at typical, +0.200 at slow, both modes | r18 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of r14's final layout, committed at 589552a, rebuilt byte for byte by r15 (sign-off's `rebuilt`); the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`) | r14, r15 |
-| closure run | one `make signoff` from a clean clone, in one piece | commit 589552a, 4 h 18 min on 12 threads: `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, then `17 passed, 0 failed` over sign-off and the own checks | r15 |
-| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r15 (release 1.1), r12 (1.0) |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,525 logic cells, 661,403 um2, buffers apart; 63,789 placed cells in all | r04, r15 |
-| outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% | r04, r09 |
-| utilization after routing | | 62.5% (cells, buffers, diodes and macros); cell area 965,702 um2, macros 893,358 um2 | r15 |
-| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,524,545 um | r15 |
-| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r15 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (130 ps worst); clock-slew check passes at every corner and mode (10,316 pins, 0.161 ns at slow) | r15 |
-| clock trunks on Metal4/5 at double width | trunk report | PASS, 681 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r15 |
-| static IR drop | 2.5% per rail | 0.124% (1.49 mV) | r15 |
-| power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | release 1.1: 58.8 mW on the workload at typical (clock 27.6 mW); own analysis 47.47 mW at slow (125 C), 58.69 at typical, 72.69 at fast. Release 1.2's candidate, not yet signed off: 29.45 mW (clock 6.84 mW); own analysis 24.04, 29.18 and 35.92 mW | r15, t17, r17 |
-| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r15 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r15 |
-| equivalence, crossings, antennas, grid, structure | clean | pass | r15 |
-| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r15 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r15 |
-| LVS | clean | pass (the SRAMs are black boxes) | r15 |
-| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r15 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of r17's final layout, committed at 8d7c63d, rebuilt byte for byte by r18 (sign-off's `rebuilt`); the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`, largest gap 0.0128 ns) | r17, r18 |
+| closure run | one `make signoff` from a clean clone, in one piece | commit 5017da8, 3 h 42 min on 12 threads: `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, then `19 passed, 0 failed` over sign-off and the own checks | r18 |
+| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r18 (release 1.2), r15 (1.1), r12 (1.0) |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,604 logic cells, 664,179 um2, buffers apart; 63,163 placed cells in all | t20, r18 |
+| outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% at r04; release 1.2 keeps the die (52.35% at its floorplan) | r04, r09, t20 |
+| utilization after routing | | 60.5% (cells, buffers, diodes and macros); cell area 906,271 um2, macros 893,358 um2; release 1.1 62.5% | r18, r15 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,448,627 um | r18 |
+| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r18 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (129 ps worst); clock-slew check passes at every corner and mode (9,945 pins, 0.199 ns at slow) | r18 |
+| clock trunks on Metal4/5 at double width | trunk report | PASS, 436 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks, with their antenna diodes, are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r18 |
+| static IR drop | 2.5% per rail | 0.067% (0.81 mV); release 1.1 0.124% | r18, r15 |
+| power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | 29.45 mW on the workload at typical (clock 6.84 mW); own analysis 24.04 mW at slow (125 C), 29.18 at typical, 35.92 at fast. Release 1.1: 58.8 mW (clock 27.6 mW); own analysis 47.47, 58.69 and 72.69 mW | r18, r15, t17 |
+| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r18 |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r18 |
+| equivalence, crossings, antennas, grid, structure | clean | pass | r18 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r18 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r18 |
+| LVS | clean | pass (the SRAMs are black boxes) | r18 |
+| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r18 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -162,12 +166,14 @@ views and the own checks read it.
 
 ## Hand-off
 
-Release 1.1 is commit 589552a, built by run r15 (`runs/r15_closure_run.rst`:
-`make signoff`, which runs `make handoff`, then `signoff run
-signoff/lidar_seg.toml --release`), and its views are those of that commit.
-The views now in `views/` are the release 1.2 candidate's, built by run r17
-(`runs/r17_release_1_2_fixes.rst`), and are not yet signed off. Release 1.0 (commit d6600be, run r12) is superseded: its trunk
-report fails.
+Release 1.2 is commit 5017da8, built by run r18
+(`runs/r18_release_1_2_closure_run.rst`: `make signoff`, which runs `make
+handoff`, then `signoff run signoff/lidar_seg.toml --release` in the same
+folder). The views in `views/` are that commit's: run r17 built them first
+(`runs/r17_release_1_2_fixes.rst`), and r18 rebuilt them byte for byte.
+Release 1.1 (commit 589552a, run r15) keeps the views of its own commit.
+Release 1.0 (commit d6600be, run r12) is superseded: its trunk report
+fails.
 
 `make handoff` builds the views of the final layout into `build/handoff`:
 GDS, LEF abstract with antenna areas, Liberty at slow, typical and fast in
@@ -203,14 +209,12 @@ a fault and passes only if the check fails on it, and so does the reading of
 the abstract's antenna areas (`make handoff-read-bad`). These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
 
-Times of run r15 (`make signoff NUM_CORES=12` from a clean clone, a trial
-on 3 threads beside it for the first two hours): 4 h 18 min in all, of
-which placement 28 min, the clock tree 15 min, global routing with its
-repair 19 min, the trunk pass 7 min, detailed routing 42 min, the ECO rounds
-39 and 23 min with their reports, hand-off views 31 min, sign-off 24 min
-and the own checks 20 min. Release 1.0's run r12 took 3 h 46 min, with
-hand-off views of 7 min before the models were measured over the pins'
-transitions.
+Times of run r18 (`make signoff NUM_CORES=12` from a clean clone, nothing
+else running): 3 h 42 min in all, of which placement 24 min, the clock tree
+17 min, global routing with its repair 17 min, the trunk pass 6 min,
+detailed routing 36 min, the ECO rounds 30 and 17 min with their reports,
+hand-off views 22 min, sign-off 20 min and the own checks 25 min. Release
+1.1's run r15 took 4 h 18 min and release 1.0's run r12 3 h 46 min.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
