@@ -100,14 +100,15 @@ merge record and later words of the child label     the child is freed only when
                                                     record is accepted before any word of a later use of the label
 descriptor and later words of the same label        the label is freed only when its descriptor has been accepted
 order of descriptors among components               free: the emitter's walk order, which depends on timing
-order between the label and the object stream       free, apart from the two rules above
+order between the label and the object stream       free, apart from the two rules above and a flush (below)
 configuration update against traffic                applied between returns after the pipeline drains; each return
                                                     sees the old or the new settings, never a mix
 ground settings update                              each head takes it at its next column start
 elevation write against ingest                      applied only while disabled; otherwise dropped with ``refused``
 ring update while a handshake is open               dropped, with ``dropped`` set
 flush against traffic                               ingest stops at once; beats already accepted are labelled and
-                                                    counted before the flush emission starts
+                                                    counted, and their label words accepted, before the first
+                                                    flush descriptor
 previous-column read and write of one entry         the read is ignored (only with malformed input)
 =================================================== ============================================================
 

@@ -104,8 +104,9 @@ bits       field          notes
 127:126    kind           2
 ========== ============== ====================================================
 
-A receiver maps every label word of the child, on that head, from the
-child's allocation up to and including the merge column, to the root.
+A receiver maps to the root every label word of the child on that head,
+from the child's allocation until that head's words leave the merge column
+or a flush descriptor arrives. A flush ends the use of every label.
 
 Function
 --------
@@ -277,7 +278,8 @@ Flush
 ~~~~~
 
 A flush is requested from the ring. Ingest stops (``ret_ready`` low), the
-pipeline drains, the emitter sends a descriptor with the flush bit for every
+pipeline drains, the label words of every beat accepted before the flush are
+taken at the label port, the emitter sends a descriptor with the flush bit for every
 root and frees every label, then the previous-column table is cleared (512
 cycles) together with every head's window, upper-neighbour state and column
 history. The ground state is kept. Ingest then resumes. Because the table is

@@ -38,6 +38,7 @@ module cfg_sync (
   output logic             flush_start,
   input  logic             fe_idle,
   input  logic             be_idle,
+  input  logic             label_idle,
   input  logic             fe_clear_done,
   input  logic             be_clear_done,
   input  logic             flush_done,
@@ -79,6 +80,7 @@ module cfg_sync (
   logic [1:0]  state;
   logic [1:0]  count;
   logic        quiet;
+  logic        flush_held;
   logic        apply;
   logic        apply_control;
   logic        apply_timeout;
@@ -168,7 +170,11 @@ module cfg_sync (
   end
 
   // apply decode
-  assign quiet = fe_idle & be_idle;
+  // A flush also waits for the label queue and port to empty, so that every
+  // label word of a beat accepted before it is taken before its first
+  // descriptor. Other updates need not wait for them.
+  assign flush_held = (held_target == TARGET_CONTROL) & held_data[1];
+  assign quiet      = fe_idle & be_idle & (label_idle | ~flush_held);
   assign apply = (state == STATE_DRAIN) & quiet & (count == QUIET_CYCLES);
 
   assign apply_control   = apply & (held_target == TARGET_CONTROL);

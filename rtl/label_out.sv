@@ -7,6 +7,7 @@ module label_out (
   input  logic        word_valid,
   input  logic [31:0] word_data,
   output logic        label_almost_full,
+  output logic        label_idle,
 
   output logic        lbl_valid,
   output logic [31:0] lbl_data,
@@ -86,6 +87,9 @@ module label_out (
       label_almost_full <= count_next >= 3'(DEPTH);
     end
   end
+
+  // no word in the queue or at the port
+  assign label_idle = (count == 3'd0) & ~lbl_valid;
 
   // port register
   always_ff @(posedge clk or negedge rst_n) begin

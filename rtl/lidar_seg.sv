@@ -72,6 +72,7 @@ module lidar_seg #(
   logic                flush_start;
   logic                fe_idle;
   logic                be_idle;
+  logic                label_idle;
   logic                fe_clear_done;
   logic                be_clear_done;
   logic                flush_done;
@@ -157,6 +158,7 @@ module lidar_seg #(
     .flush_start        (flush_start),
     .fe_idle            (fe_idle),
     .be_idle            (be_idle),
+    .label_idle         (label_idle),
     .fe_clear_done      (fe_clear_done),
     .be_clear_done      (be_clear_done),
     .flush_done         (flush_done),
@@ -613,6 +615,7 @@ module lidar_seg #(
     .word_valid        (be_word_valid),
     .word_data         (be_word_data),
     .label_almost_full (label_almost_full),
+    .label_idle        (label_idle),
     .lbl_valid         (lbl_valid),
     .lbl_data          (lbl_data),
     .lbl_ready         (lbl_ready)

@@ -745,6 +745,13 @@ module lidar_seg_tb;
       take_word(lbl_data);
       last_progress = cycle;
     end
+    // Ingest stays stopped from before a flush's first descriptor to after its
+    // last, so every beat accepted by then came before the flush, and its label
+    // word must already have been taken.
+    if (obj_valid && obj_ready && obj_data[127:126] == 2'd1 && obj_data[105] &&
+        words_accepted != beats_accepted)
+      fail($sformatf("flush descriptor taken while %0d label words of earlier beats were still waiting",
+                     beats_accepted - words_accepted));
     if (obj_valid && obj_ready) begin
       take_object(obj_data);
       last_progress = cycle;
