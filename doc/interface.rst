@@ -117,9 +117,11 @@ Resets
 
 The reset lengths, the first legal access after each reset and the behaviour
 of a reset of one side during a transfer are given in the specification,
-section Resets. While a side is in reset its outputs show no transfer:
-``ret_ready``, ``lbl_valid`` and ``obj_valid`` are low during a core reset,
-and ``ring_sout`` is low during a ring reset.
+section Resets. A reset acts at the third rising edge of its clock after the
+pin falls (the fourth when the pin falls close to an edge). A transfer can
+still complete at that edge, and none after it. While a side is in reset its
+outputs show no transfer: ``ret_ready``, ``lbl_valid`` and ``obj_valid`` are
+low during a core reset, and ``ring_sout`` is low during a ring reset.
 
 Ring access
 -----------

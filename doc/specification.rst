@@ -247,9 +247,9 @@ full-circle extent instead of collapsing to a few columns.
 Emitter and timeout
 ~~~~~~~~~~~~~~~~~~~
 
-For each head the block keeps ``cur[h]``, the column of the latest
-accumulator operation of that head to enter the accumulator lanes (stage
-11), a merged child's operation included. A label is timed out when
+For each head the block keeps ``cur[h]``, the column of the latest beat of
+that head, of any class, to enter stage 11; a merged child's operation
+carries its beat's column. A label is timed out when
 ``(cur[h] - last) mod 2048 > T``, with ``h`` and ``last`` from its acc2 word
 and ``T`` programmable from 2 to 1023. Because a return can only join labels
 seen in its own or the previous column, a timed-out label never gets another
@@ -260,8 +260,8 @@ skips free ones by the bitmap. Each visit reads the label's three words
 through the accumulator pipeline in a cycle when no return needs the read
 ports: a ground or empty beat, an object without a label, or a join whose
 root is already being written by one of the three operations ahead of it
-(the lanes forward that write). After 16 cycles without such a cycle it
-takes one by stalling the back end for a cycle. The emitter acts on a visited label only when the object
+(the lanes forward that write). A visit that has waited 16 cycles for such
+a cycle takes one by stalling the back end for a cycle. The emitter acts on a visited label only when the object
 queue and the object output register are empty:
 
 * A timed-out root sends its descriptor (flush bit 0). The label is freed
@@ -452,7 +452,9 @@ Resets
 ``rst_n`` resets the core and ``ring_rst_n`` the ring. Each passes a
 three-stage synchronizer in its own domain for both edges, so every register
 of a domain enters and leaves reset on the same edge. In ``test_mode`` the
-synchronizers are bypassed.
+synchronizers are bypassed. A reset acts at the third rising edge of its
+clock after the pin falls (the fourth when the pin falls close to an edge).
+A transfer can still complete at that edge, and none after it.
 
 ============ ============================ =====================================================
 reset        minimum low time             first legal access after release
@@ -473,8 +475,8 @@ resets are low together. (The first pass specified 4 ``clk`` cycles; the
 four-state reset check of run r06 showed the random update.)
 
 A core reset alone clears the pipeline, the bitmaps, the queues, the core
-settings (back to the defaults below) and any update that the core has
-acknowledged but not applied. An update whose request is still open when the
+settings (back to the defaults below), the sticky bits find_error, exhausted
+and refused, and any update that the core has acknowledged but not applied. An update whose request is still open when the
 core leaves reset is applied after it. The ring is not disturbed.
 
 A ring reset alone clears the shift register, the handshake state and the
@@ -674,21 +676,24 @@ request starts a flush as described above.
 Ring timing
 ~~~~~~~~~~~
 
-The figures below were measured in the configuration unit's own simulation
-with drifting clock phase. An update edge is the rising ``ring_clk`` edge
-that samples ``ring_update``.
+The figures below were measured in simulation with drifting clock phase
+(the copy and the ingest stop by ``make ring-timing``, over 200 updates). An
+update edge is the rising ``ring_clk`` edge that samples ``ring_update``, and
+a time is that of the ``clk`` edge at which the event shows.
 
 ================================================ ==========================================
 event                                            time
 ================================================ ==========================================
-core copies the update and acknowledges          25.4 to 33.9 ns after the update edge
+core copies the update and acknowledges          25.4 to 33.8 ns after the update edge
+ingest stops (``ret_ready`` low)                 42.4 to 50.8 ns after the update edge
 ``busy`` high                                    from the update edge to the 8th edge after
                                                  it; an update 9 or more edges later is taken
 settings applied with the pipeline empty         from 67.8 ns after the update edge
 settings applied under traffic                   at the 4th cycle in a row with the front
                                                  and back end idle after ingest stopped
 status snapshot age at capture                   166 to 295 ns
-core status bits after a ring reset              0 until the 11th edge after the port release
+core status bits after a ring reset              0 at every capture up to and including the
+                                                 11th edge after the port release
 ================================================ ==========================================
 
 A target 0 frame opens no handshake and never sets ``dropped``, so frames

@@ -36,3 +36,24 @@ scan-shift-bad:
 
 xcheck-bad:
 	$(call expect_planted_faults,xcheck_bad,xcheck,$(XCHECK_FLAGS))
+
+# Ring update timing at the ports (specification, Ring timing), from an RTL
+# simulation over drifting clock phase. It prints the ranges and fails if
+# none was measured.
+RING_TIMING := build/ring_timing
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: ring-timing
+ring-timing:
+	@mkdir -p $(RING_TIMING)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir $(RING_TIMING)/obj --binary \
+	  --top-module ring_timing_tb -o ring_timing --x-initial unique --x-assign unique -j 2 \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/ring_timing_tb.sv > $(RING_TIMING)/build.log 2>&1 || { tail -n 5 $(RING_TIMING)/build.log; exit 1; }
+	$(RING_TIMING)/obj/ring_timing > $(RING_TIMING)/run.log 2>&1 || { tail -n 5 $(RING_TIMING)/run.log; exit 1; }
+	@grep "^ring timing: 200 updates" $(RING_TIMING)/run.log || { echo "ring timing: no result"; exit 1; }
