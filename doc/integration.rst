@@ -97,10 +97,13 @@ All figures are in ns. The two means of ``clk`` differ by up to 0.049 ns.
 The port-clocks report reads the kit's cell library, which the grade script
 selects, and counts 213 port registers, while sign-off reads the flow
 platform's copy of an earlier release of that library and counts 212. The
-spread at the port registers is inside the block's own timing, since sign-
-off times every register at its own arrival, and only the mean has to be
-balanced. Skew that the chip tree leaves between the block pin and a
-neighbour comes out of that neighbour's budget.
+report reads each corner on its own parasitics, extracted and scaled as
+sign-off does (max RC at slow, min RC at fast). In run r18 it read nominal
+parasitics at every corner. The spread at the port registers is inside
+the block's own timing, since sign-off times every register at its own
+arrival, and only the mean has to be balanced. Skew that the chip tree
+leaves between the block pin and a neighbour comes out of that neighbour's
+budget.
 
 Resets
 ------

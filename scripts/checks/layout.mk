@@ -6,28 +6,34 @@ PARASITICS ?= extracted
 
 CHECKS := build/checks
 CHECK_MODES := func scan_shift
-CHECK_CORNERS := slow fast
+CHECK_CORNERS := slow typ fast
 CHECK_OPENROAD := LIDAR_GRADE_TCL=build/grade/grade.tcl openroad -threads 4 -no_init -no_splash -exit
 
+# $(call check_extract,NAME,CORNERS) writes NAME_CORNER.spef from NAME.odb for each corner
 ifeq ($(PARASITICS),placement)
 check_extract = true
 check_spef =
 else
-check_extract = CHECK_ODB=$(1).odb CHECK_SPEF=$(1).spef \
+check_extract = rm -f $(foreach corner,$(2),$(1)_$(corner).spef); \
+  CHECK_ODB=$(1).odb CHECK_SPEF_PREFIX=$(1) CHECK_CORNERS="$(2)" \
   $(CHECK_OPENROAD) scripts/checks/clock_slew_extract.tcl </dev/null >$(1)_extract.log 2>&1 \
-  || { tail -n 5 $(1)_extract.log; exit 1; }
-check_spef = CHECK_SPEF=$(1).spef
+  || { tail -n 5 $(1)_extract.log; exit 1; }; \
+  for corner in $(2); do \
+    [ -s $(1)_$$corner.spef ] || { echo "no parasitics in $(1)_$$corner.spef"; exit 1; }; \
+  done
+check_spef = CHECK_SPEF=$(1)_$(2).spef
 endif
 
-# $(call check_sessions,SCRIPT,DATABASE,SPEF) runs SCRIPT at every mode and corner and
-# prints the last line of each report. It fails if a session fails or writes no report.
+# $(call check_sessions,SCRIPT,DATABASE,NAME) runs SCRIPT at every mode and corner, each
+# corner on its own parasitics NAME_CORNER.spef, and prints the last line of each report.
+# It fails if a session fails or writes no report.
 define check_sessions
 status=0; \
 for mode in $(CHECK_MODES); do \
   for corner in $(CHECK_CORNERS); do \
     name=$(CHECKS)/$(1)_$${mode}_$${corner}; \
     rm -f $$name.txt; \
-    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(2) CHECK_REPORT=$$name.txt $(call check_spef,$(3)) \
+    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(2) CHECK_REPORT=$$name.txt $(call check_spef,$(3),$$corner) \
       $(CHECK_OPENROAD) scripts/checks/$(1).tcl </dev/null >$$name.log 2>&1 || status=1; \
     if [ -s $$name.txt ]; then tail -n 1 $$name.txt; else echo "$(1) $$mode $$corner: no report, see $$name.log"; status=1; fi; \
   done; \
@@ -77,19 +83,19 @@ trunk-report-bad:
 clock-slew: grade
 	@mkdir -p $(CHECKS)
 	cp $(ODB) $(CHECKS)/clock_slew.odb
-	@$(call check_extract,$(CHECKS)/clock_slew)
+	@$(call check_extract,$(CHECKS)/clock_slew,$(CHECK_CORNERS))
 	@$(call check_sessions,clock_slew,$(CHECKS)/clock_slew.odb,$(CHECKS)/clock_slew)
 
 # The longest clock net driven by sg13g2_buf_1 must fail at that buffer's output, at
-# the slow corner. It keeps the good database's parasitics, since no wire moved.
+# the slow corner. It keeps the good database's slow parasitics, since no wire moved.
 clock-slew-bad: grade
 	@mkdir -p $(CHECKS)/bad
 	cp $(ODB) $(CHECKS)/bad/slew_source.odb
-	@$(call check_extract,$(CHECKS)/bad/slew_source)
+	@$(call check_extract,$(CHECKS)/bad/slew_source,slow)
 	CHECK_ODB=$(CHECKS)/bad/slew_source.odb CHECK_BAD_ODB=$(CHECKS)/bad/slew.odb CHECK_NOTE=$(CHECKS)/bad/slew.pin \
 	  $(CHECK_OPENROAD) tests/cases/clock_slew/weak_buffer.tcl </dev/null
 	@if CHECK_MODE=func CHECK_CORNER=slow CHECK_ODB=$(CHECKS)/bad/slew.odb CHECK_REPORT=$(CHECKS)/bad/slew.txt \
-	    $(call check_spef,$(CHECKS)/bad/slew_source) \
+	    $(call check_spef,$(CHECKS)/bad/slew_source,slow) \
 	    $(CHECK_OPENROAD) scripts/checks/clock_slew.tcl </dev/null >$(CHECKS)/bad/slew.log 2>&1; then \
 	  echo "clock slew passed a bad database"; exit 1; \
 	fi
@@ -99,12 +105,11 @@ clock-slew-bad: grade
 	tail -n 1 $(CHECKS)/bad/slew.txt; \
 	echo "clock slew failed on the bad database at $$pin"
 
-# insertion delay at the port registers, at typical too for the integration notes
-port-clocks: CHECK_CORNERS := slow typ fast
+# insertion delay at the port registers
 port-clocks: grade
 	@mkdir -p $(CHECKS)
 	cp $(ODB) $(CHECKS)/port_clocks.odb
-	@$(call check_extract,$(CHECKS)/port_clocks)
+	@$(call check_extract,$(CHECKS)/port_clocks,$(CHECK_CORNERS))
 	@$(call check_sessions,port_clocks,$(CHECKS)/port_clocks.odb,$(CHECKS)/port_clocks)
 
 # With the ret_valid registers cut from the tree, the port must be reported unclocked.

@@ -96,7 +96,7 @@ release 1.2 changed it. Runs r15, r12 and r10 are the same command at
 | utilization after routing | | 60.5% (cells, buffers, diodes and macros); cell area 906,271 um2, macros 893,358 um2; release 1.1 62.5% | r18, r15 |
 | routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,448,627 um | r18 |
 | transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r18 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (129 ps worst); clock-slew check passes at every corner and mode (9,945 pins, 0.199 ns at slow) | r18 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (129 ps worst). The clock-slew check reads every clock-tree pin at slow, typical and fast in both modes, each corner on its own parasitics (max RC at slow, nominal at typical, min RC at fast); its earlier form, at slow and fast on nominal parasitics, passed in r18 (9,945 pins, 0.199 ns at slow) | r18 |
 | clock trunks on Metal4/5 at double width | trunk report | PASS, 436 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks, with their antenna diodes, are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r18 |
 | static IR drop | 2.5% per rail | 0.067% (0.81 mV); release 1.1 0.124% | r18, r15 |
 | power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | 29.45 mW on the workload at typical (clock 6.84 mW); own analysis 24.04 mW at slow (125 C), 29.18 at typical, 35.92 at fast. Release 1.1: 58.8 mW (clock 27.6 mW); own analysis 47.47, 58.69 and 72.69 mW | r18, r15, t17 |
@@ -198,13 +198,16 @@ database and GDS, and then the project's own checks: the floorplan and pin
 targets on the final DEF, a scan shift simulation through every chain (`make scan-shift`), a
 four-state Icarus simulation in which every control output must be known
 after reset (`make xcheck`), the clock trunk report (`make trunk-report`),
-the slew at every clock-tree pin at each corner and mode (`make clock-slew`,
-limit 0.4 ns) and the insertion delay at the port registers
-(`make port-clocks`, a report), the timing models against the flat
+the slew at every clock-tree pin at slow, typical and fast in both modes
+(`make clock-slew`, limit 0.4 ns) and the insertion delay at the port
+registers (`make port-clocks`, a report), the timing models against the flat
 layout (`make handoff-pair`) and power at the slow, typical and fast corners
 on the toggle counts of a gate-level simulation of the reference workload
 (`make power-corners`, the project's own OpenSTA analysis; sign-off gives
-power at typical only). Each own check has a `-bad` target that plants
+power at typical only). The clock-slew and port-clocks checks extract the
+layout themselves, with the kit's rules and via resistances, and scale the
+capacitance as sign-off does, up for max RC at slow and down for min RC at
+fast, so that each corner is read on its own parasitics. Each own check has a `-bad` target that plants
 a fault and passes only if the check fails on it, and so does the reading of
 the abstract's antenna areas (`make handoff-read-bad`). These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
