@@ -876,8 +876,8 @@ the gates' tree, two gates a leaf, and more delay buffers where the trees
 behind the gates run deeper than the free ones (the tree step's log counts
 them, CTS-0037).
 
-Every trunk net, from the port to the inputs of
-the last buffer level, has a rule of double width and spacing (0.40 um and
+Every trunk net, from the port to the inputs of the last buffer level ahead
+of the registers, through the clock gates, has a rule of double width and spacing (0.40 um and
 0.42 um) on Metal4 and Metal5 and is routed on those two layers only, save
 the via stack at each pin. A pin may have up to 1.0 um of Metal1 to Metal3
 within 1.0 um of it: where the stack cannot land on a free Metal4 track at
@@ -889,8 +889,12 @@ detailed routing, alone, in a session of their own and with Metal4 as the
 lowest routing layer, so each pin gets a bare via stack; every later detailed route (the signals, antenna repairs,
 ECO rounds) holds them as fixed wiring, with the router's patches and with
 obstructions that keep other nets at the rule's spacing on Metal4 and
-Metal5, and routes around them. Leaf nets, from
-the last buffers to registers, clock gates and SRAMs, are routed as signals.
+Metal5, and routes around them. A tree net is a trunk when a buffer or
+inverter that drives loads hangs on it, directly or below a clock gate on
+it. The net into a gate's CLK pin is therefore a trunk, with any registers
+that share it, and the trunk report finds its trunks by the same definition,
+whatever rule a net carries. Leaf nets, from the last buffers to registers
+and SRAMs, are routed as signals.
 
 Because the trunks are held, no antenna repair of the flow reaches them, and
 the planned tree feeds small gates over long spans: an sg13g2_buf_2 input

@@ -1,11 +1,13 @@
 # Clock trunk rules
 
-# A trunk net runs from a clock port to the inputs of the last buffer level,
-# so it is any net of the tree that feeds a clock buffer or inverter. The tree
-# builder's dummy loads (buffers with nothing on their output) do not count. Trunks get
-# double width and spacing on Metal4 and Metal5, and global routing keeps them
-# on those two layers. Leaf nets, which feed registers, clock gates and the
-# SRAMs, are routed as signals.
+# A trunk net runs from a clock port to the inputs of the last buffer level
+# ahead of the registers, through the clock gates. So a tree net is a trunk
+# when it feeds a buffer or inverter that drives loads of its own, or the CLK
+# pin of a clock gate whose output net is a trunk. The tree builder's dummy
+# loads (buffers with nothing on their output) do not count. Trunks get double
+# width and spacing on Metal4 and Metal5, and global routing keeps them on
+# those two layers. Leaf nets, from the last buffers to registers, SRAMs and
+# gates with no buffer below them, are routed as signals.
 proc ::drives_loads {inst} {
   foreach out [$inst getITerms] {
     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -21,41 +23,67 @@ proc ::drives_loads {inst} {
 
 proc ::clock_tree_nets {} {
   set block [ord::get_db_block]
-  set trunks {}
-  set leaves {}
   set queue {}
   foreach port {clk ring_clk} {
     lappend queue [[$block findBTerm $port] getNet]
   }
-  set seen {}
+
+  # tree nets from the ports down, each with the gate output nets it feeds
+  set order {}
+  set feeds_buffer {}
+  set gate_outputs {}
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} {
+    set name [$net getName]
+    if {[dict exists $feeds_buffer $name]} {
       continue
     }
-    dict set seen [$net getName] 1
-    set feeds_buffer 0
+    lappend order $net
+    dict set feeds_buffer $name 0
+    dict set gate_outputs $name {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      set name [$master getName]
-      set repeater [regexp {^sg13g2_(buf|inv)_} $name]
-      set gate [regexp {^sg13g2_s?lgcp_} $name]
-      if {$repeater && [::drives_loads [$iterm getInst]]} {
-        set feeds_buffer 1
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set repeater [regexp {^sg13g2_(buf|inv)_} $master]
+      set gate [expr {[regexp {^sg13g2_s?lgcp_} $master] && [$iterm getMTerm] ne "NULL" &&
+                      [[$iterm getMTerm] getName] eq "CLK"}]
+      if {$repeater && [::drives_loads $inst]} {
+        dict set feeds_buffer $name 1
       }
-      if {!$repeater && !($gate && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK")} {
+      if {!$repeater && !$gate} {
         continue
       }
-      foreach out [[$iterm getInst] getITerms] {
+      foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend queue [$out getNet]
+          if {$gate} {
+            dict lappend gate_outputs $name [[$out getNet] getName]
+          }
         }
       }
     }
-    if {$feeds_buffer} {
+  }
+
+  # Nets below come later in the order, so one pass from the end settles
+  # every gate input.
+  set trunk {}
+  foreach net [lreverse $order] {
+    set name [$net getName]
+    set is_trunk [dict get $feeds_buffer $name]
+    foreach below [dict get $gate_outputs $name] {
+      if {[dict get $trunk $below]} {
+        set is_trunk 1
+      }
+    }
+    dict set trunk $name $is_trunk
+  }
+  set trunks {}
+  set leaves {}
+  foreach net $order {
+    if {[dict get $trunk [$net getName]]} {
       lappend trunks $net
     } else {
       lappend leaves $net

@@ -53,14 +53,17 @@ trunk-report:
 	python3 scripts/checks/trunk_report.py --wires $(CHECKS)/trunk_wires.tsv \
 	  --database $(ODB) --out $(CHECKS)/trunk_report.txt
 
-# The ring_clk trunk, stripped of its rule and rerouted on Metal2 and Metal3, must fail for both.
+# The ring_clk trunk and the busiest net into a clock gate with no buffer on it,
+# each stripped of its rule and rerouted on Metal2 and Metal3, must fail for both.
 # In the same database, a new net's Metal4 wire 0.25 um beside a trunk must fail for spacing.
 trunk-report-bad:
 	@mkdir -p $(CHECKS)/bad
 	cp $(ODB) $(CHECKS)/bad/trunk_source.odb
-	CHECK_ODB=$(CHECKS)/bad/trunk_source.odb CHECK_BAD_ODB=$(CHECKS)/bad/trunk_lowered.odb CHECK_NOTE=$(CHECKS)/bad/trunk.net \
-	  $(CHECK_OPENROAD) tests/cases/trunk_report/lower_trunk.tcl </dev/null
-	CHECK_ODB=$(CHECKS)/bad/trunk_lowered.odb CHECK_BAD_ODB=$(CHECKS)/bad/trunk.odb CHECK_NOTE=$(CHECKS)/bad/trunk_neighbor.net \
+	CHECK_TRUNK=ring_clk CHECK_ODB=$(CHECKS)/bad/trunk_source.odb CHECK_BAD_ODB=$(CHECKS)/bad/trunk_lowered.odb \
+	  CHECK_NOTE=$(CHECKS)/bad/trunk.net $(CHECK_OPENROAD) tests/cases/trunk_report/lower_trunk.tcl </dev/null
+	CHECK_TRUNK=gate CHECK_ODB=$(CHECKS)/bad/trunk_lowered.odb CHECK_BAD_ODB=$(CHECKS)/bad/trunk_gate.odb \
+	  CHECK_NOTE=$(CHECKS)/bad/trunk_gate.net $(CHECK_OPENROAD) tests/cases/trunk_report/lower_trunk.tcl </dev/null
+	CHECK_ODB=$(CHECKS)/bad/trunk_gate.odb CHECK_BAD_ODB=$(CHECKS)/bad/trunk.odb CHECK_NOTE=$(CHECKS)/bad/trunk_neighbor.net \
 	  $(CHECK_OPENROAD) tests/cases/trunk_report/trunk_neighbor.tcl </dev/null
 	CHECK_ODB=$(CHECKS)/bad/trunk.odb CHECK_OUT=$(CHECKS)/bad/trunk_wires.tsv \
 	  $(CHECK_OPENROAD) scripts/checks/trunk_wires.tcl </dev/null >$(CHECKS)/bad/trunk_wires.log 2>&1
@@ -73,10 +76,15 @@ trunk-report-bad:
 	  || { echo "the missing rule on $$net was not reported"; exit 1; }; \
 	grep -F "  $$net: " $(CHECKS)/bad/trunk_report.txt | grep -q "on Metal3" \
 	  || { echo "the Metal3 wiring of $$net was not reported"; exit 1; }; \
+	gate=$$(cat $(CHECKS)/bad/trunk_gate.net); \
+	grep -qF "  $$gate: rule -, not clock_trunk" $(CHECKS)/bad/trunk_report.txt \
+	  || { echo "the missing rule on $$gate was not reported"; exit 1; }; \
+	grep -F "  $$gate: " $(CHECKS)/bad/trunk_report.txt | grep -q "on Metal3" \
+	  || { echo "the Metal3 wiring of $$gate was not reported"; exit 1; }; \
 	trunk=$$(cut -f1 $(CHECKS)/bad/trunk_neighbor.net); neighbor=$$(cut -f2 $(CHECKS)/bad/trunk_neighbor.net); \
 	grep -qF "  $$trunk: 0.250 um from net $$neighbor on Metal4, under the rule's" $(CHECKS)/bad/trunk_report.txt \
 	  || { echo "the wire of $$neighbor beside $$trunk was not reported"; exit 1; }; \
-	echo "trunk report failed on the bad database for the rule and the Metal3 wiring of $$net"; \
+	echo "trunk report failed on the bad database for the rule and the Metal3 wiring of $$net and of $$gate"; \
 	echo "and for the wire of $$neighbor 0.25 um beside $$trunk"
 
 # clock slew at every clock pin

@@ -5,8 +5,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # trunk nets
-# Same traversal as the flow's trunk rules: a clock net is a trunk when it feeds
-# a buffer or inverter that drives loads of its own. Dummy loads don't count.
+# By the requirements' definition a trunk runs from the block pin to the last
+# buffer level ahead of the registers, through the clock gates. So a tree net
+# is a trunk when a buffer or inverter that drives loads of its own hangs on
+# it, directly or below a clock gate on it. Dummy loads don't count. The rule
+# on a net plays no part in finding it.
 proc has_loads {inst} {
   foreach out [$inst getITerms] {
     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -14,6 +17,27 @@ proc has_loads {inst} {
         if {[$iterm isInputSignal]} {
           return 1
         }
+      }
+    }
+  }
+  return 0
+}
+
+# a buffer with loads on the net, or below a clock gate on it
+proc reaches_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master] && [has_loads $inst]} {
+      return 1
+    }
+    if {[regexp {^sg13g2_s?lgcp_} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set below [[$inst findITerm GCLK] getNet]
+      if {$below ne "NULL" && [reaches_buffer $below]} {
+        return 1
       }
     }
   }
@@ -35,7 +59,6 @@ foreach clock {clk ring_clk} {
       continue
     }
     dict set seen [$net getName] 1
-    set feeds_buffer 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -44,9 +67,6 @@ foreach clock {clk ring_clk} {
       set master [[$inst getMaster] getName]
       set repeater [regexp {^sg13g2_(buf|inv)_} $master]
       set gate [expr {[regexp {^sg13g2_s?lgcp_} $master] && [[$iterm getMTerm] getName] eq "CLK"}]
-      if {$repeater && [has_loads $inst]} {
-        set feeds_buffer 1
-      }
       if {!$repeater && !$gate} {
         continue
       }
@@ -56,7 +76,7 @@ foreach clock {clk ring_clk} {
         }
       }
     }
-    if {$feeds_buffer} {
+    if {[reaches_buffer $net]} {
       lappend trunks [list $net $clock]
     }
   }

@@ -1,9 +1,45 @@
-# Bad case: the ring_clk trunk loses its rule and is rerouted on Metal2 and Metal3
+# Bad case: a trunk loses its rule and is rerouted on Metal2 and Metal3
+#
+# CHECK_TRUNK picks it: ring_clk, the trunk from that port, or gate, the
+# busiest net into a clock gate's CLK pin with no buffer of its own, which is a
+# trunk only for the buffers below the gate.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set net [[$block findBTerm ring_clk] getNet]
+if {$::env(CHECK_TRUNK) eq "ring_clk"} {
+  set net [[$block findBTerm ring_clk] getNet]
+} elseif {$::env(CHECK_TRUNK) eq "gate"} {
+  set net NULL
+  set most 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set candidate [[$inst findITerm CLK] getNet]
+    if {$candidate eq "NULL" || [llength [$candidate getBTerms]] > 0} {
+      continue
+    }
+    set buffers 0
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers == 0 && [llength [$candidate getITerms]] > $most} {
+      set net $candidate
+      set most [llength [$candidate getITerms]]
+    }
+  }
+  if {$net eq "NULL"} {
+    puts stderr "error: no clock gate's input net is free of buffers"
+    exit 1
+  }
+} else {
+  puts stderr "error: CHECK_TRUNK is ring_clk or gate"
+  exit 1
+}
+set port_net [expr {[llength [$net getBTerms]] > 0}]
 $net setNonDefaultRule NULL
 
 # old wire out
@@ -13,10 +49,19 @@ if {$wire ne "NULL"} {
 }
 set wire [odb::dbWire_create $net]
 
-# A star from the port: Metal3 across to each load, Via2, then Metal2 to the pin
-set port_box [lindex [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBoxes] 0]
-set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+# A star from the port or the driver: Metal3 across to each load, Via2, then
+# Metal2 to the pin
+if {$port_net} {
+  set start_box [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+} else {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set start_box [$iterm getBBox]
+    }
+  }
+}
+set start_x [expr {([$start_box xMin] + [$start_box xMax]) / 2}]
+set start_y [expr {([$start_box yMin] + [$start_box yMax]) / 2}]
 set metal2 [$tech findLayer Metal2]
 set metal3 [$tech findLayer Metal3]
 set via2 [$tech findVia Via2_YX]
