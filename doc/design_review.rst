@@ -54,7 +54,7 @@ Plan review
      - minor
      - With diagonals, a window label of row r+1 may be a merged child and a merge through it splits a component
      - Window labels are resolved through the root bitmap and the merge list; a stale one costs a read in a free copy
-     - test=diag, built only when NEIGHBOR_DIRS is above 2
+     - ``make diag`` (scripts/checks/diag_throughput.py): test=diag and test=pieces at NEIGHBOR_DIRS 4, and the workload's returns per cycle at 4 against 2
    * - 7
      - limits
      - serious

@@ -1042,6 +1042,34 @@ def run_diag(case):
     require(case.model.stats.stale_diagonals > 0, "diag: no diagonal label was a merged child")
 
 
+def run_pieces(case):
+    """Column c in thirteen pieces, then columns c+1 to c+3 whole.
+
+    The settings are the bring-up of the integration notes. Column c+1 joins
+    the pieces one merge each, and the rows between two merges see the same
+    merged child on the left and on both diagonals.
+    """
+    for row in range(ROWS):
+        case.frame(TARGET_ELEVATION, row=row, data=0xFFFF)
+    case.frame(TARGET_TIMEOUT, data=1023)
+    for head in range(4):
+        case.frame(TARGET_GROUND, index=head, data=1 << 16)
+    for direction in range(4):
+        case.frame(TARGET_BEAM, index=direction, data=(29491 << 16) | 32768)
+    case.expect_status()
+    case.control(CONTROL_ENABLE)
+
+    first = 100
+    for column in range(first, first + 4):
+        for row in range(ROWS):
+            echo = row < 128 and not (column == first and row % 10 == 9)
+            case.beat(0, column, row, int(echo), 1000 if echo else 0, "object" if echo else None)
+    merges = [merge for merge in case.model.merge_records if merge.column == first + 1]
+    require(len(case.model.merge_records) == 12 and len(merges) == 12,
+            "pieces: column c+1 did not join the thirteen pieces")
+    case.finish()
+
+
 RUNS = {
     "workload": (run_workload, "four heads interleaved at random on ray-cast scenes"),
     "latency": (run_latency, "one head, separate blobs, no merges"),
@@ -1055,7 +1083,11 @@ RUNS = {
     "backpressure": (run_backpressure, "label and object ready held low during merges"),
     "reset": (run_reset, "stimulus for resets, expected results after the restart line"),
     "diag": (run_diag, "objects joined only through diagonal neighbours"),
+    "pieces": (run_pieces, "a column in thirteen pieces joined by the next, bring-up settings"),
 }
+
+# runs that need diagonal neighbours
+DIAGONAL_RUNS = ("diag", "pieces")
 
 SENSITIVITY = {
     "ring": [
@@ -1167,7 +1199,7 @@ def main():
     if out is None:
         folder = "tests/cases" if args.dirs == 2 else f"build/model/cases_dirs{args.dirs}"
         out = REPOSITORY / folder
-    names = args.runs or [name for name in RUNS if name != "diag" or args.dirs > 2]
+    names = args.runs or [name for name in RUNS if name not in DIAGONAL_RUNS or args.dirs > 2]
     if "diag" in names and args.dirs == 2:
         parser.error("the diag run needs --dirs 3 or 4")
 

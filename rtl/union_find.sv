@@ -6,10 +6,11 @@
 // from registers: the beat takes the lowest free label, joins its single root,
 // or merges the highest root into the lowest and decides again. The upper
 // neighbour needs no read, since it is the label of the head's previous beat
-// and still a root. Copy 1 has no read of its own at two directions, so
-// while it is free it reads ahead the parent of the parent that copy 0 just
-// gave the stage-10 beat, and a find that needs exactly that entry next
-// skips its own read.
+// and still a root. With diagonals, neither does a label that the previous
+// beat joined, and the other labels take copy 0 and then copy 1. Copy 1 has
+// no read of its own at two directions, so while it is free it reads ahead
+// the parent of the parent that copy 0 just gave the stage-10 beat, and a
+// find that needs exactly that entry next skips its own read.
 module union_find
   import lidar_pkg::*;
 #(
@@ -392,6 +393,106 @@ module union_find
     end
   end
 
+  // Previous-column candidates that the head's previous beat resolved. That
+  // beat joined every label it was connected to, so such a label's root is
+  // the previous beat's label, which stays a root until this beat decides.
+  // Only the other labels take a read, and a label that two candidates hold
+  // is read once for both.
+  logic [DIRS-1:0] s8_prior;
+  logic [DIRS-1:0] s10_prior;
+  logic [DIRS-1:0] s8_has_parent;
+  logic [DIRS-1:0] s8_parent_copy;
+  logic            prior_copy0_used;
+  logic            prior_copy1_used;
+  logic [1:0]      prior_copy0_cand;
+  logic [1:0]      prior_copy1_cand;
+
+  if (DIRS > 2) begin : g_prior_read
+    logic [3:0][DIRS-1:0]      seen_valid;
+    logic [3:0][DIRS-1:0][8:0] seen_label;
+    logic [DIRS-1:0]           s9_prior;
+    logic [DIRS-1:0]           want;
+    logic [DIRS-1:0]           share0;
+    logic [DIRS-1:0]           share1;
+
+    always_comb begin
+      for (int k = 0; k < DIRS; k++) begin
+        s8_prior[k] = 1'b0;
+        for (int j = 0; j < DIRS; j++) begin
+          if (k != UPPER && seen_valid[s8_head][j] && seen_label[s8_head][j] == s8_label[k]) begin
+            s8_prior[k] = s8_conn[k];
+          end
+        end
+      end
+    end
+
+    // read allocation, lowest direction first
+    always_comb begin
+      prior_copy0_used = 1'b0;
+      prior_copy0_cand = 2'd0;
+      prior_copy1_used = 1'b0;
+      prior_copy1_cand = 2'd2;
+      for (int k = 0; k < DIRS; k++) begin
+        want[k] = (k != UPPER) & s8_conn[k] & ~s8_prior[k];
+        for (int j = 0; j < k; j++) begin
+          if (want[j] && s8_label[j] == s8_label[k]) begin
+            want[k] = 1'b0;
+          end
+        end
+        if (want[k] && !prior_copy0_used) begin
+          prior_copy0_used = 1'b1;
+          prior_copy0_cand = 2'(k);
+        end else if (want[k] && !prior_copy1_used) begin
+          prior_copy1_used = 1'b1;
+          prior_copy1_cand = 2'(k);
+        end
+      end
+      for (int k = 0; k < DIRS; k++) begin
+        share0[k]         = prior_copy0_used & (s8_label[prior_copy0_cand] == s8_label[k]);
+        share1[k]         = prior_copy1_used & (s8_label[prior_copy1_cand] == s8_label[k]);
+        s8_has_parent[k]  = (k != UPPER) & s8_conn[k] & (share0[k] | share1[k]);
+        s8_parent_copy[k] = ~share0[k];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seen_valid <= '0;
+        seen_label <= '0;
+      end else if (clear_start) begin
+        seen_valid <= '0;
+      end else if (move_8_9) begin
+        for (int k = 0; k < DIRS; k++) begin
+          seen_valid[s8_head][k] <= (k != UPPER) & s8_conn[k];
+          seen_label[s8_head][k] <= s8_label[k];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s9_prior  <= '0;
+        s10_prior <= '0;
+      end else begin
+        if (move_8_9) begin
+          s9_prior <= s8_prior;
+        end
+        if (move_9_10) begin
+          s10_prior <= s9_prior;
+        end
+      end
+    end
+  end else begin : g_no_prior_read
+    assign s8_prior         = '0;
+    assign s10_prior        = '0;
+    assign s8_has_parent    = '0;
+    assign s8_parent_copy   = '0;
+    assign prior_copy0_used = 1'b0;
+    assign prior_copy1_used = 1'b0;
+    assign prior_copy0_cand = 2'd0;
+    assign prior_copy1_cand = 2'd2;
+  end
+
   // Copy 0 reads the left label and copy 1 a diagonal. A diagonal also takes
   // copy 0 when there is no left neighbour.
   always_comb begin
@@ -407,6 +508,12 @@ module union_find
         copy1_used = 1'b1;
         copy1_cand = 2'(k);
       end
+    end
+    if (DIRS > 2) begin
+      copy0_used = prior_copy0_used;
+      copy0_cand = prior_copy0_cand;
+      copy1_used = prior_copy1_used;
+      copy1_cand = prior_copy1_cand;
     end
   end
 
@@ -835,6 +942,10 @@ module union_find
           s9_cand_label[k]  <= s8_label[k];
           s9_has_parent[k]  <= (copy0_used && copy0_cand == 2'(k)) || (copy1_used && copy1_cand == 2'(k));
           s9_parent_copy[k] <= copy1_used && copy1_cand == 2'(k);
+          if (DIRS > 2) begin
+            s9_has_parent[k]  <= s8_has_parent[k];
+            s9_parent_copy[k] <= s8_parent_copy[k] & s8_has_parent[k];
+          end
         end
         // a merge decided in the cycle of the read is already missed by it
         s9_mask <= push ? {{(LIST_DEPTH-1){1'b0}}, 1'b1} : '0;
@@ -1020,6 +1131,60 @@ module union_find
 
   assign upper_bypass = s11_valid & (s11_head == s10_head);
 
+  // A previous beat that dropped a candidate or stopped on a corrupted table
+  // did not join every label it saw, so its candidates are resolved again.
+  // A find also resolves every other candidate that waits on a label it
+  // passes, and a label that candidates share is compressed once.
+  logic            prior_clean;
+  logic [8:0]      prior_label;
+  logic [DIRS-1:0] find_met;
+  logic [DIRS-1:0] find_meets;
+  logic [8:0]      find_first;
+
+  if (DIRS > 2) begin : g_prior_root
+    logic       clean;
+    logic [3:0] last_clean;
+
+    assign clean = ~|(cand_valid & (cand_drop | cand_error));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_clean <= '0;
+      end else if (clear_start) begin
+        last_clean <= '0;
+      end else if (s11_leave) begin
+        last_clean[s11_head] <= clean;
+      end
+    end
+
+    assign prior_clean = upper_bypass ? clean : last_clean[s10_head];
+    assign prior_label = upper_bypass ? out_label : last_label[s10_head];
+    assign find_first  = cand_first[s11_find_cand];
+
+    always_comb begin
+      for (int k = 0; k < DIRS; k++) begin
+        find_meets[k] = s11_valid & (s11_state == ST_LOOKUP) & (s11_find_cand != 2'(k)) &
+                        need[k] & (cand_root[k] == find_address || cand_root[k] == find_first);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        find_met <= '0;
+      end else if (do_find) begin
+        find_met <= '0;
+      end else begin
+        find_met <= find_met | find_meets;
+      end
+    end
+  end else begin : g_no_prior_root
+    assign prior_clean = 1'b0;
+    assign prior_label = 9'd0;
+    assign find_met    = '0;
+    assign find_meets  = '0;
+    assign find_first  = 9'd0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid    <= '0;
@@ -1043,12 +1208,19 @@ module union_find
           cand_valid[k] <= s10_cand_valid[k];
           {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= s10_resolved[k];
         end
+        if (DIRS > 2 && k != UPPER && s10_prior[k] && prior_clean) begin
+          {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= {3'b100, prior_label};
+        end
       end
     end else if (s11_valid && s11_state == ST_LOOKUP) begin
       for (int k = 0; k < DIRS; k++) begin
         if (s11_find_cand == 2'(k) && find_resolved[11]) begin
           {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= find_resolved;
           cand_compress[k] <= find_address != cand_first[k];
+        end
+        if (DIRS > 2 && find_resolved[11] && (find_met[k] || find_meets[k])) begin
+          {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= find_resolved;
+          cand_compress[k] <= find_address != cand_first[k] && cand_first[k] != find_first;
         end
       end
     end else if (act) begin
@@ -1058,6 +1230,9 @@ module union_find
           cand_root[k] <= root_min;
         end
         if (do_compress && compress_cand == 2'(k)) begin
+          cand_compress[k] <= 1'b0;
+        end
+        if (DIRS > 2 && do_compress && cand_first[k] == cand_first[compress_cand]) begin
           cand_compress[k] <= 1'b0;
         end
       end

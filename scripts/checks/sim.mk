@@ -57,3 +57,10 @@ ring-timing:
 	  tb/ring_timing_tb.sv > $(RING_TIMING)/build.log 2>&1 || { tail -n 5 $(RING_TIMING)/build.log; exit 1; }
 	$(RING_TIMING)/obj/ring_timing > $(RING_TIMING)/run.log 2>&1 || { tail -n 5 $(RING_TIMING)/run.log; exit 1; }
 	@grep "^ring timing: 200 updates" $(RING_TIMING)/run.log || { echo "ring timing: no result"; exit 1; }
+
+# Throughput with diagonal neighbours (NEIGHBOR_DIRS 4) against two directions,
+# from RTL testbench runs: the workload's returns per cycle and the stalls of a
+# column that joins thirteen pieces. Verdict in $(CHECKS_OUT)/diag.txt.
+.PHONY: diag
+diag:
+	python3 scripts/checks/diag_throughput.py --out $(CHECKS_OUT)

@@ -144,6 +144,10 @@ Debian and Python packages and checks that the rest is present.
 
 This runs the model's own tests, `signoff run signoff/lidar_seg.toml --only
 lock,design,bench,mutants` (testbench on the RTL and the mutant draw), the
+throughput check with diagonal neighbours (`make diag`: the testbench built at
+NEIGHBOR_DIRS 4 must take the reference workload as fast as at 2, and a
+column that joins thirteen pieces may stall only as the specification's
+Stalls list allows), the
 flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections), the
 floorplan and scan target check on the placed design together with its
