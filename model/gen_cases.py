@@ -1070,6 +1070,59 @@ def run_pieces(case):
     case.finish()
 
 
+def run_drain(case):
+    """Flushes that find beats held in the back end by a full object queue.
+
+    With obj_ready held low, merge records of a comb on head 1 fill the
+    object queue, so its next merge waits at the decision stage. The last
+    beat goes to head 0 behind it and needs a 19-step find through a
+    staircase chain. The stream ends there, so the front end runs empty while
+    both beats are still in the back end. The flush sent now must wait for
+    them, so the last beat is counted in the staircase's descriptor and its
+    label word is taken before the first flush descriptor. The number of
+    merges before the held one is swept because the point where the queue
+    fills depends on its depth.
+    """
+    configure(case, timeout=1023)
+    low, high, spine = 2500, 2575, 2537
+    require(not connects(1, low, high), "drain: comb teeth would join upwards")
+    require(connects(0, low, spine) and connects(0, high, spine), "drain: spine misses teeth")
+    for index, fill in enumerate(range(4, 9)):
+        base = 30 * index
+        paint = Painted()
+
+        # staircase on head 0: bar 19 (row 170) is youngest, so the link
+        # column chains its label through all the others
+        for bar in range(20):
+            paint.rect(0, range(base + bar, base + 22), [208 - 2 * bar], 2500)
+        paint.rect(0, [base + 20], range(170, 209), 2500)
+
+        # comb on head 1 in the top rows, a merge on every spine beat but the first
+        rows = range(ROWS - fill - 2, ROWS)
+        paint.rect(1, [base], rows, lambda column, row: low if row % 2 == 0 else high)
+        paint.rect(1, [base + 1], rows, spine)
+
+        # head 0's last column stops below the find, so that beat ends the stream
+        def scene(head, column, base=base):
+            cells = paint(head, column)
+            if head == 0 and column == base + 21:
+                cells = cells[:170]
+            return cells
+
+        play(case, scene, {0: range(base, base + 22)})
+        # the hold outlasts the flush frame's 48 ring shifts, about 240 cycles
+        merges_before = case.model.stats.merges
+        play(case, scene, {1: [base, base + 1]},
+             hooks={(1, base + 1, rows[0]): [lambda: case.hold(HOLD_OBJECT, 2000)]})
+        require(case.model.stats.merges - merges_before == fill + 1, "drain: comb merges")
+        reads_before = case.model.stats.extra_reads
+        case.beat(0, base + 21, 170, 1, 2500, "object")
+        require(case.model.stats.extra_reads - reads_before >= 18, "drain: last beat's find is short")
+        case.control(CONTROL_ENABLE | CONTROL_FLUSH)
+        case.expect_status()
+    case.finish()
+
+
 RUNS = {
     "workload": (run_workload, "four heads interleaved at random on ray-cast scenes"),
     "latency": (run_latency, "one head, separate blobs, no merges"),
@@ -1084,6 +1137,7 @@ RUNS = {
     "reset": (run_reset, "stimulus for resets, expected results after the restart line"),
     "diag": (run_diag, "objects joined only through diagonal neighbours"),
     "pieces": (run_pieces, "a column in thirteen pieces joined by the next, bring-up settings"),
+    "drain": (run_drain, "flushes while a full object queue holds beats in the back end"),
 }
 
 # runs that need diagonal neighbours

@@ -27,6 +27,7 @@ results=build/flow/results/ihp-sg13g2/lidar_seg/ci
 step model make --no-print-directory test-model
 step signoff_bench make --no-print-directory bench
 step diag make --no-print-directory diag CHECKS_OUT=build/ci/diag
+step drain_order make --no-print-directory drain-order drain-order-bad DRAIN_ORDER=build/ci/drain_order
 step flow make --no-print-directory ci-flow FLOW_VARIANT=ci
 step floorplan_bad make --no-print-directory check-floorplan-bad
 step signoff_early signoff run signoff/lidar_seg.toml --early "$results/3_3_place_gp.odb" --out build/signoff_early

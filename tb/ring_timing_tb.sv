@@ -146,14 +146,3 @@ module ring_timing_tb;
 
 endmodule
 
-// clock gate, behaviour of the kit cell
-module sg13g2_slgcp_1 (
-  output wire GCLK,
-  input  wire CLK,
-  input  wire GATE,
-  input  wire SCE
-);
-  logic enable;
-  always_latch if (!CLK) enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule

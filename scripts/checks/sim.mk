@@ -52,7 +52,7 @@ ring-timing:
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v tb/clock_gate_model.sv \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 	  tb/ring_timing_tb.sv > $(RING_TIMING)/build.log 2>&1 || { tail -n 5 $(RING_TIMING)/build.log; exit 1; }
 	$(RING_TIMING)/obj/ring_timing > $(RING_TIMING)/run.log 2>&1 || { tail -n 5 $(RING_TIMING)/run.log; exit 1; }
@@ -64,3 +64,46 @@ ring-timing:
 .PHONY: diag
 diag:
 	python3 scripts/checks/diag_throughput.py --out $(CHECKS_OUT)
+
+# Flushes against beats that a full object queue holds in the back end, run
+# by the locked testbench on the generated case drain. drain-order-bad builds
+# the same bench on a copy of the RTL whose back-end idle flag is stuck at 1,
+# and passes only if the case passes on the RTL and fails there.
+DRAIN_ORDER ?= build/drain_order
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+define drain_bench
+	@mkdir -p $(1)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir $(1)/obj --binary \
+	  --top-module lidar_seg_tb -o bench --x-initial unique --x-assign unique -j 2 \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v tb/clock_gate_model.sv \
+	  $(2) tb/lidar_seg_tb.sv > $(1)/build.log 2>&1 || { tail -n 5 $(1)/build.log; exit 1; }
+	$(1)/obj/bench +test=drain +cases=tests/cases > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log
+endef
+
+.PHONY: drain-order drain-order-bad
+drain-order:
+	$(call drain_bench,$(DRAIN_ORDER)/rtl,$(DESIGN_FILES))
+	@grep -E "^(segment|BENCH)" $(DRAIN_ORDER)/rtl/run.log
+	@grep -qx "BENCH PASS" $(DRAIN_ORDER)/rtl/run.log && grep -qx "exit 0" $(DRAIN_ORDER)/rtl/run.log \
+	  || { echo "drain-order FAIL"; exit 1; }
+	@echo "drain-order PASS"
+
+# The mutation replaces both assignments of be_idle in union_find and must
+# match exactly those two.
+drain-order-bad: drain-order
+	@rm -rf $(DRAIN_ORDER)/bad
+	@mkdir -p $(DRAIN_ORDER)/bad/rtl
+	cp $(DESIGN_FILES) $(DRAIN_ORDER)/bad/rtl/
+	python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  text, count = re.subn(r"(be_idle\s*<=\s*)(1\x27b0|~\([^;]*\));", "\\g<1>1\x27b1;", text); \
+	  open(path, "w").write(text); sys.exit(count != 2)' $(DRAIN_ORDER)/bad/rtl/union_find.sv \
+	  || { echo "drain-order-bad FAIL be_idle assignments not found"; exit 1; }
+	$(call drain_bench,$(DRAIN_ORDER)/bad,$(addprefix $(DRAIN_ORDER)/bad/rtl/,$(notdir $(DESIGN_FILES))))
+	@grep -m 1 "^BENCH FAIL" $(DRAIN_ORDER)/bad/run.log \
+	  || { echo "drain-order-bad FAIL the run passed with be_idle stuck at 1"; exit 1; }
+	@echo "drain-order-bad PASS the run failed with be_idle stuck at 1"

@@ -113,7 +113,10 @@ setting nearest the planned size, and the planned size is corrected to the
 measured count. Two mutants survive that no legal input can reach at
 NEIGHBOR_DIRS 2: the third merge-list entry (at most two merges follow a
 parent read) and the clear of the find_error sticky bit (no port can corrupt
-the parent table).
+the parent table). The sign-off draw's control set has one more survivor,
+the back end's idle flag (`u_uf.be_idle`) stuck at 1, which lets a flush or
+update start while beats are still in the back end. None of the sign-off
+testbench runs shows its effect, and the own test `make drain-order` kills it.
 
 ## Layout of the repository
 
@@ -147,7 +150,12 @@ lock,design,bench,mutants` (testbench on the RTL and the mutant draw), the
 throughput check with diagonal neighbours (`make diag`: the testbench built at
 NEIGHBOR_DIRS 4 must take the reference workload as fast as at 2, and a
 column that joins thirteen pieces may stall only as the specification's
-Stalls list allows), the
+Stalls list allows), the flush order check (`make drain-order`: the
+testbench runs the generated case drain, in which flushes arrive while a full
+object queue holds beats in the back end, and must find those beats counted
+and their label words taken before the first flush descriptor, and `make
+drain-order-bad` passes only if the run fails with the back end's idle flag
+stuck at 1), the
 flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections), the
 floorplan and scan target check on the placed design together with its
