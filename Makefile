@@ -75,10 +75,11 @@ grt: cts
 	$(MAKE) --no-print-directory $(LOGS)/5_1_trunk.log
 
 $(LOGS)/5_1_trunk.log: $(RESULTS)/5_1_grt.odb flow/route/trunk_pass.tcl flow/route/trunk_route.tcl \
-  flow/route/trunk_guides.tcl
+  flow/route/trunk_guides.tcl flow/route/trunk_diodes.tcl
 	LIDAR_ODB=$< LIDAR_FLOW_DIR=$(PROJECT)/flow REPORTS_DIR=$(REPORTS) \
 	  $(OPENROAD) -log $@.tmp flow/route/trunk_pass.tcl </dev/null
 	grep -q "^trunk routing: 0 violations left by the trunk pass" $@.tmp
+	grep -q "^trunk diodes: .*, 0 trunk nets with antenna violations left" $@.tmp
 	mv $@.tmp $@
 
 route: grt

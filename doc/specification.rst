@@ -918,7 +918,12 @@ covers all 14 pins that failed. A diode protects the Metal4 piece of its pin
 only if it joins that piece, so in the trunk pass each diode's guides span
 its own pin and the nearest other pin of the net. Without that, a diode 7 um
 from its buffer joined the trunk elsewhere and the buffer's piece read 220
-(run r17).
+(run r17). The router may still join a diode to its pin through Metal5, which
+is made after Metal4 (run r19: two leaf buffer inputs at 220 and 347 with
+their diodes 2.4 um away). So after the pass every trunk net that breaks an
+antenna rule gets a Metal4 jog at the rule's width from each diode's landing
+to the landing of the pin beside it, where the rule's spacing to other wires
+allows, and the pass fails if any trunk net still breaks one.
 Release 1.0 was built before this trunk routing: its flow cut each trunk
 net's guides below Metal4 back to its pins before detailed routing, and
 routed the trunks with the signals.

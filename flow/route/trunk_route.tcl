@@ -50,6 +50,7 @@ set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt
 puts "trunk routing: [drt::detailed_route_num_drvs] violations left by the trunk pass"
+source $::env(LIDAR_FLOW_DIR)/route/trunk_diodes.tcl
 set_routing_layers -signal [join $signal_layers -] -clock Metal4-Metal5
 puts "trunk routing: signal layers [join $signal_layers -] again"
 
