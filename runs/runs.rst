@@ -32,6 +32,7 @@ t22   clock tree, GRT      +0.037         --             +0.047         0       
 r16   ECO x2, routed, GDS  +0.195         0              +0.064         0          0     60.4%         1,795,619
 r17   ECO x2, routed, GDS  +0.153         0              +0.063         0          0     60.5%         1,799,629
 r18   release 1.2          +0.153         0              +0.063         0          0     60.5%         1,799,629
+r19   ECO x2, routed, GDS  +0.175         0              +0.073         0          0     60.5%         1,801,356
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -74,7 +75,11 @@ fixes (f4f2f14, 0addfe0), from r16's placement: power 29.45 mW and clock
 release 1.1's files; its views and record are the release 1.2 candidate. r18 is release 1.2, ``make signoff``
 from a clean clone of 5017da8 in one piece, which built r17's layout and
 views again byte for byte and passed sign-off, every own check,
-``--record`` and ``--release``. Trial t23 ran the port-clocks report of
+``--record`` and ``--release``. r19 is the first whole ``make signoff`` of
+release 1.3, from a clean clone of 452a751: every own check passed, and
+sign-off failed on two trunk antennas, whose diodes the trunk pass had
+joined through Metal5 (fixed at 409bcb1), besides ``rebuilt`` and
+``record``. Trial t23 ran the port-clocks report of
 d6e1f89, which adds the typical corner, on r15's final database (clk 213
 port registers, mean 1.235 ns; ring_clk 53, mean 0.578 ns; slow and fast as
 in r15). The t18 and t20 rows are the route
@@ -92,7 +97,9 @@ ECO round), ``img/r16_routed.png`` (r16, second ECO round),
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,
 label_latency_cycles 12, every one of the eleven runs passing. Mutants: 28 of
-30 in the general draw and 20 of 20 in the control draw.
+30 in the general draw and 20 of 20 in the control draw until release 1.2;
+the release 1.3 RTL draws 28 of 30 and 19 of 20 (run r19), and the control
+survivor, ``u_uf.be_idle`` stuck at 1, is killed by ``make drain-order``.
 
 CI (``bash .ci/run`` in a fresh clone with an empty HOME and build folder,
 NUM_CORES 8): model tests 1 s, sign-off bench with coverage and mutants
