@@ -92,9 +92,19 @@ proc ::clock_tree_nets {} {
   return [list $trunks $leaves]
 }
 
+# An SRAM clock pin must stay on a leaf net, since the trunk pass routes
+# from Metal4 up and cannot reach a pin under the SRAM's obstruction.
+lassign [::clock_tree_nets] trunks leaves
+foreach net $trunks {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      utl::error FLW 981 "trunk net [$net getName] reaches SRAM pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-lassign [::clock_tree_nets] trunks leaves
 foreach net $trunks {
   $net setNonDefaultRule $rule
 }
