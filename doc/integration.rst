@@ -12,6 +12,11 @@ layout and views of run r17, which the commit carries. Release 1.2 gates
 more registers and has a planned clock tree. Release 1.1 (commit 589552a,
 run r15) is the release before it; where its figures differ, they are given
 beside release 1.2's. Pins, outline and grid are the same in every release.
+Release 1.3, whose views ``views/`` now holds, is a candidate until its
+closure run. It changes the flush order, the finds at NEIGHBOR_DIRS 4 and
+the clock trunks (every net into a clock gate is now a trunk), and its
+figures, from run r20, are in the README. Its ports, pins and budgets are
+those below.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg
 interface document. The reset lengths, ring frame and status word are in the

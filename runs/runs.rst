@@ -33,6 +33,7 @@ r16   ECO x2, routed, GDS  +0.195         0              +0.064         0       
 r17   ECO x2, routed, GDS  +0.153         0              +0.063         0          0     60.5%         1,799,629
 r18   release 1.2          +0.153         0              +0.063         0          0     60.5%         1,799,629
 r19   ECO x2, routed, GDS  +0.175         0              +0.073         0          0     60.5%         1,801,356
+r20   ECO x2, routed, GDS  +0.154         0              +0.073         0          0     60.5%         1,801,403
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -79,7 +80,10 @@ views again byte for byte and passed sign-off, every own check,
 release 1.3, from a clean clone of 452a751: every own check passed, and
 sign-off failed on two trunk antennas, whose diodes the trunk pass had
 joined through Metal5 (fixed at 409bcb1), besides ``rebuilt`` and
-``record``. Trial t23 ran the port-clocks report of
+``record``. r20 is that flow from r19's clock tree: sign-off failed only
+on ``rebuilt`` and ``record``, which held release 1.2's files, every own
+check passed, and its views and record are the release 1.3 candidate. Trial
+t23 ran the port-clocks report of
 d6e1f89, which adds the typical corner, on r15's final database (clk 213
 port registers, mean 1.235 ns; ring_clk 53, mean 0.578 ns; slow and fast as
 in r15). The t18 and t20 rows are the route
@@ -91,8 +95,9 @@ all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
 ``img/placed.png`` (r04, placement), ``img/r15_routed.png`` (r15, second
 ECO round), ``img/r16_routed.png`` (r16, second ECO round),
-``img/r17_routed.png`` (r17, second ECO round) and ``img/routed.png``
-(r18, release 1.2, equal to r17's).
+``img/r17_routed.png`` (r17, second ECO round), ``img/routed.png``
+(r18, release 1.2, equal to r17's) and ``img/r20_routed.png`` (r20, the
+release 1.3 candidate).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,

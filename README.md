@@ -10,6 +10,40 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 ![routed lidar_seg](runs/img/routed.png)
 
+**Release 1.3: candidate, not yet signed off.** It mends two RTL faults
+and two checks that were weaker than the requirements. A flush now waits
+until the label words of every beat accepted before it have been taken
+(commit 44a6895, the locked testbench's test=flush). At NEIGHBOR_DIRS 4
+every previous-column find that needs one read is served without the serial
+path, so the reference workload runs at 0.9994 returns per cycle against
+0.9982 at 2 (commit 452a751, `make diag`; 0.9611 before). Every net into a
+clock gate is a clock trunk, routed by the trunk pass and judged by the
+trunk report (commit 52ba390), and the own clock-slew check reads slow,
+typical and fast on each corner's parasitics (commit 1bdeb0a). Run r19
+(`runs/r19_release_1_3_first_run.rst`), the first whole `make signoff` of
+this RTL, failed sign-off on two trunk antennas whose diodes the trunk pass
+had joined through Metal5; the trunk pass now joins them on Metal4
+(409bcb1). Run r20 (`runs/r20_release_1_3_candidate.rst`) is that flow from
+r19's clock tree: sign-off failed only on `rebuilt` and `record`, which
+held release 1.2's files, every own check passed, and `signoff run
+--record` with its views gave SIGNOFF PASS (30 passed). Its views and
+`runs/signoff.csv` are committed as the release 1.3 candidate. The closure
+run, one `make signoff` from a clean clone of the candidate, has not run
+yet, so release 1.2 stays the signed-off release.
+
+| release 1.3 target | limit | candidate (r20) | release 1.2 (r18) |
+|---|---|---|---|
+| power on the workload, typical (sign-off) | at most 42 mW | 29.31 mW | 29.45 mW |
+| clock power (sign-off) | at most 12 mW | 6.78 mW | 6.84 mW |
+| setup, slow | at least 0 | +0.154 ns | +0.153 ns |
+| hold, every corner and mode | at least 0 | +0.073 ns (fast), +0.112 (typical), +0.141 (slow) | +0.063 ns |
+| sign-off, with the lock in | SIGNOFF PASS | FAIL on `rebuilt` and `record` only (release 1.2's files); 29 passed | PASS |
+| trunk report, trunks by the requirements' definition | 0 faults | 456 trunk nets, 0 faults | 436 (gate inputs not counted) |
+| clock slew, own check at slow / typical / fast | at most 0.4 ns | 0.220 / 0.146 / 0.104 ns (9,842 pins, both modes) | 0.199 ns (slow and fast, nominal parasitics) |
+| throughput at NEIGHBOR_DIRS 4 against 2 (`make diag`) | not lower | 0.9994 against 0.9982 | 0.9611 against 0.9982 |
+| flush descriptors after the earlier label words | every flush | locked test=flush passes | fails (4 words waiting) |
+| bench | 0.8 returns per cycle, latency 14 | 0.9982, 12 | same |
+
 **Release 1.2: commit 5017da8, signed off.** It lowers the block's power
 and holds every release 1.1 target. The RTL gates the register groups that
 hold for most cycles on the reference workload, chosen by their measured
@@ -27,7 +61,8 @@ frozen, levels, faults`, and the run `19 passed, 0 failed`: every own
 check passed and every `-bad` target failed on its planted fault. In the
 same clone, `signoff run --record` and `signoff run --release` both gave
 SIGNOFF PASS, and `make views` rebuilt the committed views byte for byte.
-Later commits change records and documents only.
+Commit 00d0a9e closed it; the commits after it are release 1.3's, and its
+views are at 5017da8.
 
 | release 1.2 target | limit | release 1.2 (r18) | release 1.1 (r15) |
 |---|---|---|---|
@@ -80,7 +115,9 @@ Figures are release 1.2's, from run r18: `make signoff NUM_CORES=12` in a
 clean clone of commit 5017da8, its sign-off report and own checks, where no
 other run is named. Release 1.1's figure stands beside a target where
 release 1.2 changed it. Runs r15, r12 and r10 are the same command at
-589552a (release 1.1), d6600be (release 1.0) and 834439f.
+589552a (release 1.1), d6600be (release 1.0) and 834439f. The release 1.3
+candidate's figures are in its own table above, and a row names run r20
+where the check itself has changed.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -96,7 +133,7 @@ release 1.2 changed it. Runs r15, r12 and r10 are the same command at
 | utilization after routing | | 60.5% (cells, buffers, diodes and macros); cell area 906,271 um2, macros 893,358 um2; release 1.1 62.5% | r18, r15 |
 | routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,448,627 um | r18 |
 | transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r18 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (129 ps worst). The clock-slew check reads every clock-tree pin at slow, typical and fast in both modes, each corner on its own parasitics (max RC at slow, nominal at typical, min RC at fast); its earlier form, at slow and fast on nominal parasitics, passed in r18 (9,945 pins, 0.199 ns at slow) | r18 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (129 ps worst). The clock-slew check reads every clock-tree pin at slow, typical and fast in both modes, each corner on its own parasitics (max RC at slow, nominal at typical, min RC at fast); its earlier form, at slow and fast on nominal parasitics, passed in r18 (9,945 pins, 0.199 ns at slow), and the present form passes on the release 1.3 candidate (r20: 0.220, 0.146 and 0.104 ns) | r18, r20 |
 | clock trunks on Metal4/5 at double width | trunk report | PASS, 436 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks, with their antenna diodes, are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r18 |
 | static IR drop | 2.5% per rail | 0.067% (0.81 mV); release 1.1 0.124% | r18, r15 |
 | power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | 29.45 mW on the workload at typical (clock 6.84 mW); own analysis 24.04 mW at slow (125 C), 29.18 at typical, 35.92 at fast. Release 1.1: 58.8 mW (clock 27.6 mW); own analysis 47.47, 58.69 and 72.69 mW | r18, r15, t17 |
@@ -104,7 +141,7 @@ release 1.2 changed it. Runs r15, r12 and r10 are the same command at
 | floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r18 |
 | equivalence, crossings, antennas, grid, structure | clean | pass | r18 |
 | coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r18 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r18 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20; release 1.3 RTL 28 of 30, 19 of 20, its control survivor killed by `make drain-order` | CI, r18, r20 |
 | LVS | clean | pass (the SRAMs are black boxes) | r18 |
 | DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r18 |
 
@@ -165,7 +202,9 @@ with a line `N passed, N failed`.
 Other targets: `make synth`, `make place` (through detailed placement with
 timing reports at the slow and fast corners), `make cts`, `make grt`,
 `make route`, `make final` (fill, final database and GDS), `make picture`,
-`make early`, `make check-floorplan` and `make check-final`. `make eco` runs
+`make early`, `make check-floorplan`, `make check-final` and `make
+ring-timing` (the ring update times of the specification, Ring timing, from
+an RTL simulation over drifting clock phase). `make eco` runs
 the ECO stage on the routed database (flow/eco/eco.tcl) in two rounds, the
 flow variants `eco1` and `eco`: each repairs against sign-off's parasitics
 of the layout before it, in passes that load each new net with a wire
@@ -181,8 +220,9 @@ views and the own checks read it.
 Release 1.2 is commit 5017da8, built by run r18
 (`runs/r18_release_1_2_closure_run.rst`: `make signoff`, which runs `make
 handoff`, then `signoff run signoff/lidar_seg.toml --release` in the same
-folder). The views in `views/` are that commit's: run r17 built them first
-(`runs/r17_release_1_2_fixes.rst`), and r18 rebuilt them byte for byte.
+folder), and its views are those of that commit. The views now in `views/`
+are the release 1.3 candidate's, built by run r20
+(`runs/r20_release_1_3_candidate.rst`), and are not yet signed off.
 Release 1.1 (commit 589552a, run r15) keeps the views of its own commit.
 Release 1.0 (commit d6600be, run r12) is superseded: its trunk report
 fails.
