@@ -203,7 +203,7 @@ cases below belong to that change.
      - minor
      - The ``clk`` root net is one long net from the west edge, and the placement estimate prices it at 0.44 ns of slew at slow, over the 0.4 ns clock limit
      - None in the tree. The net is a trunk routed on Metal5 at double width, where release 1.1's read 0.161 ns once extracted
-     - sign-off's clock slew and electrical checks, ``make clock-slew`` at every corner and mode. Run r16 passed both (132 ps sign-off's worst, 0.328 ns at slow in ``make clock-slew``), and r17 too (129 ps, 0.199 ns), as did the release 1.2 closure run r18 with the same figures
+     - sign-off's clock slew and electrical checks, ``make clock-slew`` at every corner and mode. Run r16 passed both (132 ps sign-off's worst, 0.328 ns at slow in ``make clock-slew``), and r17 too (129 ps, 0.199 ns), as did the release 1.2 closure run r18 with the same figures. The release 1.3 closure run r21 passed both with the check reading each corner on its own parasitics: 133 ps, and 0.220 ns at slow on max RC
    * - 3
      - power
      - minor
@@ -214,11 +214,11 @@ cases below belong to that change.
      - layout
      - serious
      - The trunks feed sg13g2_buf_2 leaves and clock gates over spans of up to 500 um, and the root buffers sit behind 1,083 um of Metal5 from the ``clk`` pin. Held as fixed wiring, the trunks reach no antenna repair, and run r16 broke the kit's ratio of 200 on 12 trunk nets (up to 314)
-     - A diode beside every trunk sink whose straight distance to its driver would reach half the ratio (``flow/route/trunk_antennas.tcl``), 645 diodes on r16's tree, all 14 failing pins among them. In the trunk pass each diode's guides span its pin and the nearest other pin, since a diode 7 um off joined the trunk elsewhere (r17, ratio 220)
-     - ``check_antennas`` on r17's trunk-pass database: 0 violations. Sign-off's antenna check on r17's final layout: 0 nets (618 trunk diodes), and on r18's, the same layout rebuilt: 0 nets
+     - A diode beside every trunk sink whose straight distance to its driver would reach half the ratio (``flow/route/trunk_antennas.tcl``), 645 diodes on r16's tree, all 14 failing pins among them. In the trunk pass each diode's guides span its pin and the nearest other pin, since a diode 7 um off joined the trunk elsewhere (r17, ratio 220). Where the router joins a diode to its pin through Metal5, the trunk pass redraws the join as a Metal4 jog (``flow/route/trunk_diodes.tcl``), since run r19 broke the ratio on two such nets (220 and 347)
+     - ``check_antennas`` on r17's trunk-pass database: 0 violations. Sign-off's antenna check on r17's final layout: 0 nets (618 trunk diodes), and on r18's, the same layout rebuilt: 0 nets. On release 1.3's tree, the trunk pass of r20 drew 8 Metal4 jogs and left 0 trunk nets with a violation, and sign-off's antenna check passed on r20's final layout and on r21's, the same layout rebuilt
    * - 5
      - layout
      - serious
      - The builder buffers a branch only where it runs 250 um, so the roots of three small gated trees drove 32, 16 and 16 buffers against the fanout limit of 8 (run r16, sign-off's electrical check)
      - Clock nets over the limit are split by location after the tree, each group behind a copy of the driver (``flow/cts/clock_fanout.tcl``), 8 buffers on r16's tree
-     - r17's tree step split 3 nets with 8 buffers and left no clock net over 8 loads. Sign-off's electrical check on r17's final layout: 0 fanout pins over, largest 8, and the same on r18's
+     - r17's tree step split 3 nets with 8 buffers and left no clock net over 8 loads. Sign-off's electrical check on r17's final layout: 0 fanout pins over, largest 8, and the same on r18's and on release 1.3's r21

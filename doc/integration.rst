@@ -6,17 +6,13 @@ three streams enter and leave on the north edge, the clocks, resets, ring and
 test ports on the west edge, and the supplies are the block's TopMetal1
 straps. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
 grid, and TopMetal2 belongs to the chip. The figures below are of release
-1.2 (commit 5017da8), from its closure run r18, unless another run is
-named. r18 was one ``make signoff`` from a clean clone and rebuilt the
-layout and views of run r17, which the commit carries. Release 1.2 gates
-more registers and has a planned clock tree. Release 1.1 (commit 589552a,
-run r15) is the release before it; where its figures differ, they are given
-beside release 1.2's. Pins, outline and grid are the same in every release.
-Release 1.3, whose views ``views/`` now holds, is a candidate until its
-closure run. It changes the flush order, the finds at NEIGHBOR_DIRS 4 and
-the clock trunks (every net into a clock gate is now a trunk), and its
-figures, from run r20, are in the README. Its ports, pins and budgets are
-those below.
+1.3 (commit 43d5a27), from its closure run r21, unless another run is
+named. r21 was one ``make signoff`` from a clean clone and rebuilt the
+layout and views of run r20, which the commit carries. Release 1.3 changes
+the flush order, the finds at NEIGHBOR_DIRS 4 and the clock trunks (every
+net into a clock gate is a trunk). Release 1.2 (commit 5017da8, run r18) is
+the release before it; where its figures differ, they are given beside
+release 1.3's. Pins, outline and grid are the same in every release.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg
 interface document. The reset lengths, ring frame and status word are in the
@@ -80,31 +76,29 @@ the neighbours' registers by that mean, so that the block's port registers
 and the registers of the front end, the label receiver and the perception
 processor see the same edge. The same holds for ``ring_clk`` and the other
 members of the ring. The table gives the insertion delay at the port
-registers from the port-clocks report and sign-off's mean at the same
-registers, both of run r18, the whole tree's range as the timing models
-carry it (the clock pin's minimum and maximum clock tree path for a rising
-edge of 0.0186 ns at the pin; at 0.4 ns they are 0.13 and 0.15 ns later at
-slow), and release 1.1's port-clocks mean (run r15; typical from trial t23
-on r15's final database).
+registers from the port-clocks report and sign-off's mean, both of run
+r21, the whole tree's range as the timing models carry it (the clock pin's
+minimum and maximum clock tree path for a rising edge of 0.0186 ns at the
+pin; at 0.4 ns they are 0.13 and 0.16 ns later at slow), and release 1.2's
+port-clocks mean (run r18, nominal parasitics at every corner).
 
 ======== ======= ================================ ============= ================= ================
-clock    corner  port registers, port-clocks      sign-off mean whole tree, model release 1.1 mean
+clock    corner  port registers, port-clocks      sign-off mean whole tree, model release 1.2 mean
 ======== ======= ================================ ============= ================= ================
-clk      slow    213, 1.845 to 2.131 (mean 2.021) 2.034         1.234 to 2.265    1.906
-clk      typical 213, 1.171 to 1.333 (mean 1.276) 1.246         0.794 to 1.391    1.235
-clk      fast    213, 0.806 to 0.932 (mean 0.879) 0.830         0.547 to 0.942    0.884
-ring_clk slow    53, 0.820 to 0.858 (mean 0.828)  0.850         0.696 to 0.856    0.905
-ring_clk typical 53, 0.520 to 0.535 (mean 0.523)  0.524         0.447 to 0.531    0.578
-ring_clk fast    53, 0.352 to 0.368 (mean 0.356)  0.350         0.304 to 0.367    0.400
+clk      slow    214, 1.838 to 2.200 (mean 1.982) 1.973         1.250 to 2.250    2.021
+clk      typical 214, 1.137 to 1.334 (mean 1.215) 1.210         0.798 to 1.360    1.276
+clk      fast    214, 0.756 to 0.881 (mean 0.813) 0.806         0.547 to 0.915    0.879
+ring_clk slow    53, 0.809 to 0.838 (mean 0.814)  0.818         0.679 to 0.832    0.828
+ring_clk typical 53, 0.500 to 0.513 (mean 0.504)  0.506         0.435 to 0.517    0.523
+ring_clk fast    53, 0.333 to 0.349 (mean 0.337)  0.339         0.296 to 0.359    0.356
 ======== ======= ================================ ============= ================= ================
 
-All figures are in ns. The two means of ``clk`` differ by up to 0.049 ns.
+All figures are in ns. The two means of ``clk`` differ by up to 0.009 ns.
 The port-clocks report reads the kit's cell library, which the grade script
-selects, and counts 213 port registers, while sign-off reads the flow
-platform's copy of an earlier release of that library and counts 212. The
+selects, while sign-off reads the flow platform's copy of an earlier release
+of that library, and sign-off's report gives the mean alone. The port-clocks
 report reads each corner on its own parasitics, extracted and scaled as
-sign-off does (max RC at slow, min RC at fast). In run r18 it read nominal
-parasitics at every corner. The spread at the port registers is inside
+sign-off does (max RC at slow, min RC at fast). The spread at the port registers is inside
 the block's own timing, since sign-off times every register at its own
 arrival, and only the mean has to be balanced. Skew that the chip tree
 leaves between the block pin and a neighbour comes out of that neighbour's
@@ -183,8 +177,8 @@ chains   in             out             clock    flops
 8        scan_in[8]     scan_out[8]     ring_clk 115
 ======== ============== =============== ======== ==========
 
-The lengths are those of the scan-shift simulation of run r18, which passed
-through all nine chains (6,077 scan flops), as in release 1.1 (r15). Only shift is timed. A capture
+The lengths are those of the scan-shift simulation of run r21, which passed
+through all nine chains (6,077 scan flops), as in releases 1.1 and 1.2. Only shift is timed. A capture
 cycle, with ``scan_en`` at 0 and ``test_mode`` at 1, is in neither of the
 two timed modes, and its timing is not covered by the block's sign-off.
 
@@ -232,9 +226,9 @@ apart. The chip connects them with horizontal TopMetal2 straps that cross
 the block and drop TopVia2 onto every strap they cross. The lidar_seg
 architecture (section Floorplan) plans one chip strap every 150 um.
 
-The static IR drop of run r18 is 0.063% (0.76 mV) on VDD and 0.067%
-(0.81 mV) on VSS, at 1.2 V and typical conditions with the workload's power
-(release 1.1, r15: 0.124% and 0.122%). Sign-off fed that
+The static IR drop of run r21 is 0.050% (0.60 mV) on VDD and 0.062%
+(0.75 mV) on VSS, at 1.2 V and typical conditions with the workload's power
+(release 1.2, r18: 0.063% and 0.067%). Sign-off fed that
 analysis along the whole length of every TopMetal1 pin, so the figure
 assumes an ideal supply on each strap and no particular TopMetal2 pitch. By
 hand estimate, with chip straps every 150 um the drop along a TopMetal1
@@ -243,12 +237,12 @@ evenly, 0.0095 ohm per um). Since the drops of the two levels add, the chip's
 grid must stay within 2.436% on VDD and 2.432% on VSS at the block's pins
 for the sum to meet the specification's 2.5% per rail.
 
-Power on the reference workload, release 1.2 (run r18's layout).
+Power on the reference workload, release 1.3 (run r21's layout).
 The typical column is sign-off's power analysis. The slow and fast columns
-are the project's own OpenSTA analysis (``make power-corners``, run r18) on
+are the project's own OpenSTA analysis (``make power-corners``, run r21) on
 the same layout, with each corner's Liberty and extracted parasitics and the
 toggle counts of a gate-level simulation of the workload. The same analysis
-reads 29.18 mW at typical, 0.9% under sign-off's figure. The slow corner
+reads 29.05 mW at typical, 0.9% under sign-off's figure. The slow corner
 (1.08 V, 125 C) is the figure for the chip's thermal budget. It is lower
 than typical because of its lower supply, and the kit has no 1.2 V view at
 125 C.
@@ -256,20 +250,22 @@ than typical because of its lower supply, and the kit has no 1.2 V view at
 ================ ============ ============ ============
 part (mW)        slow 125 C   typical      fast -40 C
 ================ ============ ============ ============
-clock network    5.38         6.84         8.07
-registers        11.38        13.77        16.82
-combinational    4.77         5.80         7.02
+clock network    5.34         6.78         8.01
+registers        11.38        13.78        16.82
+combinational    4.70         5.71         6.91
 SRAMs            2.52         3.04         4.01
-total            24.04        29.45        35.92
+total            23.94        29.31        35.76
 of which leakage 0.064        0.014        0.032
+release 1.2      24.04        29.45        35.92
 release 1.1      47.47        58.84        72.69
 ================ ============ ============ ============
 
-The last row is release 1.1's total on run r15's layout, with the same
-workload (slow and fast from run t17). The clock network falls from 27.6 to
-6.8 mW at typical: sg13g2_buf_2 leaves and sg13g2_buf_8 branches in place
-of sg13g2_buf_16 throughout, no dummy loads, and 76 clock gates over 3,970
-flops in place of 50 over 2,250.
+The last two rows are the totals of release 1.2 (run r18) and release 1.1
+(run r15; slow and fast from run t17), with the same workload. From release
+1.1 to 1.2 the clock network fell from 27.6 to 6.8 mW at typical:
+sg13g2_buf_2 leaves and sg13g2_buf_8 branches in place of sg13g2_buf_16
+throughout, no dummy loads, and 76 clock gates over 3,970 flops in place of
+50 over 2,250.
 
 The fast corner's SRAM figure uses the kit's -55 C view, since it has none at
 -40 C. Glitches are not counted at any corner.
@@ -296,18 +292,19 @@ Antenna areas
 Each signal pin of the abstract states the antenna areas of its net inside
 the block, so that the chip's antenna check sees both sides of a net that
 crosses the edge. An input pin gives the gate area of the cells it feeds and
-an output pin the diffusion area of its driver. ``ret_valid``,
-``ret_data[42:32]``, ``clk`` and ``ring_clk`` have an antenna diode inside
-and give its diffusion area as well. Every pin also gives the block's metal and cut area of the net on
+an output pin the diffusion area of its driver. ``clk``, ``ring_clk``,
+``ret_valid``, ``obj_ready``, ``ret_data[32]``, ``ret_data[34]`` and
+``ret_data[42:38]`` have an antenna diode inside and give its diffusion
+area as well. Every pin also gives the block's metal and cut area of the net on
 each layer, and the ignored ``ret_data`` bits give only the metal of the pin
 itself.
 
 OpenROAD's ``check_antennas`` reads the gate and diffusion areas but not the
 metal areas, so a chip checked with it should leave room for the block's
-share. That share is largest on ``clk``: in release 1.2 its
-453 um2 of metal (435 on Metal5, the trunk from the pin to the root
-buffers) feed 1.45 um2 of gate, behind two antenna diodes of 4.03 um2 in
-all; in release 1.1 it was 472 um2 over 2.90 um2 of gate, with no diode.
+share. That share is largest on ``clk``: in release 1.3 its
+455 um2 of metal (439 on Metal5, the trunk from the pin to the root
+buffers) feed 1.45 um2 of gate, behind one antenna diode of 2.02 um2; in
+release 1.2 it was 453 um2 behind two diodes of 4.03 um2 in all.
 
 Views
 -----
@@ -436,31 +433,34 @@ The models are built over the kit's libraries, as the grade script selects
 them, while sign-off times the block over the flow platform's copy of an
 earlier release of the cell library. On the r08 layout at slow, the worst
 internal setup path reads -0.092 ns over the kit's release and +0.044 ns
-over the platform's, as at sign-off; on r18's, +0.018 ns over the kit's
-release (the hand-off's own timing) and +0.153 ns at sign-off.
+over the platform's, as at sign-off; on r21's, -0.046 ns over the kit's
+release (the hand-off's own timing) and +0.154 ns at sign-off. That path
+is inside the block and is in no model.
 
-In run r18 ``make handoff`` took 22 min on 12 threads (r15: 31 min), most
-of it in the models' measurements, and ``make handoff-read`` a second.
+In run r21 ``make handoff`` took 17 min on 12 threads (r18: 22
+min), most of it in the models' measurements, and ``make handoff-read`` a
+second.
 
 Open items
 ----------
 
-Release 1.1 passed sign-off and every own check of the requirements'
-hand-off criteria in one ``make signoff`` (run r15), and release 1.2 did
-the same (run r18). What remains is listed here with what it means for the
-chip.
+Release 1.3 passed sign-off and every own check of the requirements'
+hand-off criteria in one ``make signoff`` (run r21), as releases 1.1 (run
+r15) and 1.2 (run r18) did. What remains is listed here with what it means
+for the chip.
 
 ================== ================================== =========================================
 item               figure                             meaning for the chip
 ================== ================================== =========================================
-model hold gap     up to 0.0128 ns optimistic hold    leave that margin on the chip side of
-                   on ``ret_data[34..40]`` at slow    those inputs
-                   (handoff-pair, r18; r15: 0.0161)
+model hold gap     up to 0.0124 ns optimistic hold    leave that margin on the chip side of
+                   on ``obj_ready`` and               those inputs
+                   ``ret_data[42:32]`` at slow
+                   (handoff-pair, r21; r18: 0.0128)
 clock pin edge     the tables stop at 0.4 ns          keep the chip's edge at the clock pins
                                                       within 0.4 ns
 ================== ================================== =========================================
 
-Not run on either layout: the kit deck's extra DRC rule sets (the main rule
-set passes), LVS inside the SRAMs (they are black boxes), equivalence in
-scan mode (it compares with ``scan_en`` and ``test_mode`` at 0) and a timed
+Not run on any release's layout: the kit deck's extra DRC rule sets (the
+main rule set passes), LVS inside the SRAMs (they are black boxes),
+equivalence in scan mode (it compares with ``scan_en`` and ``test_mode`` at 0) and a timed
 capture mode.

@@ -175,7 +175,7 @@ own checks and their faults              25 min
 whole run                                3 h 42 min
 ======================================== ==================================
 
-The layout picture is ``runs/img/routed.png``, written by this run
+The layout picture is ``runs/img/r18_routed.png``, written by this run
 (``make picture``).
 
 Not run or not covered

@@ -125,7 +125,8 @@ own checks and their faults              10.5 min
 whole run, from global routing           2 h 1 min
 ======================================== ==================================
 
-The layout picture is ``runs/img/r20_routed.png``.
+The layout picture is ``runs/img/routed.png``, which run r21 wrote again
+equal.
 
 Not run or not covered
 ----------------------

@@ -34,6 +34,7 @@ r17   ECO x2, routed, GDS  +0.153         0              +0.063         0       
 r18   release 1.2          +0.153         0              +0.063         0          0     60.5%         1,799,629
 r19   ECO x2, routed, GDS  +0.175         0              +0.073         0          0     60.5%         1,801,356
 r20   ECO x2, routed, GDS  +0.154         0              +0.073         0          0     60.5%         1,801,403
+r21   release 1.3          +0.154         0              +0.073         0          0     60.5%         1,801,403
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -82,7 +83,10 @@ sign-off failed on two trunk antennas, whose diodes the trunk pass had
 joined through Metal5 (fixed at 409bcb1), besides ``rebuilt`` and
 ``record``. r20 is that flow from r19's clock tree: sign-off failed only
 on ``rebuilt`` and ``record``, which held release 1.2's files, every own
-check passed, and its views and record are the release 1.3 candidate. Trial
+check passed, and its views and record are the release 1.3 candidate. r21
+is release 1.3, ``make signoff`` from a clean clone of 43d5a27 in one
+piece, which built r20's layout and views again byte for byte and passed
+sign-off, every own check, ``--record`` and ``--release``. Trial
 t23 ran the port-clocks report of
 d6e1f89, which adds the typical corner, on r15's final database (clk 213
 port registers, mean 1.235 ns; ring_clk 53, mean 0.578 ns; slow and fast as
@@ -95,9 +99,9 @@ all corners (scan_shift, rst_n). r06's DRC count is the detailed router's;
 the kit deck's result is in its record. Layout pictures:
 ``img/placed.png`` (r04, placement), ``img/r15_routed.png`` (r15, second
 ECO round), ``img/r16_routed.png`` (r16, second ECO round),
-``img/r17_routed.png`` (r17, second ECO round), ``img/routed.png``
-(r18, release 1.2, equal to r17's) and ``img/r20_routed.png`` (r20, the
-release 1.3 candidate).
+``img/r17_routed.png`` (r17, second ECO round), ``img/r18_routed.png``
+(r18, release 1.2, equal to r17's) and ``img/routed.png`` (r20, the
+release 1.3 candidate, and r21, release 1.3, equal to it).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,
@@ -106,8 +110,9 @@ label_latency_cycles 12, every one of the eleven runs passing. Mutants: 28 of
 the release 1.3 RTL draws 28 of 30 and 19 of 20 (run r19), and the control
 survivor, ``u_uf.be_idle`` stuck at 1, is killed by ``make drain-order``.
 
-CI (``bash .ci/run`` in a fresh clone with an empty HOME and build folder,
-NUM_CORES 8): model tests 1 s, sign-off bench with coverage and mutants
-144 s, flow through global placement with its checks 200 s, the floorplan
-check's bad case 0 s, early sign-off on the global placement 24 s; the run
-ended ``5 passed, 0 failed``.
+CI (``bash .ci/run`` in a fresh clone of 43d5a27 with an empty HOME and
+build folder, NUM_CORES 12): model tests, the sign-off bench with coverage
+and mutants, ``make diag``, ``make drain-order`` with its bad case, the
+flow through global placement with its checks, the floorplan check's bad
+case and early sign-off on the global placement; the run ended ``7 passed,
+0 failed`` after 11 min 22 s.

@@ -10,140 +10,86 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 ![routed lidar_seg](runs/img/routed.png)
 
-**Release 1.3: candidate, not yet signed off.** It mends two RTL faults
-and two checks that were weaker than the requirements. A flush now waits
-until the label words of every beat accepted before it have been taken
-(commit 44a6895, the locked testbench's test=flush). At NEIGHBOR_DIRS 4
-every previous-column find that needs one read is served without the serial
-path, so the reference workload runs at 0.9994 returns per cycle against
-0.9982 at 2 (commit 452a751, `make diag`; 0.9611 before). Every net into a
-clock gate is a clock trunk, routed by the trunk pass and judged by the
-trunk report (commit 52ba390), and the own clock-slew check reads slow,
-typical and fast on each corner's parasitics (commit 1bdeb0a). Run r19
-(`runs/r19_release_1_3_first_run.rst`), the first whole `make signoff` of
-this RTL, failed sign-off on two trunk antennas whose diodes the trunk pass
-had joined through Metal5; the trunk pass now joins them on Metal4
-(409bcb1). Run r20 (`runs/r20_release_1_3_candidate.rst`) is that flow from
-r19's clock tree: sign-off failed only on `rebuilt` and `record`, which
-held release 1.2's files, every own check passed, and `signoff run
---record` with its views gave SIGNOFF PASS (30 passed). Its views and
-`runs/signoff.csv` are committed as the release 1.3 candidate. The closure
-run, one `make signoff` from a clean clone of the candidate, has not run
-yet, so release 1.2 stays the signed-off release.
-
-| release 1.3 target | limit | candidate (r20) | release 1.2 (r18) |
-|---|---|---|---|
-| power on the workload, typical (sign-off) | at most 42 mW | 29.31 mW | 29.45 mW |
-| clock power (sign-off) | at most 12 mW | 6.78 mW | 6.84 mW |
-| setup, slow | at least 0 | +0.154 ns | +0.153 ns |
-| hold, every corner and mode | at least 0 | +0.073 ns (fast), +0.112 (typical), +0.141 (slow) | +0.063 ns |
-| sign-off, with the lock in | SIGNOFF PASS | FAIL on `rebuilt` and `record` only (release 1.2's files); 29 passed | PASS |
-| trunk report, trunks by the requirements' definition | 0 faults | 456 trunk nets, 0 faults | 436 (gate inputs not counted) |
-| clock slew, own check at slow / typical / fast | at most 0.4 ns | 0.220 / 0.146 / 0.104 ns (9,842 pins, both modes) | 0.199 ns (slow and fast, nominal parasitics) |
-| throughput at NEIGHBOR_DIRS 4 against 2 (`make diag`) | not lower | 0.9994 against 0.9982 | 0.9611 against 0.9982 |
-| flush descriptors after the earlier label words | every flush | locked test=flush passes | fails (4 words waiting) |
-| bench | 0.8 returns per cycle, latency 14 | 0.9982, 12 | same |
-
-**Release 1.2: commit 5017da8, signed off.** It lowers the block's power
-and holds every release 1.1 target. The RTL gates the register groups that
-hold for most cycles on the reference workload, chosen by their measured
-enable activity (run t19: 76 clock gates over 3,970 flops, against 50 over
-2,250). The clock tree is planned rather than stock (run t18:
-sg13g2_buf_2 leaves, sg13g2_buf_8 branches, no dummy loads), with the
-clock gates balanced to the free registers after the tree (run t21). The
-clock trunks carry antenna diodes, clock nets over 8 loads are split, and
-the ECO rounds repair slew with a margin and load the global routes after
-their incremental start (trial t16: no RSZ-0074). Run r18
-(`runs/r18_release_1_2_closure_run.rst`) ran `make signoff NUM_CORES=12`
-from a clean clone of 5017da8 in one piece, 12:24 to 16:06 on 2026-12-27.
-Sign-off ended `SIGNOFF PASS lidar_seg: 31 passed; not applicable:
-frozen, levels, faults`, and the run `19 passed, 0 failed`: every own
+**Release 1.3: commit 43d5a27, signed off.** It mends two RTL faults and
+two checks that were weaker than the requirements, and holds every release
+1.2 target. A flush now waits until the label words of every beat accepted
+before it have been taken (commit 44a6895, the locked testbench's
+test=flush). At NEIGHBOR_DIRS 4 every previous-column find that needs one
+read is served without the serial path, so the reference workload runs at
+0.9994 returns per cycle against 0.9982 at 2 (commit 452a751, `make diag`;
+0.9611 before). Every net into a clock gate is a clock trunk, routed by the
+trunk pass and judged by the trunk report (commit 52ba390), and the own
+clock-slew check reads slow, typical and fast on each corner's parasitics
+(commit 1bdeb0a). Run r21 (`runs/r21_release_1_3_closure_run.rst`) ran
+`make signoff NUM_CORES=12` from a clean clone of 43d5a27 in one piece,
+05:54 to 08:38 on 2026-12-28. Sign-off ended `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, and the run `19 passed, 0 failed`: every own
 check passed and every `-bad` target failed on its planted fault. In the
 same clone, `signoff run --record` and `signoff run --release` both gave
 SIGNOFF PASS, and `make views` rebuilt the committed views byte for byte.
-Commit 00d0a9e closed it; the commits after it are release 1.3's, and its
-views are at 5017da8.
+Commit 43d5a27 carries the views and `runs/signoff.csv` of run r20
+(`runs/r20_release_1_3_candidate.rst`), which r21 rebuilt; run r19
+(`runs/r19_release_1_3_first_run.rst`), the first whole `make signoff` of
+this RTL, failed sign-off on two trunk antennas that the trunk pass now
+joins on Metal4 (409bcb1).
 
-| release 1.2 target | limit | release 1.2 (r18) | release 1.1 (r15) |
+| release 1.3 target | limit | release 1.3 (r21) | release 1.2 (r18) |
 |---|---|---|---|
-| power on the workload, typical (sign-off) | at most 42 mW | 29.45 mW | 58.84 mW |
-| clock power (sign-off) | at most 12 mW | 6.84 mW | 27.59 mW |
-| setup, slow | at least +0.021 ns | +0.153 ns | +0.021 ns |
-| hold, every corner and mode | at least 0 | +0.063 ns (fast), +0.120 (typical), +0.200 (slow) | +0.066 ns |
-| sign-off, with the lock in | SIGNOFF PASS | PASS | PASS |
+| sign-off, with the lock in | SIGNOFF PASS | PASS, and `--release` PASS | PASS |
 | own checks and `-bad` cases | all pass | all pass | all pass |
-| trunk report | 0 faults | 436 trunk nets, 0 faults | 681, 0 |
-| slew pins (sign-off's electrical) | 0 | 0 | 0 |
-| clock slew (own check, 0.4 ns) | every clock pin | 0.199 ns worst | 0.161 ns |
-| die and pins | unchanged | unchanged (check_floorplan 146 of 146) | |
+| flush descriptors after the earlier label words | every flush | locked test=flush passes | fails (4 words waiting) |
+| throughput at NEIGHBOR_DIRS 4 against 2 (`make diag`) | not lower | 0.9994 against 0.9982 | 0.9611 against 0.9982 |
+| trunk report, trunks by the requirements' definition | 0 faults | 456 trunk nets, 0 faults | 436 (gate inputs not counted) |
+| clock slew, own check at slow / typical / fast | at most 0.4 ns | 0.220 / 0.146 / 0.104 ns (9,842 pins, both modes, each corner's parasitics) | 0.199 ns (slow and fast, nominal parasitics) |
+| power on the workload, typical (sign-off) | at most 42 mW | 29.31 mW | 29.45 mW |
+| clock power (sign-off) | at most 12 mW | 6.78 mW | 6.84 mW |
+| setup, slow | at least 0 | +0.154 ns | +0.153 ns |
+| hold, every corner and mode | at least 0 | +0.073 ns (fast), +0.112 (typical), +0.141 (slow) | +0.063 ns (fast) |
 | bench | 0.8 returns per cycle, latency 14 | 0.9982, 12 | same |
-| own power analysis, slow / typical / fast | report | 24.04 / 29.18 / 35.92 mW | 47.47 / 58.69 / 72.69 mW (t17) |
 
-Run r16 (`runs/r16_release_1_2_first_run.rst`), the first whole `make
-signoff` of this RTL and tree, failed sign-off on the antenna ratio of 12
-clock trunk nets, on three gated clock roots over the fanout limit of 8 and
-on one net at 1.014 ns of slew; the flow was fixed at 60adabe, f4f2f14 and
-0addfe0. Run r17 (`runs/r17_release_1_2_fixes.rst`), that flow from r16's
-placement, gave the views and sign-off record committed at 8d7c63d, and a
-clean clone of that commit rebuilt its databases byte for byte up to the
-first ECO round (dry run d18, in the r17 record) before r18 ran it whole.
-
-**Release 1.1: commit 589552a, signed off.** Its RTL is that of commit
-4a40dba, and the block is routed to GDS at full size. Run r15
-(`runs/r15_closure_run.rst`) ran `make signoff NUM_CORES=12` from a clean
-clone of 589552a in one piece, 10:43 to 15:01 on 2026-12-26: global
-routing with a repair on its own parasitics, the clock trunks routed in a
-session of their own and held as fixed wiring, two ECO rounds against
-sign-off's parasitics, the hand-off views, sign-off and the project's own
-checks. Sign-off ended `SIGNOFF PASS lidar_seg: 31 passed; not applicable:
-frozen, levels, faults`, every own check passed and every `-bad` target
-failed on its planted fault. Setup and hold are met at every corner in both
-modes (slow setup +0.021 ns, hold +0.066 ns at fast), no pin is over a slew
-limit, the trunk report passes with 0 faults on 681 trunk nets, and the
-views built equal the committed ones byte for byte. Release 1.2 supersedes
-it for hand-off; it stays buildable from its commit.
-
-Release 1.0 (commit d6600be, run r12) passed sign-off but not the trunk
-report (275 of 681 trunk nets with wire on Metal2/3 off their pins). Runs
-r13 and r14 brought the trunk pass and hold that fixed it; r14's second ECO
-round needed a workaround for a resizer error (RSZ-0074), whose cause was
-found afterwards (trial t16 in the r14 record).
+Release 1.2 (commit 5017da8, run r18) lowered the block's power from 58.8
+to 29.5 mW with clock gates chosen by measured enable activity (76 over
+3,970 flops) and a planned clock tree; its records are
+`runs/r16_release_1_2_first_run.rst` to
+`runs/r18_release_1_2_closure_run.rst`. Release 1.1 (commit 589552a, run
+r15) was the first with every trunk on Metal4 and Metal5. Release 1.0
+(commit d6600be, run r12) passed sign-off but not the trunk report (275 of
+681 trunk nets with wire on Metal2/3 off their pins). Each stays buildable
+from its commit; release 1.3 supersedes them for hand-off.
 
 ## Targets and results
 
-Figures are release 1.2's, from run r18: `make signoff NUM_CORES=12` in a
-clean clone of commit 5017da8, its sign-off report and own checks, where no
-other run is named. Release 1.1's figure stands beside a target where
-release 1.2 changed it. Runs r15, r12 and r10 are the same command at
-589552a (release 1.1), d6600be (release 1.0) and 834439f. The release 1.3
-candidate's figures are in its own table above, and a row names run r20
-where the check itself has changed.
+Figures are release 1.3's, from run r21: `make signoff NUM_CORES=12` in a
+clean clone of commit 43d5a27, its sign-off report and own checks, where no
+other run is named. Release 1.2's figure (run r18) stands beside a target
+where release 1.3 changed it. Runs r18, r15, r12 and r10 are the same
+command at 5017da8 (release 1.2), 589552a (release 1.1), d6600be (release
+1.0) and 834439f.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.153 ns (u_uf/s11_state[3] to u_uf/cand_drop[1]); release 1.1 +0.021 ns | r18, r15 |
-| hold, all corners and modes | at least 0 | +0.063 ns at fast, +0.120 at typical, +0.200 at slow, both modes | r18 |
-| throughput, reference workload | at least 0.8 returns per cycle | 0.998 | bench, test=workload |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.154 ns (u_emitter/emit_free_label[5] to u_uf/free_label[0]); release 1.2 +0.153 ns | r21, r18 |
+| hold, all corners and modes | at least 0 | +0.073 ns at fast, +0.112 at typical, +0.141 at slow, both modes; release 1.2 +0.063 ns at fast | r21, r18 |
+| throughput, reference workload | at least 0.8 returns per cycle | 0.998; at NEIGHBOR_DIRS 4 0.9994 (`make diag`) | bench, test=workload; CI |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of r17's final layout, committed at 8d7c63d, rebuilt byte for byte by r18 (sign-off's `rebuilt`); the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`, largest gap 0.0128 ns) | r17, r18 |
-| closure run | one `make signoff` from a clean clone, in one piece | commit 5017da8, 3 h 42 min on 12 threads: `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, then `19 passed, 0 failed` over sign-off and the own checks | r18 |
-| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r18 (release 1.2), r15 (1.1), r12 (1.0) |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,604 logic cells, 664,179 um2, buffers apart; 63,163 placed cells in all | t20, r18 |
-| outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% at r04; release 1.2 keeps the die (52.35% at its floorplan) | r04, r09, t20 |
-| utilization after routing | | 60.5% (cells, buffers, diodes and macros); cell area 906,271 um2, macros 893,358 um2; release 1.1 62.5% | r18, r15 |
-| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,448,627 um | r18 |
-| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r18 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (129 ps worst). The clock-slew check reads every clock-tree pin at slow, typical and fast in both modes, each corner on its own parasitics (max RC at slow, nominal at typical, min RC at fast); its earlier form, at slow and fast on nominal parasitics, passed in r18 (9,945 pins, 0.199 ns at slow), and the present form passes on the release 1.3 candidate (r20: 0.220, 0.146 and 0.104 ns) | r18, r20 |
-| clock trunks on Metal4/5 at double width | trunk report | PASS, 436 trunk nets, 0 faults, no other net within the rule's 0.42 um; the trunks, with their antenna diodes, are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.0: 275 of 681 trunk nets with wire on Metal2/3 off their pins (556 faults); the tries that followed are in r11, r13 and r14 | r18 |
-| static IR drop | 2.5% per rail | 0.067% (0.81 mV); release 1.1 0.124% | r18, r15 |
-| power | release 1.2: at most 42 mW, clock at most 12 mW (sign-off, typical) | 29.45 mW on the workload at typical (clock 6.84 mW); own analysis 24.04 mW at slow (125 C), 29.18 at typical, 35.92 at fast. Release 1.1: 58.8 mW (clock 27.6 mW); own analysis 47.47, 58.69 and 72.69 mW | r18, r15, t17 |
-| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r18 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r18 |
-| equivalence, crossings, antennas, grid, structure | clean | pass | r18 |
-| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r18 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20; release 1.3 RTL 28 of 30, 19 of 20, its control survivor killed by `make drain-order` | CI, r18, r20 |
-| LVS | clean | pass (the SRAMs are black boxes) | r18 |
-| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r18 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of r20's final layout, committed at 43d5a27, rebuilt byte for byte by r21 (sign-off's `rebuilt`); the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`, largest gap 0.0124 ns) | r20, r21 |
+| closure run | one `make signoff` from a clean clone, in one piece | commit 43d5a27, 2 h 44 min on 12 threads: `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, then `19 passed, 0 failed` over sign-off and the own checks | r21 |
+| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r21 (release 1.3), r18 (1.2), r15 (1.1), r12 (1.0) |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,997 logic cells, 664,724 um2, buffers apart; 63,598 placed cells in all | r21 |
+| outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% at r04; later releases keep the die | r04, r09 |
+| utilization after routing | | 60.5% (cells, buffers, diodes and macros); cell area 908,046 um2, macros 893,358 um2 | r21 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,359,957 um, 444,008 vias | r21 |
+| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r21 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (133 ps worst); `make clock-slew` reads every clock-tree pin at slow, typical and fast in both modes, each corner on its own parasitics (max RC at slow, nominal at typical, min RC at fast): 9,842 pins, worst 0.220, 0.146 and 0.104 ns. Release 1.2's check read slow and fast on nominal parasitics (0.199 ns) | r21, r18 |
+| clock trunks on Metal4/5 at double width | trunk report | PASS, 456 trunk nets (every net from the pin to the last buffer level, through the clock gates), 0 faults, no other net within the rule's 0.42 um; the trunks and their antenna diodes are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.2 counted 436, without the nets into clock gates | r21, r18 |
+| static IR drop | 2.5% per rail | 0.062% (0.75 mV); release 1.2 0.067% | r21, r18 |
+| power | at most 42 mW, clock at most 12 mW (sign-off, typical) | 29.31 mW on the workload at typical (clock 6.78 mW); own analysis 23.94 mW at slow (125 C), 29.05 at typical, 35.76 at fast. Release 1.2: 29.45 mW (clock 6.84 mW) | r21, r18 |
+| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r21 |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r21 |
+| equivalence, crossings, antennas, grid, structure | clean | pass | r21 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r21 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; the control survivor is killed by `make drain-order`. Release 1.2's RTL: 28 of 30, 20 of 20 | CI, r21, r18 |
+| LVS | clean | pass (the SRAMs are black boxes) | r21 |
+| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r21 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -217,15 +163,15 @@ views and the own checks read it.
 
 ## Hand-off
 
-Release 1.2 is commit 5017da8, built by run r18
-(`runs/r18_release_1_2_closure_run.rst`: `make signoff`, which runs `make
+Release 1.3 is commit 43d5a27, built by run r21
+(`runs/r21_release_1_3_closure_run.rst`: `make signoff`, which runs `make
 handoff`, then `signoff run signoff/lidar_seg.toml --release` in the same
-folder), and its views are those of that commit. The views now in `views/`
-are the release 1.3 candidate's, built by run r20
-(`runs/r20_release_1_3_candidate.rst`), and are not yet signed off.
-Release 1.1 (commit 589552a, run r15) keeps the views of its own commit.
-Release 1.0 (commit d6600be, run r12) is superseded: its trunk report
-fails.
+folder), and its views are those in `views/`: run r20's, which r21 rebuilt
+byte for byte. Release 1.3 is a new layout from synthesis on, not an ECO on
+release 1.2's database, so no ECO or metal patch of release 1.2 belongs to
+it. Releases 1.2 (commit 5017da8, run r18) and 1.1 (commit 589552a, run
+r15) keep the views of their own commits. Release 1.0 (commit d6600be, run
+r12) is superseded: its trunk report fails.
 
 `make handoff` builds the views of the final layout into `build/handoff`:
 GDS, LEF abstract with antenna areas, Liberty at slow, typical and fast in
@@ -264,12 +210,12 @@ a fault and passes only if the check fails on it, and so does the reading of
 the abstract's antenna areas (`make handoff-read-bad`). These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
 
-Times of run r18 (`make signoff NUM_CORES=12` from a clean clone, nothing
-else running): 3 h 42 min in all, of which placement 24 min, the clock tree
-17 min, global routing with its repair 17 min, the trunk pass 6 min,
-detailed routing 36 min, the ECO rounds 30 and 17 min with their reports,
-hand-off views 22 min, sign-off 20 min and the own checks 25 min. Release
-1.1's run r15 took 4 h 18 min and release 1.0's run r12 3 h 46 min.
+Times of run r21 (`make signoff NUM_CORES=12` from a clean clone, the
+record run beside the own checks): 2 h 44 min in all, of which placement
+11 min, the clock tree 8 min, global routing with its repair 13.5 min, the
+trunk pass 3 min, detailed routing 23 min, the ECO rounds 27 and 19.5 min
+with their reports, hand-off views 17 min, sign-off 11.5 min and the own
+checks 23 min. Release 1.2's run r18 took 3 h 42 min on another machine.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
