@@ -193,8 +193,18 @@ hold the free labels and the roots. The parent table is kept twice, in
 Where NEIGHBOR_DIRS is above 2, a previous-column label that the head's
 previous beat was connected to is not read, because that beat joined it and
 the label that beat received is still its root, as for the upper neighbour.
-Every other label is read once, in copy 0 and then copy 1 in direction
-order, and candidates that hold the same label share that read. A multi-step
+Each beat also leaves, in two entries of its head, what it learnt of its
+left and high-diagonal labels: a root, which then follows every merge, or
+the next label to read. These two labels are the next beat's low diagonal
+and left, so that beat reads neither. A beat that does not need its left or
+high-diagonal label for itself reads it for the next beat in a copy that it
+leaves free, high diagonal first. The remaining labels are read once, in
+copy 0 and then copy 1 in direction order, and candidates that hold the
+same label share that read. When a head sends its rows in order, a beat
+therefore reads its high diagonal only, and every previous-column label
+that needs one read is read at stage 7. An entry is dropped on a flush and
+when the label that it holds is freed, and a dropped or corrupted candidate
+leaves none. A multi-step
 find also settles every other candidate that waits on a label of its chain.
 Whenever copy 1 has no label to read it reads ahead the parent of the parent
 that copy 0 has just returned, so that a two-step find stalls three cycles
@@ -401,11 +411,7 @@ Stalls
 The back end (stages 7 to 14) stalls for each merge (one extra decision
 cycle and one blocked stage-7 read for the parent write, two cycles at
 most), for a multi-step find (three cycles for the first extra read, two for
-each further one, one for the compression write), at NEIGHBOR_DIRS 4 for the
-high diagonal's label when the left and both diagonals hold three different
-labels that the head's previous beat did not join and that one is neither a
-root nor in the merge list (three cycles, as a find's first extra read,
-since the two copies give two reads a beat), for an emitter slot taken
+each further one, one for the compression write), for an emitter slot taken
 by force (one cycle), when the object queue is full and a merge record is
 due, and when the label queue is nearly full. A stall is registered before
 it reaches the front end, a skid entry at each unit boundary takes the beat

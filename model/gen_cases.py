@@ -1070,6 +1070,78 @@ def run_pieces(case):
     case.finish()
 
 
+def run_triple(case):
+    """Left and both diagonals on three labels of one component, none joined above.
+
+    Column c-2 holds a piece D every ten rows. In column c-1 the cell on row
+    r - 1 starts A and the cell on row r + 1 starts C, and both are merged
+    into D by the cells below them. The single return of column c on row r
+    then meets D on the left, A on the low diagonal and C on the high one.
+    Each diagonal needs one parent read to reach D, so no merge is due.
+    """
+    for row in range(ROWS):
+        case.frame(TARGET_ELEVATION, row=row, data=0xFFFF)
+    case.frame(TARGET_TIMEOUT, data=1023)
+    for head in range(4):
+        case.frame(TARGET_GROUND, index=head, data=1 << 16)
+    beams = [(32768, 29491)] * 4
+    for direction, (k1, k2) in enumerate(beams):
+        case.frame(TARGET_BEAM, index=direction, data=(k2 << 16) | k1)
+    case.expect_status()
+    case.control(CONTROL_ENABLE)
+
+    piece, above, link, below, joint, single = 1150, 1000, 1070, 950, 1045, 1040
+    require(not connects(0, above, piece, beams) and not connects(3, above, piece, beams),
+            "triple: A would join D")
+    require(all(connects(direction, link, other, beams)
+                for direction, other in ((0, piece), (1, above), (2, piece), (3, piece))),
+            "triple: the link cell misses A or D")
+    require(not any(connects(direction, below, other, beams)
+                    for direction, other in ((0, piece), (1, link), (2, piece), (3, piece))),
+            "triple: C would join an older label")
+    require(connects(0, joint, piece, beams) and connects(1, joint, below, beams),
+            "triple: the joint cell misses C or D")
+    require(all(connects(direction, single, other, beams)
+                for direction, other in ((0, link), (2, above), (3, below))),
+            "triple: the return of column c misses a neighbour")
+
+    first = 100
+    rows = range(10, ROWS, 10)
+    cells = {first: {}, first + 1: {}, first + 2: {}, first + 3: {}}
+    for row in rows:
+        for step in range(-1, 5):
+            cells[first][row + step] = piece
+        cells[first + 1].update({row - 1: above, row: link, row + 1: below, row + 2: joint})
+        cells[first + 2][row] = single
+
+    stats = case.model.stats
+    before = {}
+    for column, echoes in cells.items():
+        before[column] = (stats.extra_reads, stats.stale_diagonals)
+        for row in range(ROWS):
+            echo = echoes.get(row)
+            case.beat(0, column, row, int(echo is not None), echo or 0,
+                      None if echo is None else "object")
+
+    # A and C merged into D in column c-1, and nothing merged in column c
+    merges = [merge.column for merge in case.model.merge_records]
+    require(merges.count(first + 1) == 2 * len(rows) and len(merges) == 2 * len(rows),
+            "triple: column c-1 did not merge A and C into D")
+    require(stats.extra_reads == before[first + 2][0] and stats.deepest_find <= 1,
+            "triple: a find took more than one read")
+    require(before[first + 3][1] - before[first + 2][1] == (case.dirs - 2) * len(rows),
+            "triple: the diagonals of column c are not merged children")
+
+    # column c holds one object return per row r, labelled D
+    words = [unpack_label_word(result.word) for result in case.model.results]
+    objects = [(word["column"], word["row"], word["label"]) for word in words
+               if word["class"] == CLASS_OBJECT]
+    pieces = {row: label for column, row, label in objects if column == first}
+    require([(row, label) for column, row, label in objects if column == first + 2]
+            == [(row, pieces[row]) for row in rows], "triple: column c is not one return of D per row")
+    case.finish()
+
+
 def run_drain(case):
     """Flushes that find beats held in the back end by a full object queue.
 
@@ -1138,10 +1210,11 @@ RUNS = {
     "diag": (run_diag, "objects joined only through diagonal neighbours"),
     "pieces": (run_pieces, "a column in thirteen pieces joined by the next, bring-up settings"),
     "drain": (run_drain, "flushes while a full object queue holds beats in the back end"),
+    "triple": (run_triple, "left and both diagonals on three labels of one component"),
 }
 
 # runs that need diagonal neighbours
-DIAGONAL_RUNS = ("diag", "pieces")
+DIAGONAL_RUNS = ("diag", "pieces", "triple")
 
 SENSITIVITY = {
     "ring": [

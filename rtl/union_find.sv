@@ -7,7 +7,8 @@
 // or merges the highest root into the lowest and decides again. The upper
 // neighbour needs no read, since it is the label of the head's previous beat
 // and still a root. With diagonals, neither does a label that the previous
-// beat joined, and the other labels take copy 0 and then copy 1. Copy 1 has
+// beat joined or left resolved in its head's entries, so a head that sends
+// its rows in order reads only its high diagonal. Copy 1 has
 // no read of its own at two directions, so while it is free it reads ahead
 // the parent of the parent that copy 0 just gave the stage-10 beat, and a
 // find that needs exactly that entry next skips its own read.
@@ -396,8 +397,10 @@ module union_find
   // Previous-column candidates that the head's previous beat resolved. That
   // beat joined every label it was connected to, so such a label's root is
   // the previous beat's label, which stays a root until this beat decides.
-  // Only the other labels take a read, and a label that two candidates hold
-  // is read once for both.
+  // The previous beat also left what it learnt of its left and high-diagonal
+  // labels in two entries per head, and these are the next beat's low
+  // diagonal and left. Only the other labels take a read, and a label that
+  // two candidates hold is read once for both.
   logic [DIRS-1:0] s8_prior;
   logic [DIRS-1:0] s10_prior;
   logic [DIRS-1:0] s8_has_parent;
@@ -408,32 +411,57 @@ module union_find
   logic [1:0]      prior_copy1_cand;
 
   if (DIRS > 2) begin : g_prior_read
-    logic [3:0][DIRS-1:0]      seen_valid;
-    logic [3:0][DIRS-1:0][8:0] seen_label;
-    logic [DIRS-1:0]           s9_prior;
-    logic [DIRS-1:0]           want;
-    logic [DIRS-1:0]           share0;
-    logic [DIRS-1:0]           share1;
+    // entries per head: the left label, and with four directions the high diagonal
+    localparam int ENTRIES = (DIRS > 3) ? 2 : 1;
+    localparam int SOURCE [2] = '{0, 3};
+
+    logic [3:0][DIRS-1:0]         seen_valid;
+    logic [3:0][DIRS-1:0][8:0]    seen_label;
+    logic [3:0][ENTRIES-1:0]      entry_promised;
+    logic [3:0][ENTRIES-1:0][8:0] entry_label;
+    logic [DIRS-1:0]              s8_hit;
+    logic [DIRS-1:0]              s8_hit_entry;
+    logic [DIRS-1:0]              s9_joined;
+    logic [DIRS-1:0]              s10_joined;
+    logic [DIRS-1:0]              s9_hit;
+    logic [DIRS-1:0]              s9_hit_entry;
+    logic [DIRS-1:0]              s10_hit;
+    logic [DIRS-1:0]              s10_hit_entry;
+    logic [DIRS-1:0]              want;
+    logic [DIRS-1:0]              early;
+    logic [DIRS-1:0]              share0;
+    logic [DIRS-1:0]              share1;
 
     always_comb begin
       for (int k = 0; k < DIRS; k++) begin
-        s8_prior[k] = 1'b0;
+        s8_prior[k]     = 1'b0;
+        s8_hit[k]       = 1'b0;
+        s8_hit_entry[k] = 1'b0;
         for (int j = 0; j < DIRS; j++) begin
           if (k != UPPER && seen_valid[s8_head][j] && seen_label[s8_head][j] == s8_label[k]) begin
-            s8_prior[k] = s8_conn[k];
+            s8_prior[k] = 1'b1;
+          end
+        end
+        for (int i = ENTRIES - 1; i >= 0; i--) begin
+          if (k != UPPER && entry_promised[s8_head][i] && entry_label[s8_head][i] == s8_label[k]) begin
+            s8_hit[k]       = 1'b1;
+            s8_hit_entry[k] = 1'(i);
           end
         end
       end
     end
 
-    // read allocation, lowest direction first
+    // Read allocation. The candidates that this beat needs come first, in
+    // direction order. A free copy then reads ahead the high diagonal and
+    // then the left label for the head's next beat, which sees them as its
+    // left and low diagonal.
     always_comb begin
-      prior_copy0_used = 1'b0;
-      prior_copy0_cand = 2'd0;
-      prior_copy1_used = 1'b0;
-      prior_copy1_cand = 2'd2;
+      prior_copy0_used  = 1'b0;
+      prior_copy0_cand  = 2'd0;
+      prior_copy1_used  = 1'b0;
+      prior_copy1_cand  = 2'd2;
       for (int k = 0; k < DIRS; k++) begin
-        want[k] = (k != UPPER) & s8_conn[k] & ~s8_prior[k];
+        want[k] = (k != UPPER) & s8_conn[k] & ~s8_prior[k] & ~s8_hit[k];
         for (int j = 0; j < k; j++) begin
           if (want[j] && s8_label[j] == s8_label[k]) begin
             want[k] = 1'b0;
@@ -447,50 +475,87 @@ module union_find
           prior_copy1_cand = 2'(k);
         end
       end
+      early = '0;
+      for (int i = ENTRIES - 1; i >= 0; i--) begin
+        early[SOURCE[i]] = ~s8_prior[SOURCE[i]] & ~s8_hit[SOURCE[i]];
+        for (int j = 0; j < DIRS; j++) begin
+          if (want[j] && s8_label[j] == s8_label[SOURCE[i]]) begin
+            early[SOURCE[i]] = 1'b0;
+          end
+        end
+        for (int j = i + 1; j < ENTRIES; j++) begin
+          if (early[SOURCE[j]] && s8_label[SOURCE[j]] == s8_label[SOURCE[i]]) begin
+            early[SOURCE[i]] = 1'b0;
+          end
+        end
+        if (early[SOURCE[i]] && !prior_copy0_used) begin
+          prior_copy0_used = 1'b1;
+          prior_copy0_cand = 2'(SOURCE[i]);
+        end else if (early[SOURCE[i]] && !prior_copy1_used) begin
+          prior_copy1_used = 1'b1;
+          prior_copy1_cand = 2'(SOURCE[i]);
+        end
+      end
       for (int k = 0; k < DIRS; k++) begin
         share0[k]         = prior_copy0_used & (s8_label[prior_copy0_cand] == s8_label[k]);
         share1[k]         = prior_copy1_used & (s8_label[prior_copy1_cand] == s8_label[k]);
-        s8_has_parent[k]  = (k != UPPER) & s8_conn[k] & (share0[k] | share1[k]);
+        s8_has_parent[k]  = (k != UPPER) & (share0[k] | share1[k]);
         s8_parent_copy[k] = ~share0[k];
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        seen_valid <= '0;
-        seen_label <= '0;
+        seen_valid     <= '0;
+        seen_label     <= '0;
+        entry_promised <= '0;
+        entry_label    <= '0;
       end else if (clear_start) begin
-        seen_valid <= '0;
+        seen_valid     <= '0;
+        entry_promised <= '0;
       end else if (move_8_9) begin
         for (int k = 0; k < DIRS; k++) begin
           seen_valid[s8_head][k] <= (k != UPPER) & s8_conn[k];
           seen_label[s8_head][k] <= s8_label[k];
+        end
+        for (int i = 0; i < ENTRIES; i++) begin
+          entry_promised[s8_head][i] <= s8_has_parent[SOURCE[i]] | s8_prior[SOURCE[i]] |
+                                        s8_hit[SOURCE[i]];
+          entry_label[s8_head][i]    <= s8_label[SOURCE[i]];
         end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        s9_prior  <= '0;
-        s10_prior <= '0;
+        s9_joined     <= '0;
+        s10_joined    <= '0;
+        s9_hit        <= '0;
+        s10_hit       <= '0;
+        s9_hit_entry  <= '0;
+        s10_hit_entry <= '0;
       end else begin
         if (move_8_9) begin
-          s9_prior <= s8_prior;
+          s9_joined    <= s8_prior;
+          s9_hit       <= s8_hit;
+          s9_hit_entry <= s8_hit_entry;
         end
         if (move_9_10) begin
-          s10_prior <= s9_prior;
+          s10_joined    <= s9_joined;
+          s10_hit       <= s9_hit;
+          s10_hit_entry <= s9_hit_entry;
         end
       end
     end
   end else begin : g_no_prior_read
-    assign s8_prior         = '0;
-    assign s10_prior        = '0;
-    assign s8_has_parent    = '0;
-    assign s8_parent_copy   = '0;
-    assign prior_copy0_used = 1'b0;
-    assign prior_copy1_used = 1'b0;
-    assign prior_copy0_cand = 2'd0;
-    assign prior_copy1_cand = 2'd2;
+    assign s8_prior          = '0;
+    assign s10_prior         = '0;
+    assign s8_has_parent     = '0;
+    assign s8_parent_copy    = '0;
+    assign prior_copy0_used  = 1'b0;
+    assign prior_copy1_used  = 1'b0;
+    assign prior_copy0_cand  = 2'd0;
+    assign prior_copy1_cand  = 2'd2;
   end
 
   // Copy 0 reads the left label and copy 1 a diagonal. A diagonal also takes
@@ -1135,15 +1200,16 @@ module union_find
   // did not join every label it saw, so its candidates are resolved again.
   // A find also resolves every other candidate that waits on a label it
   // passes, and a label that candidates share is compressed once.
-  logic            prior_clean;
-  logic [8:0]      prior_label;
-  logic [DIRS-1:0] find_met;
-  logic [DIRS-1:0] find_meets;
-  logic [8:0]      find_first;
+  logic                  prior_clean;
+  logic [DIRS-1:0][11:0] prior_label;
+  logic [DIRS-1:0]       find_met;
+  logic [DIRS-1:0]       find_meets;
+  logic [8:0]            find_first;
 
   if (DIRS > 2) begin : g_prior_root
     logic       clean;
     logic [3:0] last_clean;
+    logic [8:0] joined_root;
 
     assign clean = ~|(cand_valid & (cand_drop | cand_error));
 
@@ -1158,7 +1224,7 @@ module union_find
     end
 
     assign prior_clean = upper_bypass ? clean : last_clean[s10_head];
-    assign prior_label = upper_bypass ? out_label : last_label[s10_head];
+    assign joined_root = upper_bypass ? out_label : last_label[s10_head];
     assign find_first  = cand_first[s11_find_cand];
 
     always_comb begin
@@ -1179,10 +1245,68 @@ module union_find
     end
   end else begin : g_no_prior_root
     assign prior_clean = 1'b0;
-    assign prior_label = 9'd0;
+    assign prior_label = '0;
     assign find_met    = '0;
     assign find_meets  = '0;
     assign find_first  = 9'd0;
+  end
+
+  // Each beat leaves what it learnt of its left and high-diagonal labels in
+  // its head's entries as it enters stage 11: a root, or the next label to
+  // read. An entry's root follows every merge after that, so a hit is as
+  // good as a read made now. A dropped or corrupted candidate leaves no
+  // entry, and a label that is freed takes its entry with it.
+  if (DIRS > 2) begin : g_entry_value
+    localparam int ENTRIES = (DIRS > 3) ? 2 : 1;
+    localparam int SOURCE [2] = '{0, 3};
+
+    logic [3:0][ENTRIES-1:0]       entry_valid;
+    logic [3:0][ENTRIES-1:0][11:0] entry_value;
+    logic [DIRS-1:0]               hit_valid;
+    logic [DIRS-1:0][11:0]         hit_value;
+
+    always_comb begin
+      for (int k = 0; k < DIRS; k++) begin
+        hit_valid[k] = entry_valid[s10_head][g_prior_read.s10_hit_entry[k]];
+        hit_value[k] = entry_value[s10_head][g_prior_read.s10_hit_entry[k]];
+        s10_prior[k]   = 1'b1;
+        prior_label[k] = s10_resolved[k];
+        if (g_prior_read.s10_joined[k] && prior_clean) begin
+          prior_label[k] = {3'b100, g_prior_root.joined_root};
+        end else if (g_prior_read.s10_hit[k] && hit_valid[k] && !s10_resolved[k][11]) begin
+          prior_label[k] = hit_value[k];
+        end else begin
+          s10_prior[k] = 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid <= '0;
+        entry_value <= '0;
+      end else if (clear_start) begin
+        entry_valid <= '0;
+      end else begin
+        for (int h = 0; h < 4; h++) begin
+          for (int i = 0; i < ENTRIES; i++) begin
+            if (move_10_11 && s10_head == 2'(h)) begin
+              entry_value[h][i] <= prior_label[SOURCE[i]];
+              entry_valid[h][i] <= ~(prior_label[SOURCE[i]][11] &
+                                     (prior_label[SOURCE[i]][10] | prior_label[SOURCE[i]][9])) &
+                                   ~(emit_free_valid && prior_label[SOURCE[i]][8:0] == emit_free_label);
+            end else begin
+              if (push && entry_value[h][i][11] && entry_value[h][i][8:0] == root_max) begin
+                entry_value[h][i][8:0] <= root_min;
+              end
+              if (emit_free_valid && entry_value[h][i][8:0] == emit_free_label) begin
+                entry_valid[h][i] <= 1'b0;
+              end
+            end
+          end
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1208,8 +1332,8 @@ module union_find
           cand_valid[k] <= s10_cand_valid[k];
           {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= s10_resolved[k];
         end
-        if (DIRS > 2 && k != UPPER && s10_prior[k] && prior_clean) begin
-          {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= {3'b100, prior_label};
+        if (DIRS > 2 && k != UPPER && s10_prior[k]) begin
+          {cand_done[k], cand_drop[k], cand_error[k], cand_root[k]} <= prior_label[k];
         end
       end
     end else if (s11_valid && s11_state == ST_LOOKUP) begin

@@ -41,12 +41,16 @@ TOLERANCE = 0.0005
 MERGE_CYCLES = 2
 FORCED_PERIOD = 17
 
+# Label word latency bound of the specification's pipeline, in cycles
+LATENCY_LIMIT = 14
+
 # Verilator cannot set a parameter below the top module (-G reaches the
 # testbench only), so the top's default is rewritten in a copy.
 DIRS_DEFAULT = re.compile(r"(parameter\s+int\s+NEIGHBOR_DIRS\s*=\s*)2\b")
 
 FIGURE = re.compile(r"^FIGURE returns_per_cycle (\d+\.\d+)$", re.M)
 TRACE_BEAT = re.compile(r"^(\d+) beat (\d+): ([0-9a-f]{16})$")
+TRACE_WORD = re.compile(r"^(\d+) word (\d+): class \d head (\d) row (\d+) column (\d+) label \d+$")
 
 OP_BEAT = 0
 
@@ -151,11 +155,11 @@ def first_column(case):
     return (beats[0] >> 32) & 0x7FF
 
 
-def column_stalls(case, output):
-    """ret_ready low cycles while each column of the pieces run was offered."""
+def traced_columns(name, case, output):
+    """First column and accepted beats of a run of four whole columns, from its trace."""
     beats = script_beats(case)
     if len(beats) != 1024:
-        raise CheckError(f"pieces: {len(beats)} beats in the script, expected four columns of 256")
+        raise CheckError(f"{name}: {len(beats)} beats in the script, expected four columns of 256")
 
     accepted = {}
     for line in output.splitlines():
@@ -163,21 +167,63 @@ def column_stalls(case, output):
         if match:
             accepted[int(match.group(2))] = (int(match.group(1)), int(match.group(3), 16))
     if sorted(accepted) != list(range(len(beats))):
-        raise CheckError(f"pieces: the trace shows {len(accepted)} accepted beats of {len(beats)}")
+        raise CheckError(f"{name}: the trace shows {len(accepted)} accepted beats of {len(beats)}")
     for index, data in enumerate(beats):
         if accepted[index][1] != data:
-            raise CheckError(f"pieces: beat {index} in the trace differs from the script")
+            raise CheckError(f"{name}: beat {index} in the trace differs from the script")
 
     columns = [(data >> 32) & 0x7FF for data in beats]
     first = columns[0]
     if columns != [first + step // 256 for step in range(1024)]:
-        raise CheckError("pieces: the script is not four whole columns in order")
+        raise CheckError(f"{name}: the script is not four whole columns in order")
+    return first, accepted
+
+
+def column_stalls(first, accepted):
+    """Cycles and ret_ready low cycles while each column after the first was offered."""
     low = []
     for step in (1, 2, 3):
         end = 256 * step - 1
         cycles = accepted[end + 256][0] - accepted[end][0]
         low.append((first + step, cycles, cycles - 256))
     return low
+
+
+def word_latencies(name, output, accepted, step):
+    """Latency of every label word of the column offered as the given step."""
+    taken = {}
+    for line in output.splitlines():
+        match = TRACE_WORD.match(line)
+        if match:
+            index = int(match.group(2))
+            if index in taken:
+                raise CheckError(f"{name}: the trace shows label word {index} twice")
+            taken[index] = tuple(int(group) for group in match.group(1, 3, 4, 5))
+    if len(taken) != len(accepted):
+        raise CheckError(f"{name}: the trace shows {len(taken)} label words for {len(accepted)} beats")
+
+    latencies = []
+    for index in range(256 * step, 256 * (step + 1)):
+        if index not in taken:
+            raise CheckError(f"{name}: no label word {index} in the trace")
+        cycle, head, row, column = taken[index]
+        beat_cycle, data = accepted[index]
+        if (head, row, column) != ((data >> 43) & 0x3, (data >> 24) & 0xFF, (data >> 32) & 0x7FF):
+            raise CheckError(f"{name}: label word {index} is not for beat {index}")
+        # No offset is taken off. Both lines count the same clock edges, and a
+        # word loaded into the port register at the end of stage 10 is taken
+        # 12 edges after its beat, the specification's 12.
+        latencies.append((cycle - beat_cycle, row))
+    return latencies
+
+
+def triple_figures(name, case, output):
+    """Column c's cycles, ret_ready low cycles, merges and word latencies."""
+    first, accepted = traced_columns(name, case, output)
+    column, cycles, low = column_stalls(first, accepted)[1]
+    merges = merges_in_column(case, column)
+    latencies = word_latencies(name, output, accepted, 2)
+    return column, cycles, low, merges, latencies
 
 
 def merges_in_column(case, column):
@@ -217,13 +263,14 @@ def main():
                 if shutil.which(tool) is None:
                     raise CheckError(f"{tool} is not installed")
 
-            # cases: the workload at both settings, diag and pieces with diagonals
+            # cases: the workload and triple at both settings, diag and pieces with diagonals
             cases_wide = work / f"cases_dirs{args.dirs}"
             cases_two = work / "cases_dirs2"
-            generate(args.dirs, ["workload", "diag", "pieces"], cases_wide, log)
-            generate(2, ["workload"], cases_two, log)
-            if script_body(cases_wide / "workload") != script_body(cases_two / "workload"):
-                raise CheckError("the workload stimulus differs between the two settings")
+            generate(args.dirs, ["workload", "diag", "pieces", "triple"], cases_wide, log)
+            generate(2, ["workload", "triple"], cases_two, log)
+            for name in ("workload", "triple"):
+                if script_body(cases_wide / name) != script_body(cases_two / name):
+                    raise CheckError(f"the {name} stimulus differs between the two settings")
 
             bench_wide = build_bench(args.dirs, work / f"bench_dirs{args.dirs}", args.threads, log)
             bench_two = build_bench(2, work / "bench_dirs2", args.threads, log)
@@ -246,7 +293,8 @@ def main():
 
             # pieces, column by column
             output = simulate(bench_wide, cases_wide, "pieces", log, trace=True)
-            for column, cycles, low in column_stalls(cases_wide / "pieces", output):
+            first, accepted = traced_columns("pieces", cases_wide / "pieces", output)
+            for column, cycles, low in column_stalls(first, accepted):
                 merges = merges_in_column(cases_wide / "pieces", column)
                 allowed = 0
                 if column == first_column(cases_wide / "pieces") + 1:
@@ -257,6 +305,39 @@ def main():
                 results.append(f"column {column} low {low} of {allowed}")
                 if low > allowed:
                     faults.append(line)
+
+            # triple: left and both diagonals on three labels of one component
+            output = simulate(bench_wide, cases_wide, "triple", log, trace=True)
+            column, cycles, low, merges, latencies = triple_figures("triple", cases_wide / "triple",
+                                                                     output)
+            say(f"triple: BENCH PASS at NEIGHBOR_DIRS {args.dirs}")
+            allowed = -(-cycles // FORCED_PERIOD)
+            line = (f"triple: column {column} took {cycles} cycles for 256 beats, ret_ready low "
+                    f"{low}, {merges} merges, {allowed} allowed")
+            say(line)
+            if low > allowed or merges != 0:
+                faults.append(line)
+            latency = max(taken for taken, _ in latencies)
+            late = [(row, taken) for taken, row in latencies if taken > LATENCY_LIMIT]
+            line = (f"triple: column {column} label words at most {latency} cycles after their beats, "
+                    f"{len(late)} of 256 over the limit of {LATENCY_LIMIT}")
+            if late:
+                line += f", the first on row {late[0][0]} at {late[0][1]}"
+            say(line)
+            if late:
+                faults.append(line)
+            results.append(f"triple column {column} low {low} of {allowed}, latency {latency}")
+
+            # the same case at two directions, as a reference
+            output = simulate(bench_two, cases_two, "triple", log, trace=True)
+            _, _, low_two, merges_two, latencies_two = triple_figures("triple at 2", cases_two / "triple",
+                                                                       output)
+            latency_two = max(taken for taken, _ in latencies_two)
+            say(f"triple: column {column} at NEIGHBOR_DIRS 2 ret_ready low {low_two}, {merges_two} merges, "
+                f"label words at most {latency_two} cycles")
+            if low > low_two or latency > latency_two:
+                faults.append(f"triple: NEIGHBOR_DIRS {args.dirs} worse than 2, ret_ready low {low} "
+                              f"against {low_two}, latency {latency} against {latency_two}")
         except (OSError, ValueError, KeyError, CheckError, subprocess.SubprocessError) as error:
             faults.append(f"check not completed: {error}")
 

@@ -59,8 +59,10 @@ ring-timing:
 	@grep "^ring timing: 200 updates" $(RING_TIMING)/run.log || { echo "ring timing: no result"; exit 1; }
 
 # Throughput with diagonal neighbours (NEIGHBOR_DIRS 4) against two directions,
-# from RTL testbench runs: the workload's returns per cycle and the stalls of a
-# column that joins thirteen pieces. Verdict in $(CHECKS_OUT)/diag.txt.
+# from RTL testbench runs: the workload's returns per cycle, the stalls of a
+# column that joins thirteen pieces, and the stalls and label word latency of a
+# column whose returns meet three labels of one component on the left and both
+# diagonals. Verdict in $(CHECKS_OUT)/diag.txt.
 .PHONY: diag
 diag:
 	python3 scripts/checks/diag_throughput.py --out $(CHECKS_OUT)
