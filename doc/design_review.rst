@@ -54,7 +54,7 @@ Plan review
      - minor
      - With diagonals, a window label of row r+1 may be a merged child and a merge through it splits a component
      - Window labels are resolved through the root bitmap and the merge list; a stale one costs a read in a free copy
-     - ``make diag`` (scripts/checks/diag_throughput.py): test=diag and test=pieces at NEIGHBOR_DIRS 4, and the workload's returns per cycle at 4 against 2
+     - ``make diag`` (scripts/checks/diag_throughput.py): test=diag, test=pieces and test=triple at NEIGHBOR_DIRS 4, and the workload's returns per cycle at 4 against 2
    * - 7
      - limits
      - serious
@@ -175,6 +175,47 @@ change.
      - The three accumulator lanes carry identical control fields, which synthesis keeps once. A gate per lane over them gives each lane a clock of its own, so the copies stay apart, and the emitter's label pipe no longer merges with them: 127 more flops
      - Only the lanes' data words are gated, and the control fields stay on the free clock
      - flop count of the generic netlist (t19)
+
+Previous-column entries
+-----------------------
+
+Release 1.4 keeps, per head, what a beat learnt of its left and high-diagonal
+labels, so that the head's next beat reads neither. The cases below were
+worked through this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - class
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - operation
+     - serious
+     - Column c's return on row r meets D on the left, A on the low diagonal and C on the high one, where A and C were merged into D in column c-1 and the empty row r-1 joined nothing. Two copies give two reads a beat, so C went through the stage-11 find: 4 stall cycles per return and label words at 16 to 20 cycles (release 1.3)
+     - Each beat leaves its left and high-diagonal labels resolved in two entries of its head, and a copy it leaves free reads them for the next beat. A head that sends its rows in order then reads only its high diagonal
+     - ``make diag``, test=triple at NEIGHBOR_DIRS 4: ret_ready low only for forced emitter slots, every label word within 14 cycles, as at NEIGHBOR_DIRS 2
+   * - 2
+     - operation
+     - serious
+     - An entry is written as its beat enters stage 11, and that beat or a later one of another head can then merge the entry's root. A stale root joins the next beat to a child
+     - An entry's root follows every merge, as the merge list's roots do
+     - ``make diag``, test=ahead_merge at NEIGHBOR_DIRS 4: the return on row r+1 has only Y on the left, which the return on row r read ahead while its root was X, and which that return then merged into W. With the follow left out, the bench fails on a descriptor with one return too few
+   * - 3
+     - operation
+     - minor
+     - An early read for the next beat that gives way to a busy port leaves that beat without its entry, so two such beats in a row leave three reads for the third
+     - The beat waits for the port, as a beat with a read of its own does. This is the blocked read that the merge stall already counts
+     - ``make diag``: the workload at NEIGHBOR_DIRS 4 takes no more cycles than at 2
+   * - 4
+     - operation
+     - minor
+     - A candidate dropped on a free root or stopped on a corrupted table has no root to pass on, and a freed label can be allocated again
+     - Such a candidate leaves no entry, and an entry whose label is freed is dropped, so the next beat reads the label itself
+     - test=malformed at NEIGHBOR_DIRS 2 only. At 4 it was run by hand for release 1.4 (run r22's record), not in CI
 
 Clock tree review
 -----------------

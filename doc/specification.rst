@@ -193,18 +193,20 @@ hold the free labels and the roots. The parent table is kept twice, in
 Where NEIGHBOR_DIRS is above 2, a previous-column label that the head's
 previous beat was connected to is not read, because that beat joined it and
 the label that beat received is still its root, as for the upper neighbour.
-Each beat also leaves, in two entries of its head, what it learnt of its
-left and high-diagonal labels: a root, which then follows every merge, or
-the next label to read. These two labels are the next beat's low diagonal
-and left, so that beat reads neither. A beat that does not need its left or
-high-diagonal label for itself reads it for the next beat in a copy that it
-leaves free, high diagonal first. The remaining labels are read once, in
+At NEIGHBOR_DIRS 4 each beat also leaves, in two entries of its head, what
+it learnt of its left and high-diagonal labels: a root, which then follows
+every merge, or the next label to read. These two labels are the next
+beat's low diagonal and left, so that beat reads neither. A beat that does
+not need its left or high-diagonal label for itself reads it for the next
+beat in a copy that it leaves free, high diagonal first, and waits for a
+busy port as for a read of its own. The remaining labels are read once, in
 copy 0 and then copy 1 in direction order, and candidates that hold the
 same label share that read. When a head sends its rows in order, a beat
 therefore reads its high diagonal only, and every previous-column label
-that needs one read is read at stage 7. An entry is dropped on a flush and
-when the label that it holds is freed, and a dropped or corrupted candidate
-leaves none. A multi-step
+that needs one read is read at stage 7. At NEIGHBOR_DIRS 3 the two copies
+serve the left and low diagonal without entries. An entry is dropped on a
+flush and when the label that it holds is freed, and a dropped or corrupted
+candidate leaves none. A multi-step
 find also settles every other candidate that waits on a label of its chain.
 Whenever copy 1 has no label to read it reads ahead the parent of the parent
 that copy 0 has just returned, so that a two-step find stalls three cycles

@@ -1142,6 +1142,74 @@ def run_triple(case):
     case.finish()
 
 
+def run_ahead_merge(case):
+    """A label read ahead for the next beat whose root that beat's head then merges.
+
+    Every twelve rows, column c-2 starts W on rows r-6 to r-2 and then X on
+    rows r-1 to r+2, so W is the lower label. In column c-1, W goes on, the
+    cell on row r-1 joins X, the cell on row r+1 starts Y, and the cell below
+    merges Y into X. In column c the return on row r meets W above and X on
+    the low diagonal, so it merges X into W, while its high diagonal holds Y
+    and does not connect. The return on row r+1 meets only Y on the left,
+    whose root is now W.
+    """
+    for row in range(ROWS):
+        case.frame(TARGET_ELEVATION, row=row, data=0xFFFF)
+    case.frame(TARGET_TIMEOUT, data=1023)
+    for head in range(4):
+        case.frame(TARGET_GROUND, index=head, data=1 << 16)
+    beams = [(32768, 29491)] * 4
+    for direction, (k1, k2) in enumerate(beams):
+        case.frame(TARGET_BEAM, index=direction, data=(k2 << 16) | k1)
+    case.expect_status()
+    case.control(CONTROL_ENABLE)
+
+    low, high, start, joint, merge, follow = 1500, 1700, 1300, 1400, 1600, 1250
+    require(not any(connects(direction, low, high, beams) for direction in range(4)),
+            "ahead_merge: W and X would join")
+    require(not any(connects(direction, start, low, beams) for direction in range(4)),
+            "ahead_merge: Y would join X")
+    require(connects(0, joint, low, beams) and connects(1, joint, start, beams),
+            "ahead_merge: the joint cell misses X or Y")
+    require(connects(1, merge, high, beams) and connects(2, merge, low, beams)
+            and not connects(3, merge, start, beams), "ahead_merge: the merging return is wrong")
+    require(connects(0, follow, start, beams) and not connects(1, follow, merge, beams)
+            and not connects(3, follow, joint, beams), "ahead_merge: the following return is wrong")
+
+    first = 100
+    rows = range(10, ROWS - 3, 12)
+    cells = {first: {}, first + 1: {}, first + 2: {}, first + 3: {}}
+    for row in rows:
+        for step in range(-6, -1):
+            cells[first][row + step] = high
+            cells[first + 1][row + step] = high
+        for step in range(-1, 3):
+            cells[first][row + step] = low
+        cells[first + 1].update({row - 1: low, row + 1: start, row + 2: joint})
+        for step in range(-6, 0):
+            cells[first + 2][row + step] = high
+        cells[first + 2].update({row: merge, row + 1: follow})
+
+    for column, echoes in cells.items():
+        for row in range(ROWS):
+            echo = echoes.get(row)
+            case.beat(0, column, row, int(echo is not None), echo or 0,
+                      None if echo is None else "object")
+
+    # Y into X in column c-1, then X into W in column c
+    merges = [merge.column for merge in case.model.merge_records]
+    require(merges.count(first + 1) == len(rows) and merges.count(first + 2) == len(rows)
+            and len(merges) == 2 * len(rows), "ahead_merge: the merges are not one per row in c-1 and c")
+
+    # the return on row r+1 takes the label of the return on row r
+    words = [unpack_label_word(result.word) for result in case.model.results]
+    labels = {(word["column"], word["row"]): word["label"] for word in words
+              if word["class"] == CLASS_OBJECT}
+    require(all(labels[(first + 2, row + 1)] == labels[(first + 2, row)] for row in rows),
+            "ahead_merge: the return on row r+1 does not take the merged root")
+    case.finish()
+
+
 def run_drain(case):
     """Flushes that find beats held in the back end by a full object queue.
 
@@ -1211,10 +1279,11 @@ RUNS = {
     "pieces": (run_pieces, "a column in thirteen pieces joined by the next, bring-up settings"),
     "drain": (run_drain, "flushes while a full object queue holds beats in the back end"),
     "triple": (run_triple, "left and both diagonals on three labels of one component"),
+    "ahead_merge": (run_ahead_merge, "a label read ahead whose root the same head then merges"),
 }
 
 # runs that need diagonal neighbours
-DIAGONAL_RUNS = ("diag", "pieces", "triple")
+DIAGONAL_RUNS = ("diag", "pieces", "triple", "ahead_merge")
 
 SENSITIVITY = {
     "ring": [

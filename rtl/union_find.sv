@@ -7,8 +7,9 @@
 // or merges the highest root into the lowest and decides again. The upper
 // neighbour needs no read, since it is the label of the head's previous beat
 // and still a root. With diagonals, neither does a label that the previous
-// beat joined or left resolved in its head's entries, so a head that sends
-// its rows in order reads only its high diagonal. Copy 1 has
+// beat joined, and at four directions one that it left resolved in its
+// head's entries, so a head that sends its rows in order reads only its high
+// diagonal. Copy 1 has
 // no read of its own at two directions, so while it is free it reads ahead
 // the parent of the parent that copy 0 just gave the stage-10 beat, and a
 // find that needs exactly that entry next skips its own read.
@@ -411,9 +412,12 @@ module union_find
   logic [1:0]      prior_copy1_cand;
 
   if (DIRS > 2) begin : g_prior_read
-    // entries per head: the left label, and with four directions the high diagonal
+    // Entries per head, the left label and the high diagonal. With three
+    // directions the two copies already serve both labels, so no entry is
+    // kept and no beat reads ahead.
     localparam int ENTRIES = (DIRS > 3) ? 2 : 1;
     localparam int SOURCE [2] = '{0, 3};
+    localparam bit AHEAD = DIRS > 3;
 
     logic [3:0][DIRS-1:0]         seen_valid;
     logic [3:0][DIRS-1:0][8:0]    seen_label;
@@ -477,7 +481,7 @@ module union_find
       end
       early = '0;
       for (int i = ENTRIES - 1; i >= 0; i--) begin
-        early[SOURCE[i]] = ~s8_prior[SOURCE[i]] & ~s8_hit[SOURCE[i]];
+        early[SOURCE[i]] = AHEAD & ~s8_prior[SOURCE[i]] & ~s8_hit[SOURCE[i]];
         for (int j = 0; j < DIRS; j++) begin
           if (want[j] && s8_label[j] == s8_label[SOURCE[i]]) begin
             early[SOURCE[i]] = 1'b0;
@@ -519,8 +523,8 @@ module union_find
           seen_label[s8_head][k] <= s8_label[k];
         end
         for (int i = 0; i < ENTRIES; i++) begin
-          entry_promised[s8_head][i] <= s8_has_parent[SOURCE[i]] | s8_prior[SOURCE[i]] |
-                                        s8_hit[SOURCE[i]];
+          entry_promised[s8_head][i] <= AHEAD & (s8_has_parent[SOURCE[i]] | s8_prior[SOURCE[i]] |
+                                                 s8_hit[SOURCE[i]]);
           entry_label[s8_head][i]    <= s8_label[SOURCE[i]];
         end
       end

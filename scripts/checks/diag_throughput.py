@@ -263,10 +263,10 @@ def main():
                 if shutil.which(tool) is None:
                     raise CheckError(f"{tool} is not installed")
 
-            # cases: the workload and triple at both settings, diag and pieces with diagonals
+            # cases: the workload and triple at both settings, the others with diagonals
             cases_wide = work / f"cases_dirs{args.dirs}"
             cases_two = work / "cases_dirs2"
-            generate(args.dirs, ["workload", "diag", "pieces", "triple"], cases_wide, log)
+            generate(args.dirs, ["workload", "diag", "pieces", "triple", "ahead_merge"], cases_wide, log)
             generate(2, ["workload", "triple"], cases_two, log)
             for name in ("workload", "triple"):
                 if script_body(cases_wide / name) != script_body(cases_two / name):
@@ -290,6 +290,11 @@ def main():
             # existing diagonal run
             simulate(bench_wide, cases_wide, "diag", log)
             say(f"diag: BENCH PASS at NEIGHBOR_DIRS {args.dirs}")
+
+            # a label read ahead whose root the same head then merges
+            simulate(bench_wide, cases_wide, "ahead_merge", log)
+            say(f"ahead_merge: BENCH PASS at NEIGHBOR_DIRS {args.dirs}")
+            results.append("ahead_merge")
 
             # pieces, column by column
             output = simulate(bench_wide, cases_wide, "pieces", log, trace=True)

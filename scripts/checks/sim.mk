@@ -62,7 +62,8 @@ ring-timing:
 # from RTL testbench runs: the workload's returns per cycle, the stalls of a
 # column that joins thirteen pieces, and the stalls and label word latency of a
 # column whose returns meet three labels of one component on the left and both
-# diagonals. Verdict in $(CHECKS_OUT)/diag.txt.
+# diagonals, and a run in which a label read ahead for the next beat has its
+# root merged first. Verdict in $(CHECKS_OUT)/diag.txt.
 .PHONY: diag
 diag:
 	python3 scripts/checks/diag_throughput.py --out $(CHECKS_OUT)
