@@ -10,8 +10,11 @@ grid, and TopMetal2 belongs to the chip. The figures below are of release
 named. r21 was one ``make signoff`` from a clean clone and rebuilt the
 layout and views of run r20, which the commit carries. Release 1.3 changes
 the flush order, the finds at NEIGHBOR_DIRS 4 and the clock trunks (every
-net into a clock gate is a trunk). Release 1.2 (commit 5017da8, run r18) is
-the release before it; where its figures differ, they are given beside
+net into a clock gate is a trunk). Release 1.4 (commit c68522c) changes
+only logic that exists at NEIGHBOR_DIRS 4, so its layout and views are
+release 1.3's, which its closure run r22 built again byte for byte, and
+every figure here holds for it. Release 1.2 (commit 5017da8, run r18) is
+the release before 1.3; where its figures differ, they are given beside
 release 1.3's. Pins, outline and grid are the same in every release.
 
 The port behaviour, transfer rules and collision outcomes are in the lidar_seg

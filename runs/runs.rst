@@ -35,6 +35,7 @@ r18   release 1.2          +0.153         0              +0.063         0       
 r19   ECO x2, routed, GDS  +0.175         0              +0.073         0          0     60.5%         1,801,356
 r20   ECO x2, routed, GDS  +0.154         0              +0.073         0          0     60.5%         1,801,403
 r21   release 1.3          +0.154         0              +0.073         0          0     60.5%         1,801,403
+r22   release 1.4          +0.154         0              +0.073         0          0     60.5%         1,801,403
 ===== ==================== ============== ============== ============== ========== ===== ============= ==========
 
 Records: r01 first synthesis, r02 first placement, r03 timing repair at
@@ -86,7 +87,10 @@ on ``rebuilt`` and ``record``, which held release 1.2's files, every own
 check passed, and its views and record are the release 1.3 candidate. r21
 is release 1.3, ``make signoff`` from a clean clone of 43d5a27 in one
 piece, which built r20's layout and views again byte for byte and passed
-sign-off, every own check, ``--record`` and ``--release``. Trial
+sign-off, every own check, ``--record`` and ``--release``. r22 is release
+1.4, the same command at c68522c, whose RTL change elaborates away at
+NEIGHBOR_DIRS 2; it built r21's layout again byte for byte and passed the
+same, and its record also holds the ``make diag`` runs of the change. Trial
 t23 ran the port-clocks report of
 d6e1f89, which adds the typical corner, on r15's final database (clk 213
 port registers, mean 1.235 ns; ring_clk 53, mean 0.578 ns; slow and fast as
@@ -101,13 +105,15 @@ the kit deck's result is in its record. Layout pictures:
 ECO round), ``img/r16_routed.png`` (r16, second ECO round),
 ``img/r17_routed.png`` (r17, second ECO round), ``img/r18_routed.png``
 (r18, release 1.2, equal to r17's) and ``img/routed.png`` (r20, the
-release 1.3 candidate, and r21, release 1.3, equal to it).
+release 1.3 candidate, and r21 and r22, releases 1.3 and 1.4, equal to
+it).
 
 Testbench figures (``signoff run signoff/lidar_seg.toml --only
 lock,design,bench``) on the final RTL: returns_per_cycle 0.998,
 label_latency_cycles 12, every one of the eleven runs passing. Mutants: 28 of
 30 in the general draw and 20 of 20 in the control draw until release 1.2;
-the release 1.3 RTL draws 28 of 30 and 19 of 20 (run r19), and the control
+the release 1.3 RTL draws 28 of 30 and 19 of 20 (run r19), as does release
+1.4's (r22), and the control
 survivor, ``u_uf.be_idle`` stuck at 1, is killed by ``make drain-order``.
 
 CI (``bash .ci/run`` in a fresh clone of 43d5a27 with an empty HOME and

@@ -10,43 +10,38 @@ holds eight kit SRAMs and is hardened flat for AEC-Q100 Grade 1.
 
 ![routed lidar_seg](runs/img/routed.png)
 
-**Release 1.3: commit 43d5a27, signed off.** It mends two RTL faults and
-two checks that were weaker than the requirements, and holds every release
-1.2 target. A flush now waits until the label words of every beat accepted
-before it have been taken (commit 44a6895, the locked testbench's
-test=flush). At NEIGHBOR_DIRS 4 every previous-column find that needs one
-read is served without the serial path, so the reference workload runs at
-0.9994 returns per cycle against 0.9982 at 2 (commit 452a751, `make diag`;
-0.9611 before). Every net into a clock gate is a clock trunk, routed by the
-trunk pass and judged by the trunk report (commit 52ba390), and the own
-clock-slew check reads slow, typical and fast on each corner's parasitics
-(commit 1bdeb0a). Run r21 (`runs/r21_release_1_3_closure_run.rst`) ran
-`make signoff NUM_CORES=12` from a clean clone of 43d5a27 in one piece,
-05:54 to 08:38 on 2026-12-28. Sign-off ended `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, and the run `19 passed, 0 failed`: every own
-check passed and every `-bad` target failed on its planted fault. In the
-same clone, `signoff run --record` and `signoff run --release` both gave
-SIGNOFF PASS, and `make views` rebuilt the committed views byte for byte.
-Commit 43d5a27 carries the views and `runs/signoff.csv` of run r20
-(`runs/r20_release_1_3_candidate.rst`), which r21 rebuilt; run r19
-(`runs/r19_release_1_3_first_run.rst`), the first whole `make signoff` of
-this RTL, failed sign-off on two trunk antennas that the trunk pass now
-joins on Metal4 (409bcb1).
+**Release 1.4: commit c68522c, signed off.** At NEIGHBOR_DIRS 4 every
+previous-column label that needs one read is now read at stage 7, whatever
+the left neighbour and both diagonals hold. Each beat leaves its left and
+high-diagonal labels resolved for the head's next beat, so a head that sends
+its rows in order reads only its high diagonal (specification, Union-find).
+In `make diag`'s run triple, where every return of a column meets three
+labels of one component on the left and both diagonals, the column now
+stalls only for forced emitter slots and every label word comes within 14
+cycles, as at NEIGHBOR_DIRS 2. The new logic elaborates away at
+NEIGHBOR_DIRS 2, the setting that is laid out: yosys proves union_find at 2
+equivalent to release 1.3's, and synthesis gives release 1.3's database byte
+for byte, so the layout, the views and every sign-off figure are release
+1.3's. Run r22 (`runs/r22_release_1_4_closure_run.rst`) ran `make signoff
+NUM_CORES=12` from a clean clone of c68522c in one piece, 16:42 to 19:12 on 2026-12-28.
+Sign-off ended `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen,
+levels, faults`, and the run `19 passed, 0 failed`. In the same clone,
+`signoff run --record` and `signoff run --release` both gave SIGNOFF PASS,
+and `make views` left the committed views unchanged.
 
-| release 1.3 target | limit | release 1.3 (r21) | release 1.2 (r18) |
+| release 1.4 target | limit | release 1.4 (r22, `make diag`) | release 1.3 (r21, `make diag`) |
 |---|---|---|---|
 | sign-off, with the lock in | SIGNOFF PASS | PASS, and `--release` PASS | PASS |
 | own checks and `-bad` cases | all pass | all pass | all pass |
-| flush descriptors after the earlier label words | every flush | locked test=flush passes | fails (4 words waiting) |
-| throughput at NEIGHBOR_DIRS 4 against 2 (`make diag`) | not lower | 0.9994 against 0.9982 | 0.9611 against 0.9982 |
-| trunk report, trunks by the requirements' definition | 0 faults | 456 trunk nets, 0 faults | 436 (gate inputs not counted) |
-| clock slew, own check at slow / typical / fast | at most 0.4 ns | 0.220 / 0.146 / 0.104 ns (9,842 pins, both modes, each corner's parasitics) | 0.199 ns (slow and fast, nominal parasitics) |
-| power on the workload, typical (sign-off) | at most 42 mW | 29.31 mW | 29.45 mW |
-| clock power (sign-off) | at most 12 mW | 6.78 mW | 6.84 mW |
-| setup, slow | at least 0 | +0.154 ns | +0.153 ns |
-| hold, every corner and mode | at least 0 | +0.073 ns (fast), +0.112 (typical), +0.141 (slow) | +0.063 ns (fast) |
-| bench | 0.8 returns per cycle, latency 14 | 0.9982, 12 | same |
+| NEIGHBOR_DIRS 4, three labels on the left and both diagonals (triple) | forced emitter slots only, label words within 14 cycles | ret_ready low 3 cycles of 16 allowed, words within 14 | low 99 of 21, words up to 20 |
+| throughput at NEIGHBOR_DIRS 4 against 2 | not lower | 0.9994 against 0.9982 | 0.9994 against 0.9982 |
+| layout at NEIGHBOR_DIRS 2 | | r21's, every database equal by sha1 | |
 
-Release 1.2 (commit 5017da8, run r18) lowered the block's power from 58.8
+Release 1.3 (commit 43d5a27, run r21) made a flush wait for the label words
+of earlier beats, made every net into a clock gate a clock trunk, and read
+clock slew at each corner on its own parasitics; its records are
+`runs/r19_release_1_3_first_run.rst` to
+`runs/r21_release_1_3_closure_run.rst`. Release 1.2 (commit 5017da8, run r18) lowered the block's power from 58.8
 to 29.5 mW with clock gates chosen by measured enable activity (76 over
 3,970 flops) and a planned clock tree; its records are
 `runs/r16_release_1_2_first_run.rst` to
@@ -54,42 +49,43 @@ to 29.5 mW with clock gates chosen by measured enable activity (76 over
 r15) was the first with every trunk on Metal4 and Metal5. Release 1.0
 (commit d6600be, run r12) passed sign-off but not the trunk report (275 of
 681 trunk nets with wire on Metal2/3 off their pins). Each stays buildable
-from its commit; release 1.3 supersedes them for hand-off.
+from its commit; release 1.4 supersedes them for hand-off.
 
 ## Targets and results
 
-Figures are release 1.3's, from run r21: `make signoff NUM_CORES=12` in a
-clean clone of commit 43d5a27, its sign-off report and own checks, where no
-other run is named. Release 1.2's figure (run r18) stands beside a target
-where release 1.3 changed it. Runs r18, r15, r12 and r10 are the same
-command at 5017da8 (release 1.2), 589552a (release 1.1), d6600be (release
-1.0) and 834439f.
+Figures are release 1.4's, from run r22: `make signoff NUM_CORES=12` in a
+clean clone of commit c68522c, its sign-off report and own checks, where no
+other run is named. r22 built release 1.3's layout (run r21) again byte for
+byte, so every figure is also release 1.3's. Release 1.2's figure (run r18)
+stands beside a target where release 1.3 changed it. Runs r21, r18, r15,
+r12 and r10 are the same command at 43d5a27 (release 1.3), 5017da8 (release
+1.2), 589552a (release 1.1), d6600be (release 1.0) and 834439f.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.154 ns (u_emitter/emit_free_label[5] to u_uf/free_label[0]); release 1.2 +0.153 ns | r21, r18 |
-| hold, all corners and modes | at least 0 | +0.073 ns at fast, +0.112 at typical, +0.141 at slow, both modes; release 1.2 +0.063 ns at fast | r21, r18 |
+| core clock, slow corner setup, extracted | 8.47 ns, WNS at least 0 | WNS +0.154 ns (u_emitter/emit_free_label[5] to u_uf/free_label[0]); release 1.2 +0.153 ns | r22, r18 |
+| hold, all corners and modes | at least 0 | +0.073 ns at fast, +0.112 at typical, +0.141 at slow, both modes; release 1.2 +0.063 ns at fast | r22, r18 |
 | throughput, reference workload | at least 0.8 returns per cycle | 0.998; at NEIGHBOR_DIRS 4 0.9994 (`make diag`) | bench, test=workload; CI |
 | label latency | at most 14 cycles | 12 | bench, test=latency |
-| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of r20's final layout, committed at 43d5a27, rebuilt byte for byte by r21 (sign-off's `rebuilt`); the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`, largest gap 0.0124 ns) | r20, r21 |
-| closure run | one `make signoff` from a clean clone, in one piece | commit 43d5a27, 2 h 44 min on 12 threads: `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, then `19 passed, 0 failed` over sign-off and the own checks | r21 |
-| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r21 (release 1.3), r18 (1.2), r15 (1.1), r12 (1.0) |
-| size | about 32,000 cells (plan), ceiling 64,000 | 47,997 logic cells, 664,724 um2, buffers apart; 63,598 placed cells in all | r21 |
+| hand-off views | LEF and Liberty rebuilt equal the committed ones | views of r20's final layout, committed at 43d5a27, rebuilt byte for byte by r21 and r22 (sign-off's `rebuilt`); the models agree with the flat layout within 0.020 ns per pin at every corner (`make handoff-pair`, largest gap 0.0124 ns) | r20, r21, r22 |
+| closure run | one `make signoff` from a clean clone, in one piece | commit c68522c, 2 h 29 min on 12 threads: `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults`, then `19 passed, 0 failed` over sign-off and the own checks | r22 |
+| release | `signoff run --release` | `SIGNOFF PASS lidar_seg: 31 passed; not applicable: frozen, levels, faults` | r22 (release 1.4), r21 (1.3), r18 (1.2), r15 (1.1), r12 (1.0) |
+| size | about 32,000 cells (plan), ceiling 64,000 | 47,997 logic cells, 664,724 um2, buffers apart; 63,598 placed cells in all | r22 |
 | outline (area target from the freeze) | 1.5:1, 52% at the first floorplan; die at most 3,131,000 um2 | core 2,127.36 x 1,398.60 um (1.501), die 2,167.68 x 1,443.96 um (3,130,043 um2), 52.26% at r04; later releases keep the die | r04, r09 |
-| utilization after routing | | 60.5% (cells, buffers, diodes and macros); cell area 908,046 um2, macros 893,358 um2 | r21 |
-| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,359,957 um, 444,008 vias | r21 |
-| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r21 |
-| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (133 ps worst); `make clock-slew` reads every clock-tree pin at slow, typical and fast in both modes, each corner on its own parasitics (max RC at slow, nominal at typical, min RC at fast): 9,842 pins, worst 0.220, 0.146 and 0.104 ns. Release 1.2's check read slow and fast on nominal parasitics (0.199 ns) | r21, r18 |
-| clock trunks on Metal4/5 at double width | trunk report | PASS, 456 trunk nets (every net from the pin to the last buffer level, through the clock gates), 0 faults, no other net within the rule's 0.42 um; the trunks and their antenna diodes are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.2 counted 436, without the nets into clock gates | r21, r18 |
-| static IR drop | 2.5% per rail | 0.062% (0.75 mV); release 1.2 0.067% | r21, r18 |
-| power | at most 42 mW, clock at most 12 mW (sign-off, typical) | 29.31 mW on the workload at typical (clock 6.78 mW); own analysis 23.94 mW at slow (125 C), 29.05 at typical, 35.76 at fast. Release 1.2: 29.45 mW (clock 6.84 mW) | r21, r18 |
-| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r21 |
-| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r21 |
-| equivalence, crossings, antennas, grid, structure | clean | pass | r21 |
-| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r21 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; the control survivor is killed by `make drain-order`. Release 1.2's RTL: 28 of 30, 20 of 20 | CI, r21, r18 |
-| LVS | clean | pass (the SRAMs are black boxes) | r21 |
-| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r21 |
+| utilization after routing | | 60.5% (cells, buffers, diodes and macros); cell area 908,046 um2, macros 893,358 um2 | r22 |
+| routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; sign-off's routing check clean, 3,359,957 um, 444,008 vias | r22 |
+| transition 1.0 ns data | at every corner | pass at every corner, both modes (sign-off's electrical check) | r22 |
+| clock transition 0.4 ns | every clock-tree pin | sign-off's clock checks pass (133 ps worst); `make clock-slew` reads every clock-tree pin at slow, typical and fast in both modes, each corner on its own parasitics (max RC at slow, nominal at typical, min RC at fast): 9,842 pins, worst 0.220, 0.146 and 0.104 ns. Release 1.2's check read slow and fast on nominal parasitics (0.199 ns) | r22, r18 |
+| clock trunks on Metal4/5 at double width | trunk report | PASS, 456 trunk nets (every net from the pin to the last buffer level, through the clock gates), 0 faults, no other net within the rule's 0.42 um; the trunks and their antenna diodes are routed in a session of their own and held as fixed wiring through detailed routing and both ECO rounds. Release 1.2 counted 436, without the nets into clock gates | r22, r18 |
+| static IR drop | 2.5% per rail | 0.062% (0.75 mV); release 1.2 0.067% | r22, r18 |
+| power | at most 42 mW, clock at most 12 mW (sign-off, typical) | 29.31 mW on the workload at typical (clock 6.78 mW); own analysis 23.94 mW at slow (125 C), 29.05 at typical, 35.76 at fast. Release 1.2: 29.45 mW (clock 6.84 mW) | r22, r18 |
+| scan | 8 chains in clk, 1 in ring_clk | scan-shift simulation through all 9 chains passes (6,077 scan flops) | r22 |
+| floorplan and pin targets | stacks, fences, MX/R0, pin sides and order, Metal5 clock pins | check_floorplan.py 146 of 146 | r22 |
+| equivalence, crossings, antennas, grid, structure | clean | pass | r22 |
+| coverage | 90% of lines and branches | pass (99.4% lines, 98.5% branches) | CI, r22 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; the control survivor is killed by `make drain-order`. Release 1.2's RTL: 28 of 30, 20 of 20 | CI, r22, r18 |
+| LVS | clean | pass (the SRAMs are black boxes) | r22 |
+| DRC (kit deck) | clean | pass; the deck's extra rule sets are not run (see Sign-off command) | r22 |
 
 NEIGHBOR_DIRS is 2: every larger value adds cells (run r01), so 2 is the
 setting nearest the planned size, and the planned size is corrected to the
@@ -131,9 +127,13 @@ Debian and Python packages and checks that the rest is present.
 This runs the model's own tests, `signoff run signoff/lidar_seg.toml --only
 lock,design,bench,mutants` (testbench on the RTL and the mutant draw), the
 throughput check with diagonal neighbours (`make diag`: the testbench built at
-NEIGHBOR_DIRS 4 must take the reference workload as fast as at 2, and a
-column that joins thirteen pieces may stall only as the specification's
-Stalls list allows), the flush order check (`make drain-order`: the
+NEIGHBOR_DIRS 4 must take the reference workload as fast as at 2, a column
+that joins thirteen pieces may stall only as the specification's Stalls list
+allows, a column whose returns meet three labels on the left and both
+diagonals must stall only for forced emitter slots and present every label
+word within 14 cycles, and no worse than at 2, and run ahead_merge must pass,
+in which a label read ahead for the next beat has its root merged first),
+the flush order check (`make drain-order`: the
 testbench runs the generated case drain, in which flushes arrive while a full
 object queue holds beats in the back end, and must find those beats counted
 and their label words taken before the first flush descriptor, and `make
@@ -163,13 +163,14 @@ views and the own checks read it.
 
 ## Hand-off
 
-Release 1.3 is commit 43d5a27, built by run r21
-(`runs/r21_release_1_3_closure_run.rst`: `make signoff`, which runs `make
+Release 1.4 is commit c68522c, built by run r22
+(`runs/r22_release_1_4_closure_run.rst`: `make signoff`, which runs `make
 handoff`, then `signoff run signoff/lidar_seg.toml --release` in the same
-folder), and its views are those in `views/`: run r20's, which r21 rebuilt
-byte for byte. Release 1.3 is a new layout from synthesis on, not an ECO on
-release 1.2's database, so no ECO or metal patch of release 1.2 belongs to
-it. Releases 1.2 (commit 5017da8, run r18) and 1.1 (commit 589552a, run
+folder), and its views are those in `views/`: run r20's, which r21 and r22
+rebuilt byte for byte. Release 1.4 changes only logic that elaborates away
+at NEIGHBOR_DIRS 2, so its layout is release 1.3's (commit 43d5a27, run
+r21), built again from synthesis on, and no ECO or metal patch belongs to
+either. Releases 1.2 (commit 5017da8, run r18) and 1.1 (commit 589552a, run
 r15) keep the views of their own commits. Release 1.0 (commit d6600be, run
 r12) is superseded: its trunk report fails.
 
@@ -210,12 +211,13 @@ a fault and passes only if the check fails on it, and so does the reading of
 the abstract's antenna areas (`make handoff-read-bad`). These checks also need
 Icarus Verilog (`iverilog`, `vvp`).
 
-Times of run r21 (`make signoff NUM_CORES=12` from a clean clone, the
-record run beside the own checks): 2 h 44 min in all, of which placement
-11 min, the clock tree 8 min, global routing with its repair 13.5 min, the
-trunk pass 3 min, detailed routing 23 min, the ECO rounds 27 and 19.5 min
-with their reports, hand-off views 17 min, sign-off 11.5 min and the own
-checks 23 min. Release 1.2's run r18 took 3 h 42 min on another machine.
+Times of run r22 (`make signoff NUM_CORES=12` from a clean clone, with a
+CI run on 3 threads beside placement to global routing and the record run
+beside the own checks): 2 h 29 min in all, of which placement 14 min, the
+clock tree 12 min, global routing with its repair 13 min, the trunk pass
+3.5 min, detailed routing 20 min, the two ECO rounds with the base and ECO
+reports 52 min, the hand-off views 19 min, sign-off 11.5 min and the own
+checks 21 min. Run r21 took 2 h 44 min on the same machine. Release 1.2's run r18 took 3 h 42 min on another machine.
 
 The sign-off configuration leaves the kit deck's extra DRC rule sets out
 (`[decks] extra_rules = false`): they had not ended after 50 minutes on this
