@@ -116,9 +116,9 @@ the release 1.3 RTL draws 28 of 30 and 19 of 20 (run r19), as does release
 1.4's (r22), and the control
 survivor, ``u_uf.be_idle`` stuck at 1, is killed by ``make drain-order``.
 
-CI (``bash .ci/run`` in a fresh clone of 43d5a27 with an empty HOME and
+CI (``bash .ci/run`` in a fresh clone of be40706 with an empty HOME and
 build folder, NUM_CORES 12): model tests, the sign-off bench with coverage
-and mutants, ``make diag``, ``make drain-order`` with its bad case, the
-flow through global placement with its checks, the floorplan check's bad
-case and early sign-off on the global placement; the run ended ``7 passed,
-0 failed`` after 11 min 22 s.
+and mutants, ``make diag`` (now with triple and ahead_merge), ``make
+drain-order`` with its bad case, the flow through global placement with its
+checks, the floorplan check's bad case and early sign-off on the global
+placement; the run ended ``7 passed, 0 failed`` after 11 min 12 s.
