@@ -217,6 +217,34 @@ worked through this change.
      - Such a candidate leaves no entry, and an entry whose label is freed is dropped, so the next beat reads the label itself
      - test=malformed at NEIGHBOR_DIRS 2 only. At 4 it was run by hand for release 1.4 (run r22's record), not in CI
 
+Fault tests
+-----------
+
+Two one-line faults in the RTL of release 1.4 passed every CI check. Each
+case below gives the test that was missing; the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - class
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - test
+     - minor
+     - ``find_error_sticky`` without its reset. Only a corrupted parent table sets ``find_error``, which no input at the ports makes, so the bit can only show the state it powers up in, and sign-off's bench starts every register that no reset sets at 0
+     - ``make power-on`` runs the testbench's twelve runs with that state at 1. Every case reads the status word before its first control frame and expects ``find_error`` clear
+     - ``make power-on`` and ``make power-on-bad`` in CI: the fault fails test=latency and test=malformed on the status read at script line 266
+   * - 2
+     - test
+     - minor
+     - The copy-1 parent select ``s8_parent_copy`` left undriven at NEIGHBOR_DIRS 4. With rows in order a beat finds its left in an entry and reads only its high diagonal in copy 0, so copy 1 only reads ahead, and the first beat after a flush, which reads ahead in both copies, has no previous-column neighbours. Instrumented runs of all sixteen generated cases at NEIGHBOR_DIRS 4 showed copy 1 in use only after flushes (6 beats, in flush and drain)
+     - New ``make diag`` run both_copies: a head repeats an earlier row before row r, so the return on row r reads its left and high diagonal, two merged children of different roots, in copy 0 and copy 1 in one cycle and merges the roots
+     - ``make diag`` in CI, and ``make both-copies-bad`` in CI: with the select undriven the run fails on a descriptor, from state at 0 and at 1
+
 Clock tree review
 -----------------
 

@@ -1210,6 +1210,84 @@ def run_ahead_merge(case):
     case.finish()
 
 
+def run_both_copies(case):
+    """A return that reads two merged children in the two copies in one cycle.
+
+    On each head, column c-3 starts W on row r+5. Column c-2 starts P on rows
+    r to r+2, starts V on row r+3 and carries W on. In column c-1 the cell on
+    row r joins P, the cell on row r+1 starts B, the cell on row r+2 merges B
+    into V and the cells on rows r+3 and r+4 merge P into W. In column c the
+    head repeats row r-40, an empty cell, between rows r-1 and r, so its last
+    beat left no entry for P or B, and the return on row r meets P on the left
+    and B on the high diagonal: copy 0 reads P's parent W and copy 1 B's
+    parent V, and the return merges V into W. Taking either parent for both
+    labels finds one root and leaves V and W apart. With rows in order, as
+    the return stream is specified, each beat finds its left in an entry and
+    reads only its high diagonal, so only such malformed input puts a needed
+    label in copy 1. The pattern is repeated on three groups of columns.
+    """
+    require(case.dirs == 4, "both_copies: needs the high diagonal, NEIGHBOR_DIRS 4")
+    for row in range(ROWS):
+        case.frame(TARGET_ELEVATION, row=row, data=0xFFFF)
+    case.frame(TARGET_TIMEOUT, data=1023)
+    for head in range(4):
+        case.frame(TARGET_GROUND, index=head, data=1 << 16)
+    beams = [(32768, 29491)] * 4
+    for direction, (k1, k2) in enumerate(beams):
+        case.frame(TARGET_BEAM, index=direction, data=(k2 << 16) | k1)
+    case.expect_status()
+    case.control(CONTROL_ENABLE)
+
+    near, far, bridge = 1000, 1200, 1100
+    require(not any(connects(direction, near, far, beams) for direction in range(4)),
+            "both_copies: P and B would join")
+    require(connects(0, bridge, near, beams) and connects(3, bridge, far, beams),
+            "both_copies: the return of column c misses P or B")
+
+    top, repeat = 50, 10
+    groups = [99 + 5 * group for group in range(3)]
+    cells = {}
+    for base in groups:
+        cells[base] = {5: near}
+        cells[base + 1] = {0: near, 1: near, 2: near, 3: far, 5: near}
+        cells[base + 2] = {0: near, 1: far, 2: far, 3: near, 4: near}
+        cells[base + 3] = {0: bridge}
+
+    def label_at(head, column, row):
+        for result in reversed(case.model.results):
+            word = unpack_label_word(result.word)
+            if (word["head"], word["column"], word["row"]) == (head, column, row):
+                return word["label"]
+        raise ModelError(f"both_copies: no label word for head {head} ({column}, {row})")
+
+    model = case.model
+    for column in range(groups[0], groups[-1] + 4):
+        if column - 3 in groups:
+            # P and B are merged children of two different roots
+            for head in range(4):
+                left, high = label_at(head, column - 1, top), label_at(head, column - 1, top + 1)
+                require(not model.root[left] and not model.root[high]
+                        and model.root[model.parent[left]] and model.root[model.parent[high]]
+                        and model.parent[left] != model.parent[high],
+                        "both_copies: the left and high diagonal are not children of two roots")
+        for head in range(4):
+            echoes = cells.get(column, {})
+            rows = list(range(ROWS))
+            if column - 3 in groups:
+                rows.insert(top, repeat)
+            for row in rows:
+                echo = echoes.get(row - top)
+                case.beat(head, column, row, int(echo is not None), echo or 0,
+                          None if echo is None else "object")
+
+    # per head and group: B into V and P into W in column c-1, V into W in column c
+    merges = [merge.column for merge in case.model.merge_records]
+    require(all(merges.count(base + 2) == 8 and merges.count(base + 3) == 4 for base in groups)
+            and len(merges) == 12 * len(groups), "both_copies: the merges are not the planned ones")
+    require(len(case.model.emissions) == 0, "both_copies: a component left before the flush")
+    case.finish()
+
+
 def run_drain(case):
     """Flushes that find beats held in the back end by a full object queue.
 
@@ -1280,10 +1358,14 @@ RUNS = {
     "drain": (run_drain, "flushes while a full object queue holds beats in the back end"),
     "triple": (run_triple, "left and both diagonals on three labels of one component"),
     "ahead_merge": (run_ahead_merge, "a label read ahead whose root the same head then merges"),
+    "both_copies": (run_both_copies, "a return that reads two merged children in the two copies"),
 }
 
 # runs that need diagonal neighbours
-DIAGONAL_RUNS = ("diag", "pieces", "triple", "ahead_merge")
+DIAGONAL_RUNS = ("diag", "pieces", "triple", "ahead_merge", "both_copies")
+
+# runs that need the high diagonal
+HIGH_DIAGONAL_RUNS = ("both_copies",)
 
 SENSITIVITY = {
     "ring": [
@@ -1395,7 +1477,8 @@ def main():
     if out is None:
         folder = "tests/cases" if args.dirs == 2 else f"build/model/cases_dirs{args.dirs}"
         out = REPOSITORY / folder
-    names = args.runs or [name for name in RUNS if name not in DIAGONAL_RUNS or args.dirs > 2]
+    names = args.runs or [name for name in RUNS if (name not in DIAGONAL_RUNS or args.dirs > 2)
+                          and (name not in HIGH_DIAGONAL_RUNS or args.dirs > 3)]
     if "diag" in names and args.dirs == 2:
         parser.error("the diag run needs --dirs 3 or 4")
 

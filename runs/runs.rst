@@ -122,3 +122,10 @@ and mutants, ``make diag`` (now with triple and ahead_merge), ``make
 drain-order`` with its bad case, the flow through global placement with its
 checks, the floorplan check's bad case and early sign-off on the global
 placement; the run ended ``7 passed, 0 failed`` after 11 min 12 s.
+
+Run r23 (``runs/r23_fault_tests.rst``) adds tests for two one-line faults
+that passed CI on release 1.4's RTL, which is unchanged: ``make power-on``
+(the testbench's twelve runs with all state that no reset sets at 1, and
+its bad case with ``find_error_sticky`` left without reset) and the
+``make diag`` run both_copies with ``make both-copies-bad`` (the copy-1
+parent select left undriven at NEIGHBOR_DIRS 4).

@@ -28,6 +28,8 @@ step model make --no-print-directory test-model
 step signoff_bench make --no-print-directory bench
 step diag make --no-print-directory diag CHECKS_OUT=build/ci/diag
 step drain_order make --no-print-directory drain-order drain-order-bad DRAIN_ORDER=build/ci/drain_order
+step power_on make --no-print-directory power-on power-on-bad POWER_ON=build/ci/power_on
+step both_copies_bad make --no-print-directory both-copies-bad BOTH_COPIES_BAD=build/ci/both_copies_bad
 step flow make --no-print-directory ci-flow FLOW_VARIANT=ci
 step floorplan_bad make --no-print-directory check-floorplan-bad
 step signoff_early signoff run signoff/lidar_seg.toml --early "$results/3_3_place_gp.odb" --out build/signoff_early

@@ -266,7 +266,10 @@ def main():
             # cases: the workload and triple at both settings, the others with diagonals
             cases_wide = work / f"cases_dirs{args.dirs}"
             cases_two = work / "cases_dirs2"
-            generate(args.dirs, ["workload", "diag", "pieces", "triple", "ahead_merge"], cases_wide, log)
+            wide_runs = ["workload", "diag", "pieces", "triple", "ahead_merge"]
+            if args.dirs == 4:
+                wide_runs.append("both_copies")
+            generate(args.dirs, wide_runs, cases_wide, log)
             generate(2, ["workload", "triple"], cases_two, log)
             for name in ("workload", "triple"):
                 if script_body(cases_wide / name) != script_body(cases_two / name):
@@ -295,6 +298,12 @@ def main():
             simulate(bench_wide, cases_wide, "ahead_merge", log)
             say(f"ahead_merge: BENCH PASS at NEIGHBOR_DIRS {args.dirs}")
             results.append("ahead_merge")
+
+            # a return that reads two merged children in the two copies
+            if args.dirs == 4:
+                simulate(bench_wide, cases_wide, "both_copies", log)
+                say(f"both_copies: BENCH PASS at NEIGHBOR_DIRS {args.dirs}")
+                results.append("both_copies")
 
             # pieces, column by column
             output = simulate(bench_wide, cases_wide, "pieces", log, trace=True)

@@ -62,8 +62,9 @@ ring-timing:
 # from RTL testbench runs: the workload's returns per cycle, the stalls of a
 # column that joins thirteen pieces, and the stalls and label word latency of a
 # column whose returns meet three labels of one component on the left and both
-# diagonals, and a run in which a label read ahead for the next beat has its
-# root merged first. Verdict in $(CHECKS_OUT)/diag.txt.
+# diagonals, a run in which a label read ahead for the next beat has its
+# root merged first, and at NEIGHBOR_DIRS 4 a run in which one return reads
+# two merged children in the two parent copies. Verdict in $(CHECKS_OUT)/diag.txt.
 .PHONY: diag
 diag:
 	python3 scripts/checks/diag_throughput.py --out $(CHECKS_OUT)
@@ -110,3 +111,34 @@ drain-order-bad: drain-order
 	@grep -m 1 "^BENCH FAIL" $(DRAIN_ORDER)/bad/run.log \
 	  || { echo "drain-order-bad FAIL the run passed with be_idle stuck at 1"; exit 1; }
 	@echo "drain-order-bad PASS the run failed with be_idle stuck at 1"
+
+# Power-up with every register, memory word and latch that no reset sets
+# starting at 1 (sign-off's bench starts them at 0): the testbench's runs on
+# the committed cases. Every case reads the status word before its first
+# control frame, so a sticky bit that the reset leaves alone shows there.
+# power-on-bad plants a find_error_sticky without reset and passes only if
+# a run then fails on the status word's find_error bit.
+POWER_ON ?= build/power_on
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: power-on power-on-bad
+power-on:
+	python3 scripts/checks/bench_runs.py --name power_on --out $(POWER_ON) --init ones \
+	  --tests $(BENCH_RUNS) drain
+
+power-on-bad:
+	python3 scripts/checks/bench_runs.py --name power_on_bad --out $(POWER_ON) --init ones \
+	  --tests latency malformed --plant rtl/cfg_sync.sv "find_error_sticky <= 1'b0;" ";" \
+	  --expect "find_error 1 .* expected .* find_error 0" --all
+
+# make diag's run both_copies on a copy of the RTL whose copy-1 parent select
+# is left undriven, from state at 0 and at 1. Both must fail.
+BOTH_COPIES_BAD ?= build/both_copies_bad
+
+.PHONY: both-copies-bad
+both-copies-bad:
+	python3 model/gen_cases.py --dirs 4 --runs both_copies --out $(BOTH_COPIES_BAD)/cases \
+	  --summary $(BOTH_COPIES_BAD)/cases/summary.txt
+	python3 scripts/checks/bench_runs.py --name both_copies_bad --out $(BOTH_COPIES_BAD) \
+	  --dirs 4 --init zero ones --cases $(BOTH_COPIES_BAD)/cases --tests both_copies \
+	  --plant rtl/union_find.sv "s8_parent_copy[k] = ~share0[k];" ";" --expect "descriptor" --all

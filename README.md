@@ -131,14 +131,22 @@ NEIGHBOR_DIRS 4 must take the reference workload as fast as at 2, a column
 that joins thirteen pieces may stall only as the specification's Stalls list
 allows, a column whose returns meet three labels on the left and both
 diagonals must stall only for forced emitter slots and present every label
-word within 14 cycles, and no worse than at 2, and run ahead_merge must pass,
-in which a label read ahead for the next beat has its root merged first),
+word within 14 cycles, and no worse than at 2, and runs ahead_merge and
+both_copies must pass: in the first a label read ahead for the next beat has
+its root merged first, in the second a return reads two merged children of
+different roots in the two parent copies in one cycle),
 the flush order check (`make drain-order`: the
 testbench runs the generated case drain, in which flushes arrive while a full
 object queue holds beats in the back end, and must find those beats counted
 and their label words taken before the first flush descriptor, and `make
 drain-order-bad` passes only if the run fails with the back end's idle flag
-stuck at 1), the
+stuck at 1), the power-up check (`make power-on`: the testbench's twelve
+runs with every register, memory word and latch that no reset sets starting
+at 1, where sign-off's bench starts them at 0, and `make power-on-bad`
+passes only if the status word shows find_error set after reset when the
+sticky bit has no reset), `make both-copies-bad` (run both_copies must fail,
+from state at 0 and at 1, when the copy-1 parent select is left undriven),
+the
 flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections), the
 floorplan and scan target check on the placed design together with its
