@@ -128,4 +128,7 @@ that passed CI on release 1.4's RTL, which is unchanged: ``make power-on``
 (the testbench's twelve runs with all state that no reset sets at 1, and
 its bad case with ``find_error_sticky`` left without reset) and the
 ``make diag`` run both_copies with ``make both-copies-bad`` (the copy-1
-parent select left undriven at NEIGHBOR_DIRS 4).
+parent select left undriven at NEIGHBOR_DIRS 4). CI on a fresh clone of
+4fef9fc with an empty HOME, NUM_CORES 4, beside two clones that each carry
+one of the faults: ``9 passed, 0 failed`` in 27 min 46 s, and both fault
+clones ``7 passed, 2 failed``.
